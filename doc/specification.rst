@@ -1,0 +1,655 @@
+rxeq specification
+==================
+
+rxeq is the receive equalizer and echo canceller of the power-line carrier
+teleprotection terminal. It takes channelized complex baseband at two samples
+per symbol for up to eight carrier channels, cancels the echo of the local
+transmitter, recovers carrier and symbol timing, equalizes with a fractionally
+spaced feedforward filter and a six-tap decision feedback filter, and delivers
+one decision per received symbol. After each burst it retrains the channel on
+the captured preamble until the mean-square error settles.
+
+The block is one flat level, ``rxeq``, on sky130hd at 80 MHz under the
+long-life derate. It has four multiply-accumulate lanes (parameter ``LANES``),
+seven SRAM macros and about 38,000 placed cells.
+
+Every number that verification needs is given once in this document. The
+reference model in ``model/`` follows it bit for bit, and where the two differ
+the document is corrected first.
+
+
+Processing
+----------
+
+The engine runs one *pass* for each received sample of one channel. A pass
+applies every tap of that channel once and writes every tap back updated.
+
+We number the samples of channel ``c`` from 0. ``n`` is the number of samples
+of the channel received before the current one, kept modulo 512.
+
+A live pass does the following, in this order.
+
+1. The lanes form the echo replica from the 240 echo taps and the transmit
+   ring, and the feedforward sum from the 16 feedforward taps and the
+   feedforward history as it stood before the pass.
+2. If the newest history entry is a symbol centre and the burst has pushed at
+   least ``D + 1`` entries, the feedback sum is subtracted, the slicer decides
+   and the error is formed. The carrier loop is updated from the decision.
+3. The residual (sample less replica) goes through the timing interpolator,
+   which gives 0, 1 or 2 new entries. Each is derotated by the carrier phase
+   and pushed into the history. A pushed centre updates the timing loop.
+4. The errors and regressor energies of this pass become the lagged update
+   of the next pass of the same channel.
+
+The taps written back in pass ``k`` of a channel carry the error and
+regressor of pass ``k - 1`` of the same channel. All three filters compute
+their sums with the taps as they were before the update of the pass.
+
+
+Number formats
+--------------
+
+All values are two's complement integers. ``>>`` is an arithmetic shift
+right (floor division by a power of two). ``sat_w(v)`` clamps ``v`` to the
+range of a ``w``-bit signed number. A complex value ``a`` has rails ``a.r``
+and ``a.i``, and complex products are ``(a.r*b.r - a.i*b.i, a.r*b.i + a.i*b.r)``.
+
+============================  =====  ==========================================
+quantity                      bits   note
+============================  =====  ==========================================
+input sample ``x``            12     ``smp_i``, ``smp_q``
+transmit symbol ``t``         4      odd levels -7 to 7 per rail
+residual ``r``                13     ``sat13(x - (E >> 5))``
+history entry ``H[j]``        13     post-rotator, also the capture format
+coefficient                   16     echo ``h``, feedforward ``w``, feedback ``b``
+equalizer output ``z``        16     one level unit is 256
+error ``e``                   16     ``sat16(target*256 - z)``
+carrier phase ``theta``       24     unsigned, 2^24 is one turn
+carrier frequency ``f``       24     signed, phase per history entry
+timing position ``c``         18     unsigned, 65536 is one input sample
+timing integrator ``ti``      14     signed, 1/16 of a ``c`` unit
+============================  =====  ==========================================
+
+Constellations are QPSK, 16-QAM and 64-QAM. A symbol is stored as a level
+index ``{q[2:0], i[2:0]}``, where rail index ``v`` stands for level
+``2*v - 7``. For 16-QAM the used levels are -3 to 3, for QPSK -1 and 1. On
+the ports a symbol is ``{q[3:0], i[3:0]}``, each rail its level as a 4-bit
+signed number.
+
+
+Tap engine
+----------
+
+Tap ``j`` (0 to 255) of a channel is served by lane ``j mod LANES`` in slot
+``j div LANES``. With four lanes a pass has 64 slots: slots 0 to 59 hold the
+240 echo taps, slots 60 to 63 the 16 feedforward taps (feedforward tap ``k``
+is tap ``240 + k``). The coefficient of slot ``s`` of channel ``c`` lies at
+address ``{c, s}`` of the lane's bank.
+
+Echo canceller
+~~~~~~~~~~~~~~
+
+The echo taps are spaced T/2 over the channel's local transmit symbols, each
+symbol held for two sample periods. Tap ``j`` sees the symbol of position
+``p = (n - j) mod 512``::
+
+    u    = p >> 1                      symbol index modulo 256
+    slot = (u - TX_OFFSET[c]) mod 256  place in the channel's ring
+    t[j] = ring[c][slot], or 0 if that slot was never written since reset
+
+Symbol ``k`` of a channel is written at ring slot ``k mod 256``. The
+alignment therefore depends on ``n`` only and never on how long a sample
+waited. The replica and residual are::
+
+    E = sum over j < 240 of h[j] * t[j]
+    r = sat13(x - (E >> 5))            each rail apart
+
+A ring slot counts as written once the channel's transmit count since reset
+has passed it (count >= 256, or slot < count).
+
+Feedforward filter
+~~~~~~~~~~~~~~~~~~
+
+The history ``H[0..17]`` holds the newest 18 entries, ``H[0]`` the newest.
+The filter uses ``H[0..15]``; ``H[16]`` and ``H[17]`` are kept for the lagged
+update. With ``w[k]`` the feedforward tap multiplying ``H[k]``::
+
+    Y = sum over k < 16 of w[k] * H[k]
+
+Decision and feedback
+~~~~~~~~~~~~~~~~~~~~~
+
+``d[1..7]`` are the channel's last seven fed-back symbols, ``d[1]`` the
+newest, as levels. With ``b[1..6]`` the feedback taps::
+
+    F = sum over i of b[i] * d[i]      (i = 1 to 6)
+    z = sat16((Y >> 14) - (F >> 4))    each rail apart
+
+The slicer decides each rail with ``M`` levels per rail (2, 4 or 8)::
+
+    level(v) = clamp(2 * (v >> 9) + 1, -(M - 1), M - 1)
+
+The decision delay ``D = 2 * DHALF[c]`` (0 to 14) sets which symbol is
+decided: at a decision the newest entry ``H[0]`` is the centre of symbol
+``m0`` and the decision belongs to symbol ``s = m0 - D/2``, whose centre lies
+at ``H[D]``. The initial cursor tap is ``w[D]``. While ``s < TRAIN_LEN[c]``
+the target is the training symbol ``TRAIN[s]``, otherwise the decision. The
+error is ``e = sat16(target*256 - z)`` per rail. The fed-back symbol pushed
+into ``d`` is the target (the training symbol while training).
+
+The newest feedback term, the subtraction and the slicer form one cycle in
+the RTL: the decision register drives a selection among precomputed
+multiples of ``b[1]`` (1, 3, 5 and 7 times), the sum of the other five terms
+is ready beforehand, and the slicer output is registered.
+
+The decision output carries the slicer decision, the channel and a quality
+of ``255 - min(255, (|e.r| + |e.i|) >> 2)``.
+
+Training symbols
+~~~~~~~~~~~~~~~~
+
+``TRAIN[0..63]`` is a fixed table. It is the output of the sequence
+generator ``x^9 + x^5 + 1``, started at all ones; each step computes
+``fb = s[8] xor s[4]``, ``s = (s << 1 | fb) mod 512`` and emits ``fb``. Six
+steps make one symbol index, most significant bit first (``q`` bits before
+``i`` bits). For 16-QAM rail index ``v`` is used as ``2*(v >> 1) + 2``, and for
+QPSK as ``4*(v >> 2) + 3``, so that training symbols are points of the
+configured constellation. The far end sends ``TRAIN[0..N-1]`` as the first
+``N`` symbols of each burst.
+
+Quarter-wave sine table
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``SIN[k] = round(16384 * sin(pi/2 * k/256))`` for ``k`` = 0 to 256. Both
+tables are written into the RTL by ``model/tables.py``.
+
+
+Timing recovery
+---------------
+
+The interpolator keeps the last three residuals ``x[-1]``, ``x[-2]``,
+``x[-3]``. A pass shifts the new residual in as ``x[0]`` and interpolates
+between ``p1 = x[-2]`` and ``p2 = x[-1]`` with ``p0 = x[-3]`` and
+``p3 = x[0]``, as a cubic (Catmull-Rom) in Horner form, each rail apart::
+
+    A3 = -p0 + 3*p1 - 3*p2 + p3
+    A2 = 2*p0 - 5*p1 + 4*p2 - p3
+    A1 = p2 - p0
+    q  = A2 + ((A3 * u) >> 10)
+    q  = A1 + ((q * u) >> 10)
+    y  = sat13(p1 + ((q * u + 1024) >> 11))
+
+``u`` is the 10-bit fraction ``c[15:6]``. The strobe logic at each pass,
+with ``P = 65536 - (ti >> 4)``::
+
+    c = c - 65536
+    while c < 65536:  output at u = c[15:6], then c = c + P
+
+``c`` starts at 65536 at a burst start, so it stays between 0 and 147455 and a
+pass gives 0, 1 or 2 outputs while ``|ti >> 4| <= 16384``. The outputs
+alternate between symbol centres and midpoints. The first after a burst
+start is a centre.
+
+When a centre is pushed and the burst has pushed at least three entries
+(after this push), the Gardner detector gives::
+
+    g  = H[1].r * (H[0].r - H[2].r) + H[1].i * (H[0].i - H[2].i)
+    ti = sat14(ti + (g >> TKI[c]))
+    c  = min(max(c - clamp(g >> TKP[c], -8192, 8191), 65536), 262143)
+
+``g`` is positive when the centre is sampled late. This is applied after all
+outputs of the pass. With ``TLOOP[c] = 0`` the timing loop is frozen
+(``ti`` and ``c`` follow only the strobe logic).
+
+
+Carrier recovery
+----------------
+
+Each interpolator output ``y`` is derotated by the phase ``theta`` before it
+is pushed, and ``theta`` then advances by ``f``::
+
+    a = theta[23:14], quadrant a[9:8], index k = a[7:0]
+    quadrant 0:  s =  SIN[k],       co =  SIN[256-k]
+    quadrant 1:  s =  SIN[256-k],   co = -SIN[k]
+    quadrant 2:  s = -SIN[k],       co = -SIN[256-k]
+    quadrant 3:  s = -SIN[256-k],   co =  SIN[k]
+    H.r = sat13((y.r*co + y.i*s + 8192) >> 14)
+    H.i = sat13((y.i*co - y.r*s + 8192) >> 14)
+    theta = (theta + f) mod 2^24
+
+At each decision of a live pass, before the pass's outputs are derotated::
+
+    pe    = z.i * target.r - z.r * target.i
+    theta = (theta + ((pe << 8) >> CKP[c])) mod 2^24
+    f     = sat24(f + (pe >> CKI[c]))
+
+With ``CLOOP[c] = 0`` the carrier loop is frozen (``f`` and the decision
+kick stay out, ``theta`` still advances by ``f``).
+
+
+NLMS update
+-----------
+
+Every update uses the power-of-two NLMS step of "A Low Power Normalized-LMS
+Decision Feedback Equalizer for a Wireless Packet Modem", section 2.2, with
+the energy of each filter's own regressor. For a filter with output shift
+``S`` (echo 5, feedforward 14, feedback 4), step exponent ``MU`` (register),
+error ``e`` and regressor energy ``P``::
+
+    lg(v)  = position of the most significant one of v (v > 0)
+    lgP    = lg(P), or -1 when P = 0
+    a      = clamp(lg(|e.r|) + S - MU - lgP, -16, 3)
+    b      = clamp(lg(|e.i|) + S - MU - lgP, -16, 3)
+    sr, si = sign of e.r, e.i (+1, -1, or 0 for a zero rail)
+
+The error of the echo canceller is the residual ``r`` with ``P`` the sum of
+``t.r^2 + t.i^2`` over its 240 regressor symbols. The feedforward filter uses
+``e`` with ``P`` the sum of ``H.r^2 + H.i^2`` over ``H[0..15]`` before the
+pass. The feedback filter uses ``-e`` with ``P`` the sum of
+``d.r^2 + d.i^2`` over ``d[1..6]`` before the decision. Each lagged update
+keeps ``(sr, a, si, b)``, its validity and, for the feedforward filter, the
+number of entries pushed by the pass.
+
+A tap with coefficient ``w`` and lagged regressor ``x`` is updated as::
+
+    T(v, a, dith) = v << a                      for a >= 0
+                  = (v + (dith mod 2^-a)) >> -a  for a < 0
+    dr = T(sr*x.r, a, L) + T(si*x.i, b, L')
+    di = T(si*x.r, b, L') + T(-sr*x.i, a, L)
+    w' = sat16(w + dr), sat16(w + di) per rail
+
+``L`` is the lane's 16-bit dither state and ``L'`` is ``L`` with its bytes
+swapped. The dither makes the expected increment equal the exact one, so that
+increments below one coefficient step are not lost (see *Residual echo
+floor*).
+
+Dither sequence
+~~~~~~~~~~~~~~~
+
+Each lane has a 16-bit generator ``x^16 + x^15 + x^13 + x^4 + 1``: the next
+state is ``(L << 1 | fb) mod 2^16`` with ``fb = L[15] xor L[14] xor L[12]
+xor L[3]``. At slot 0 of a pass it is loaded with
+``{p[8:0], lane[2:0], 4'b1011}`` and it steps once after every slot. ``p``
+is ``n`` for a live pass and the entry index for a rerun. The tap of slot
+``s`` uses the state after ``s`` steps. The feedback filter has its own
+generator, loaded with ``{p[8:0], 3'b111, 4'b1011}``, which serves ``b[1]``
+to ``b[6]`` in order, stepping after each.
+
+Lagged regressors
+~~~~~~~~~~~~~~~~~
+
+- Echo tap ``j``: the symbol of position ``(n - 1 - j) mod 512``, that is the
+  previous pass's position of the same tap.
+- Feedforward tap ``k``: ``H[k + A]``, where ``A`` (0, 1 or 2) is the number
+  of entries the previous pass pushed.
+- Feedback tap ``i``: ``d[i + 1]`` (the previous pass pushed one decision).
+
+A lagged feedforward and feedback update exists only after a pass that
+decided. The echo update exists after every live pass. A rerun pass neither
+applies nor replaces the lagged echo update.
+
+
+Channel sequencer
+-----------------
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A pass issues one slot per cycle for 64 cycles and the next pass issues its
+first slot 72 cycles after the previous one at the earliest. The 8 further
+cycles leave the banks' write ports and the lane-sum path time to finish, and
+they serve the memory window. One sample therefore takes at most 72 engine
+cycles from the issue of its first tap to the issue of the next pass's first
+tap (``PASS_MAX``), and eight channels at 28 kbaud take
+8 x 56,000 x 72 = 32.3 M cycles per second, 40% of the engine.
+
+Live samples always go first. A rerun pass is issued only when no live sample
+is waiting at the moment the next pass is chosen (cycle 40 of the running
+pass, or at once when the engine is idle).
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the issue of slot 0 of a pass.
+
+=====================  =========  =============================================
+step                   cycle      note
+=====================  =========  =============================================
+bank read address      s          slot ``s``, one register before the macro
+macro read             s + 1      data after the falling edge
+read data register     s + 2      registered at the macro
+multiply               s + 3
+accumulate             s + 4      last slot accumulates at 67
+lane sum, two stages   68, 69     two registers each way on every lane
+adder, residual        70, 71
+exponents              72
+exponent bus, two      73, 74     ready at the lanes at 75
+update add             s + 10     coefficient delayed through 8 registers
+write data register    s + 10
+macro write            s + 11     first write-back of a pass at cycle 11
+=====================  =========  =============================================
+
+When two passes of the same channel follow each other, the echo error of the
+first is ready at the lanes in cycle 75, and the first write-back of the
+second (its slot 0, issued at 72) adds its update in cycle 82. The update
+delay of 8 registers between read data and update add leaves 7 cycles of
+margin, so passes need no bubble. The feedforward error of a decision comes
+from the tail (below) by cycle 90, well before the feedforward slots of the
+next pass write back (cycle 72 + 70).
+
+Tail and context swap
+~~~~~~~~~~~~~~~~~~~~~
+
+The tail (decision, interpolation, derotation, loops, exponents) of pass
+``k`` runs in cycles 68 to at most 111, while pass ``k + 1`` is in its slots.
+The working context registers hold the channel in the tail. Three register
+sets are used:
+
+- *work*: the channel in the tail, and of the pass whose feedforward slots
+  come next,
+- *next*: loaded for the pass after,
+- *write-back*: a finished context on its way to the context memory.
+
+At cycle 40 of each pass the sets move: if the running pass has another
+channel than *work*, *work* goes to *write-back* and *next* to *work*. The
+context memory is then written from *write-back* in cycles 40 to 71, and
+*next* is loaded for the pass after in the same cycles, in word order 30, 31,
+0 to 29. When the next channel is the running one, nothing is loaded and the
+working registers are kept. When it is the channel in *write-back* (A, B, A),
+*next* is copied from *write-back* instead of read. A read and a write of one
+address therefore never fall in one cycle on any macro. A pass whose context
+must be read issues its first slot no earlier than 34 cycles after the read
+started.
+
+Retraining
+~~~~~~~~~~
+
+A burst starts with a channel's first sample after it has been idle (and at
+its first sample after reset). It ends when no sample of that channel has come
+for ``IDLE_TIMEOUT`` ticks of 256 engine cycles. At a burst start the history,
+the fed-back symbols, the interpolator inputs and the lagged feedforward and
+feedback updates are cleared, ``c`` is set to 65536 and the next entry is a
+centre. Taps, ``theta``, ``f`` and ``ti`` are kept.
+
+The first ``N = TRAIN_LEN[c]`` symbols of a burst (at most 32) are the
+preamble. Entry ``i`` of the burst (``i < min(2N, 64)``) is written to the
+capture memory at ``{c, i}`` as ``{tsym[5:0], q[12:0], i[12:0]}``, with
+``tsym = TRAIN[i/2]`` for a centre and 0 for a midpoint. The capture holds 64
+entries per channel, so with decision delay ``D`` at most ``32 - D/2``
+training symbols take part in a rerun (28 at ``D = 8``).
+
+When a burst ends and retraining is enabled for the channel, the channel
+joins the retraining queue (order of burst end). One channel retrains at a
+time. An *iteration* reruns the ``E = min(entries of the burst, 2N, 64)``
+captured entries, one rerun pass per entry, with the history, the fed-back
+symbols and the lagged feedforward and feedback updates cleared at its start.
+The rerun pass of entry ``e`` decides when ``e - 1 >= D`` and ``e - 1`` is
+even, with the training symbol of capture entry ``e - 1 - D`` as target,
+updates the feedforward and feedback taps as a live pass does, adds
+``(e.r^2 + e.i^2) >> 8`` to the iteration's MSE (saturating at 2^32 - 1), and
+then pushes entry ``e``. Reruns apply only the feedforward and feedback taps.
+The echo taps, both loops and the decision output are frozen.
+
+After each iteration ``i >= 2`` the MSE is compared with the previous one,
+as in section 2.3 of the same paper. Retraining stops as converged when
+``|MSE(i-1) - MSE(i)| < thr(MSE(i))``, with ``thr`` one of
+``(m >> 4) + (m >> 5)``, ``m >> 4`` and ``m >> 5`` (9.375, 6.25 and
+3.125%, register choice), or at the iteration limit (1 to 63). A new burst
+on the channel ends its retraining at the next pass boundary (aborted). A
+burst with fewer than ``D + 2`` entries is not rerun.
+
+Responses to a new burst do not depend on the engine load. Retraining does:
+only its end result is load-independent, and only when it finishes before the
+channel's next burst.
+
+
+Memories
+--------
+
+Every macro reads on port 1 and writes on port 0. Every macro input is
+driven from a register and the read data is registered before any logic.
+All macros are deselected while ``scan_en`` is high.
+
+=============  ==================================  ===========================
+instance       macro                               contents
+=============  ==================================  ===========================
+u_coef[k]      sky130_sram_2kbyte_1rw1r_32x512_8   lane ``k``: ``{coef.q, coef.i}`` at ``{c, s}``
+u_txhist       sky130_sram_2kbyte_1rw1r_32x512_8   ring: four symbols at ``{c, slot[7:2]}``, byte ``slot[1:0]``
+u_capture      sky130_sram_2kbyte_1rw1r_32x512_8   ``{tsym, q, i}`` at ``{c, index}``
+u_context      sky130_sram_1kbyte_1rw1r_32x256_8   32 words per channel at ``{c, word}``
+=============  ==================================  ===========================
+
+Transmit symbols are written with the byte mask, one per cycle, so the ring
+needs no read-modify-write.
+
+Transmit window
+~~~~~~~~~~~~~~~
+
+A slot needs the symbols of positions ``n - 4s - 4`` to ``n - 4s``
+(current and lagged), that is three consecutive symbols at most. The reader
+keeps a window of 12 symbols in registers, fetches one ring word ahead every
+other cycle on average, and shifts the window by two symbols per slot. It
+starts filling 6 cycles before slot 0 with the word holding the newest
+symbol, so every lane gets its symbol in every cycle whatever the alignment
+of the ring pointer.
+
+Context word map
+~~~~~~~~~~~~~~~~
+
+A straightforward count comes to 35 words (18 history, 6 feedback, 3
+interpolator, 7 decisions, phase, frequency, timing, two lagged words and the
+counts). The map below packs the decisions into the spare bits of history
+words, keeps the MSE and iteration count of the retraining channel in the
+sequencer, recomputes the energies in the pass and packs the lagged words,
+which leaves 102 spare bits and no spare word.
+
+======  =====================================================================
+word    contents
+======  =====================================================================
+0-5     ``b[1..6]`` as ``{q[15:0], i[15:0]}``
+6-23    ``H[0..17]`` as ``{aux[5:0], q[12:0], i[12:0]}``; aux of ``H[0..6]``
+        holds ``d[1..7]`` as level indices, the others 0
+24-26   ``x[-1]``, ``x[-2]``, ``x[-3]`` as ``{6'b0, q[12:0], i[12:0]}``
+27      ``{next_centre, entries[6:0], theta[23:0]}``
+28      ``{m[5:0], 2'b0, f[23:0]}``
+29      ``{ti[13:0], c[17:0]}``
+30      ``{n[8:0], 8'b0, echo lag[14:0]}``
+31      ``{A[1:0], fb lag[14:0], ff lag[14:0]}``
+======  =====================================================================
+
+A lag field is ``{valid, sr[1:0], a[4:0], si[1:0], b[4:0]}`` with a sign
+coded 00 zero, 01 plus, 11 minus, and ``A`` is the number of entries that the
+pass of the feedforward lag pushed. ``entries`` counts the
+entries pushed since the burst start and stops at 127; ``m`` counts the
+pushed centres and stops at 63.
+
+Initial state
+~~~~~~~~~~~~~
+
+Resets clear flip-flops, not the macros. Eight context-valid flags are
+cleared by ``rst_n``. The first pass of a channel after reset uses a context
+of zeros (with ``c = 65536`` and ``next_centre = 1``), takes the initial
+taps in place of the bank words (echo taps 0, feedforward ``w[D] =
+FF_INIT[c]``, the others 0, feedback taps 0), writes them into its bank slots
+and emits no decision. Ring and capture entries not written since reset count
+as zero.
+
+
+Clocks, resets and modes
+------------------------
+
+=======  ======  ==========  ===============================================
+clock    port    period      relation
+=======  ======  ==========  ===============================================
+clk      clk     12.5 ns     core
+aclk     aclk    25.0 ns     clk divided by two upstream, rising edges aligned
+sclk     sclk    40.690 ns   asynchronous (24.576 MHz)
+=======  ======  ==========  ===============================================
+
+Scan shift drives every clock port at 20 MHz. Each domain has its own reset
+(``rst_n``, ``aresetn``, ``srst_n``), asserted asynchronously and released
+through a two-flop synchronizer, which ``test_mode`` bypasses.
+
+=========  ================================================================
+reset      what it does alone
+=========  ================================================================
+rst_n      clears the engine, the context-valid flags, the retraining queue,
+           the decision FIFO, the counters and both sides of the sample FIFO;
+           the register values are kept; the decision port shows no valid
+           and the memory window drops a request made during it
+aresetn    returns the AXI interface and every register to its reset value;
+           the engine goes on with the reset values (all channels disabled,
+           so samples are dropped without a pass)
+srst_n     clears both sides of the sample FIFO; the engine finishes the pass
+           it has and then sees an empty FIFO
+=========  ================================================================
+
+The sample FIFO's two sides are reset together. Either ``rst_n`` or
+``srst_n`` clears both pointers asynchronously, and each side is released on
+its own clock only when both resets are released. The sample port takes
+nothing until then. The AXI port takes no transfer while ``aresetn`` is
+asserted (``awready``, ``wready`` and ``arready`` low).
+
+Modes are *func* (``scan_en = 0``, ``test_mode = 0``) and *scan* (both 1).
+Full scan has 16 chains, each on one clock, none ending on a synchronizer's
+first stage. Clock gates (per lane, per register group) take ``scan_en`` on
+their test enable.
+
+
+Floorplan
+---------
+
+The block is a strip between the receive front end (north) and the
+transmitter and deframer (south), with the clock, reset, AXI and scan pins on
+the west edge.
+
+The macros fix the length. Six 683.1 x 416.5 um macros and one
+479.8 x 397.5 um macro in one row, with 40 um channels between them and 30 um
+at each end, take::
+
+    6 x 683.1 + 479.8 + 6 x 40 + 2 x 30 = 4878.4 um
+
+At 45% utilization, counted as (cells + taps + macros) / core, with about
+0.5 mm^2 of cells and 1.89 mm^2 of macros, the core area is about
+5.3 mm^2 and the core about 1.09 mm high, an aspect ratio of 4.45:1. An exact
+4:1 at this length would need a 1.22 mm core and 40% utilization, and
+rotating macros by 90 degrees would put their met4 pins on side edges, so we
+take 4.45:1. The first floorplan is a 4.90 x 1.11 mm die. The outline is
+recomputed from the measured cell area at RTL freeze.
+
+- Macro row, west to east: u_coef[0], u_coef[1], u_txhist, u_context,
+  u_capture, u_coef[2], u_coef[3], all R0, a little south of centre so that
+  the north band gets about 60% of the free rows. Each port-0 corner faces
+  the channel to its west, which carries that macro's write signals.
+- North band: the lanes over their banks, and in the centre the sample FIFO
+  under the sample pins, timing and carrier recovery, the history, the lane
+  adder, feedback and slicer, and the sequencer. South band: the write-back
+  registers at each port 0, the transmit interface under u_txhist and the
+  decision FIFO under the centre.
+- Power: met1 rails, met4 vertical straps, met5 horizontal straps over the
+  whole length joined to the macros' met4 supply pins. The supply pins are
+  the met5 strap ends on the west and east edges.
+- Clock: a tree from the west pin with trunks on met3 and met4 at twice the
+  minimum width and spacing, balanced by derated delay at ss. Every sink
+  passes one gate stage. Insertion at most 4.0 ns and skew at most 0.7 ns.
+
+The block is one flat level, so flat timing across a hierarchy has nothing to
+check.
+
+
+Timing budgets
+--------------
+
+Long-life timing is checked at ss_100C_1v60 for setup and at ss and
+ff_n40C_1v95 for hold. Cells take a late derate of 1.05 x 1.08 = 1.134 (data
+and clock) and nets 1.05; early derates are 0.95. The macros have typical
+views only and take 1.10 x 1.08 = 1.188 late and 0.90 early, so figures that
+rest on them are estimates. Uncertainty is 0.4 ns for setup and 0.05 ns for
+hold.
+
+===================================  ==========================================
+path                                 budget
+===================================  ==========================================
+macro read data to its register      half a period less the access, about 5 ns
+feedback loop (one cycle)            12.5 - 0.4 = 12.1 ns, 10.6 ns of ss logic
+                                     after the clock derate
+lane sum from the farthest lane      two register stages, about 2.3 ns of
+                                     derated wire each
+write-back around a macro (0.7 mm)   one cycle
+tx_* to the first register           12.5 - 5.0 - 0.4 = 7.1 ns
+register to dec_*                    12.5 - 5.6 - 0.4 = 6.5 ns
+===================================  ==========================================
+
+Placed timing at ss with scan, clock gates, derates and uncertainty must be
+within 5% of the period (worst slack -0.625 ns or better) before routing.
+
+
+Residual echo floor
+-------------------
+
+With 16-bit coefficients and the step ``MU_ECHO``, increments below one
+coefficient step are rounded to zero without dither, and the echo reduction
+stops once ``|r|`` falls below about ``2^(lgP + MU - 5)``. The dithered
+rounding keeps the expected increment exact. The floor that the model
+reaches is given in ``model/README.rst`` with the run that made it.
+
+
+Verification
+------------
+
+The reference model (``model/``) runs the processing above per channel, pass
+by pass, and writes the testbench's vectors into ``tests/cases/``. It does not
+model cycles: per channel the decisions, taps and contexts depend only on the
+channel's samples, transmit symbols and registers, and on retraining only
+once it has finished. The testbench in ``tb/`` drives the ports from these
+files, checks every decision against them and prints ``BENCH PASS``.
+
+A case is a folder with two files, read in order. ``stim.txt`` holds one
+action a line (numbers in hexadecimal unless marked)::
+
+    W addr data            AXI write
+    R addr data mask       AXI read, compare under the mask
+    T ch sym               transmit symbol on the next clk edge
+    S ch i q gap           sample (i and q decimal), then gap sclk cycles
+    I cycles               wait this many clk cycles (decimal)
+    F                      wait until the FIFO is empty and no pass or
+                           retraining is in flight (timeout 2,000,000 cycles)
+    X name                 a step that the testbench carries out itself
+                           (a reset, a scan shift), named in the case list
+
+``expect.txt`` holds the decisions, one a line, ``D ch sym quality`` (sym in
+hexadecimal, quality decimal), in the order the channel produced them, and
+after them the memory words that must hold at the end, ``M mem addr data``,
+read through the memory window with the engine idle. A line
+``P ch count`` says that the first ``count`` decisions of the channel are
+checked as a prefix only (used around resets, where how far a channel got
+depends on timing).
+
+The runs are:
+
+==============  ===============================================================
+run             content
+==============  ===============================================================
+workload        all eight channels at 28 kbaud, sustained, mixed
+                constellations; prints ``FIGURE sample_cycles`` from
+                ``PASS_MAX``; gives the activity for power
+reset_core      ``rst_n`` alone in mid-traffic, an AXI access and a sample in
+                the first cycle after release, fresh traffic after
+reset_axi       ``aresetn`` alone in mid-traffic, an access in the first cycle
+                after release
+reset_smp       ``srst_n`` alone with ten samples queued, a sample in the
+                first cycle after release
+same_channel    one channel with four samples queued back to back, a rerun
+                with no live traffic, two channels alternating, a burst
+                during retraining
+load_low        the load_full streams at low load: identical replicas and
+                decisions
+load_full       two channels at full load with retraining
+precursor       a 0.25 precursor at 64-QAM with ``D = 8``
+ppm             far end at +100 ppm on one channel and -100 ppm on another
+echo            echo as strong as the far-end signal
+init            reset, one sample per channel, scan shift, functional reset,
+                traffic
+fullscale       full-scale input at 45 degrees through the live path and a
+                rerun, many context swaps, every context and tap compared
+==============  ===============================================================
