@@ -1,0 +1,153 @@
+rxeq design review
+=================
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases through the plan and reported only faults
+they could show. The plan was fixed as the last two columns say, and every
+finding has a run or test that covers it. Runs named here are testbench runs
+(``tb/README.rst``), model runs (``model/README.rst``) or flow runs
+(``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Channel 3 reruns two entries back to back with no live traffic. Its
+       context for the second pass is read during the first, before the
+       first's results exist, and the first's write-back is then overwritten,
+       so every other update is lost. A, B, A reads a word in the cycle it is
+       written.
+     - high
+     - A pass of the running channel keeps the working registers. The next
+       channel is loaded at cycle 40 while the previous context is written
+       back; a channel still in the write-back set is copied from it, never
+       read. No macro sees a read and a write of one address in one cycle.
+     - bench ``same_channel`` (four queued samples, rerun without live
+       traffic, A-B-A, burst during retraining); bench ``fullscale``
+       compares every context word
+   * - R2
+     - At rated load a sample waits up to 576 cycles and a transmit symbol
+       comes every 2,857, so about one sample in five saw the ring pointer
+       one symbol later than at light load: the regressor shifts by two taps.
+     - high
+     - The ring is addressed from the channel's received-sample count ``n``
+       and the per-channel offset register, symbol ``k`` at slot
+       ``k mod 256``. The integration notes require one timing reference and
+       bound the transmit lead.
+     - bench ``load_low`` and ``load_full``: the same streams and the same
+       expected decisions at both loads
+   * - R3
+     - With the decision on the newest tap, a 0.25 symbol-spaced precursor
+       at 64-QAM leaves 1.75 of interference per rail against a half spacing
+       of 1, so decisions fail without noise.
+     - high
+     - Decision delay ``D`` (register, cursor near tap 8); training target
+       and slicer aligned ``D`` entries back; capture limit of ``32 - D/2``
+       symbols stated.
+     - model run (``model/README.rst``): clean at ``D = 8``, errors at
+       ``D = 0``; bench ``precursor`` at ``D = 8``
+   * - R4
+     - At 100 ppm the interpolator fraction wraps every 10,000 samples and
+       one entry per pass repeats or drops an instant: a burst of errors
+       every 0.18 s.
+     - medium
+     - Strobe-driven interpolator adding 0, 1 or 2 entries per pass;
+       decisions follow the centre strobes.
+     - bench ``ppm`` (+100 and -100 ppm)
+   * - R5
+     - With the echo as strong as the far end and a step near ``2^-9``,
+       16-bit increments round to zero below an error of about -12 to
+       -18 dBFS, so echo reduction stops short of the 28 dB that 64-QAM
+       needs.
+     - medium
+     - Dithered rounding of every increment; the model derives the
+       residual-echo floor and the specification states it.
+     - model run (``model/README.rst``); bench ``echo``
+   * - R6
+     - A midway register added to the outer lanes after placement would
+       change the pipeline after the RTL and the update delay were fixed.
+     - medium
+     - Two registers each way on every lane bus, fixed in the
+       specification's pipeline table.
+     - every bench run (bit-exact decisions depend on the pipeline depth)
+   * - R7
+     - ``srst_n`` alone with three entries queued cleared only the write
+       pointer, so the read side counted 22 stale entries; ``rst_n`` alone
+       replayed 10.
+     - high
+     - Either reset clears both pointers; each side is released on its own
+       clock when both resets are released; the port takes nothing until
+       then.
+     - bench ``reset_smp`` (ten entries queued) and ``reset_core``, each
+       with a sample from the first cycle the port takes one
+   * - R8
+     - Nothing initialized the macros and scan shift wrote random words: the
+       first sample on channel 5 loads 32 unwritten context words and
+       ``dec_valid`` goes unknown.
+     - high
+     - Context-valid flags cleared by ``rst_n``; defaults and initial taps on
+       a channel's first pass, no decision from it; unwritten ring and
+       capture entries count as zero; macros deselected while ``scan_en`` is
+       high.
+     - bench ``init`` (scan shift, reset, one sample per channel); the
+       four-state reset check (``scripts/reset_xcheck``)
+   * - R9
+     - A 12-bit capture word could not hold a rotated or echo-subtracted
+       sample: (2047, 2047) at 45 degrees is (0, 2895).
+     - medium
+     - One 13-bit post-rotator format for history and capture, capture word
+       ``{tsym[5:0], q[12:0], i[12:0]}``.
+     - bench ``fullscale``
+   * - R10
+     - The macros' 0.04 ns transition limit on 152 address and mask pins
+       cannot be met at ss (a ``dfxtp_4`` gives 0.081 ns into one pin).
+     - high
+     - Pins listed under ``[[timing.macro_pin]]`` with the reason; the flow
+       reads a run-time copy of the view without the limit; the SDC holds
+       them to 0.75 ns.
+     - sign-off ``electrical`` and ``timing`` on the routed layout
+   * - R11
+     - The unit figures left no room for what physical design adds (ports,
+       clock leaves, repeaters, scan-enable and reset trees, at least 1,150
+       cells).
+     - high
+     - Synthesized logic budgeted at about 36,000 cells; ``LANES`` chosen on
+       the projected placed count.
+     - first synthesis and placement counts in ``runs/``
+   * - R12
+     - 32 context words per channel could not hold the planned contents
+       (34 to 35 words).
+     - medium
+     - The specification's word map packs decisions into history words,
+       keeps the retraining MSE in the sequencer and recomputes energies.
+     - bench ``fullscale`` compares every context word after many swaps
+   * - R13
+     - Balanced by wire length, a clock gate (0.53 ns at ss after derate)
+       plus east-west variation (0.33 ns) gives 0.86 ns of skew between a
+       west macro pin and a gated lane-3 register.
+     - medium
+     - Balance by derated delay at ss; every sink through one gate stage;
+       0.35 ns kept for variation.
+     - the insertion and skew script over every ``clk`` sink, after the
+       tree and after routing
+   * - R14
+     - The first outline was 4.6:1 and the plan wrongly called that the best
+       that one row allows.
+     - medium
+     - 40 um channels, all macros R0 with the port-0 corner toward the west
+       channel, 30 um ends: about 4.45:1, the difference from 4:1 recorded.
+     - ``scripts/check_floorplan.py`` (aspect ratio, channels); global
+       route overflow in the channels
+
+The reviewers also worked the macro read to its register (about 5 ns left),
+the feedback loop (about 8 ns of ss logic against 10.6 ns), the 2.2 mm lane
+sum (about 2.3 ns derated), the pin counts per edge (144, 30 and 33), the IR
+drop with both ends of met5 fed (about 20 um of strap width per rail keeps
+50 mA within 3%) and the tracks for the north-band buses, without finding a
+fault.

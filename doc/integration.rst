@@ -1,0 +1,84 @@
+rxeq integration notes
+======================
+
+rxeq sits in the strip between the receive front end (north), the
+transmitter and deframer (south) and the control processor's AXI4-Lite bus
+(west). This note gives what the chip level must provide. The ports and
+registers are in ``interface.rst``.
+
+
+Clocks
+------
+
+- ``clk`` is the 80 MHz core clock. It enters on the west edge.
+- ``aclk`` is ``clk`` divided by two upstream of the block, with rising edges
+  aligned at the pins within the chip's clock skew budget. Paths between
+  ``clk`` and ``aclk`` are timed as synchronous, so the chip must keep the
+  two pins on one source. The block's ``aclk`` tree is matched to the
+  ``clk`` tree's insertion delay within 0.3 ns.
+- ``sclk`` is the 24.576 MHz sample clock of the front end, asynchronous to
+  ``clk``. Only the sample FIFO and its synchronizers see it.
+- In scan mode every clock port is driven at 20 MHz.
+
+Each clock has its own reset (``rst_n``, ``aresetn``, ``srst_n``), asserted
+asynchronously and released inside the block through a two-flop
+synchronizer. The resets may be applied in any order and alone.
+
+
+Sample and transmit timing
+--------------------------
+
+The echo canceller needs the received samples and the local transmit
+symbols on one time base.
+
+- The transmitter and the channelizer must run from one timing reference,
+  so that each channel delivers exactly two samples per local transmit
+  symbol. The echo is then fixed on the sample grid and only the far end's
+  timing drifts, which the timing loop follows (at least 100 ppm).
+- ``TX_OFFSET[c]`` is set once per channel so that transmit symbol
+  ``n/2 - TX_OFFSET`` lines up with received sample ``n``. It allows for the
+  latency of the transmit path and the channelizer.
+- The transmit copy on ``tx_*`` must lead the received samples that need it,
+  and by at most 135 symbols, since the ring holds 256 symbols per channel
+  and the echo canceller spans 120.
+- The sample port has no ready. The front end may send samples of any
+  channel in any order, up to the rated load of eight channels at 28 kbaud.
+  A channel whose samples stop for ``IDLE_TIMEOUT`` ends its burst, and its
+  next sample starts a new one, so a front end that gates a channel's
+  samples (squelch) must keep delivering every sample while the far end
+  transmits.
+
+
+Power
+-----
+
+- Supplies are ``vccd1`` (1.8 V) and ``vssd1``, the standard cells' and the
+  macros' alike.
+- The block's supply pins are the ends of the met5 horizontal straps on the
+  west and east edges. The chip grid must join both ends; the static IR-drop
+  analysis of the block feeds from those points alone, and the 3% limit is
+  the block's share of the chip's drop.
+- The block's signals use met1 to met4, and met4 and met5 carry its grid.
+
+
+Scan and test
+-------------
+
+- Full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each chain on
+  one clock. Shift with ``scan_en = 1`` and ``test_mode = 1``.
+- ``test_mode`` bypasses the three reset synchronizers, so the reset pins
+  act directly in test.
+- While ``scan_en`` is high every macro is deselected, so shifting never
+  writes a memory. The macros hold their contents through a scan session,
+  but the context-valid flags are flip-flops: apply ``rst_n`` after scan so
+  that every channel reloads its defaults.
+- In functional mode tie ``scan_en`` and ``test_mode`` low.
+
+
+Hand-off views
+--------------
+
+The build writes the GDS, a LEF abstract, Liberty for the slow, typical and
+fast corners (each from a session with one corner loaded), the netlist, the
+SPEF and the constraint set by mode. Figures that rest on the SRAM macros'
+typical-only views are estimates.
