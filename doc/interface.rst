@@ -155,7 +155,7 @@ address  name          access  fields                                      reset
 0x03C    MEM_RDATA     RO      [31:0] word of the last window read         0
 =======  ============  ======  ==========================================  =========
 
-WC: any write clears the register. ``ENABLE`` 0 stops new passes; samples
+WC: any write clears the register, whatever its byte enables. ``ENABLE`` 0 stops new passes; samples
 that leave the FIFO are then dropped. ``RETRAIN`` 0 keeps channels out of
 the retraining queue (a running retraining finishes). ``THRESH`` selects
 9.375, 6.25 or 3.125% (3 acts as 2). ``ITER_LIMIT`` 0 acts as 1.
@@ -247,7 +247,8 @@ resets and modes*. At the ports:
 - ``rst_n``: ``dec_valid`` falls at once; samples and transmit symbols are
   ignored; the AXI port keeps working and core-side registers read their
   reset values.
-- ``aresetn``: the AXI port takes nothing; registers return to reset values;
+- ``aresetn``: the AXI port takes nothing; read-write registers return to
+  their reset values, while status flags and counters (core side) are kept;
   the decision port keeps its queued decisions.
 - ``srst_n``: the sample port takes nothing; queued samples are lost without
   being counted.

@@ -1,0 +1,481 @@
+// AXI4-Lite register file with the core-side counters and the memory window request.
+module rxeq_regs #(
+  parameter int LANES = 4
+) (
+  // AXI side
+  input  logic         aclk,
+  input  logic         aresetn_sync,
+  input  logic [11:0]  s_axi_awaddr,
+  input  logic         s_axi_awvalid,
+  output logic         s_axi_awready,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  input  logic         s_axi_wvalid,
+  output logic         s_axi_wready,
+  output logic [1:0]   s_axi_bresp,
+  output logic         s_axi_bvalid,
+  input  logic         s_axi_bready,
+  input  logic [11:0]  s_axi_araddr,
+  input  logic         s_axi_arvalid,
+  output logic         s_axi_arready,
+  output logic [31:0]  s_axi_rdata,
+  output logic [1:0]   s_axi_rresp,
+  output logic         s_axi_rvalid,
+  input  logic         s_axi_rready,
+
+  // core side
+  input  logic         clk,
+  input  logic         rst_n_sync,
+
+  // configuration, aclk flops read directly by clk logic
+  output logic [31:0]  ctrl,
+  output logic [7:0]   idle_timeout,
+  output logic [255:0] ch_ctrl,             // channel c in bits 32c+31 to 32c
+  output logic [255:0] ch_step,
+  output logic [255:0] ch_loop,
+  output logic [255:0] ch_txoff,
+  output logic [255:0] ch_ffinit,
+
+  // status, clk flops
+  input  logic [7:0]   ctx_valid,
+  input  logic [7:0]   burst_active,
+  input  logic         retrain_busy,
+  input  logic [2:0]   retrain_ch,
+  input  logic [31:0]  live_passes,
+  input  logic [31:0]  rerun_passes,
+  input  logic [255:0] ch_status,
+  input  logic [255:0] ch_mse,
+  input  logic [255:0] ch_count,
+
+  // events, one clk cycle each
+  input  logic         smp_overflow_event,
+  input  logic         dec_drop_event,
+  input  logic [7:0]   pass_cycles,         // first-slot interval of a pass that waited
+  input  logic         pass_cycles_valid,
+
+  // memory window, four-phase handshake with the core
+  output logic         mem_req,
+  output logic         mem_write,
+  output logic [14:0]  mem_addr,            // [14:12] memory, [8:0] word
+  output logic [31:0]  mem_wdata,
+  input  logic         mem_ack,
+  input  logic [31:0]  mem_rdata
+);
+
+  // ADDRESS MAP
+  localparam logic [9:0] ADDR_ID           = 10'h000;
+  localparam logic [9:0] ADDR_CONFIG       = 10'h001;
+  localparam logic [9:0] ADDR_CTRL         = 10'h002;
+  localparam logic [9:0] ADDR_IDLE_TIMEOUT = 10'h003;
+  localparam logic [9:0] ADDR_STATUS       = 10'h004;
+  localparam logic [9:0] ADDR_SMP_DROPS    = 10'h005;
+  localparam logic [9:0] ADDR_DEC_DROPS    = 10'h006;
+  localparam logic [9:0] ADDR_PASS_MAX     = 10'h007;
+  localparam logic [9:0] ADDR_LIVE_PASSES  = 10'h008;
+  localparam logic [9:0] ADDR_RERUN_PASSES = 10'h009;
+  localparam logic [9:0] ADDR_MEM_ADDR     = 10'h00C;
+  localparam logic [9:0] ADDR_MEM_WDATA    = 10'h00D;
+  localparam logic [9:0] ADDR_MEM_CMD      = 10'h00E;
+  localparam logic [9:0] ADDR_MEM_RDATA    = 10'h00F;
+
+  localparam logic [2:0] OFFSET_CTRL      = 3'd0;
+  localparam logic [2:0] OFFSET_STEP      = 3'd1;
+  localparam logic [2:0] OFFSET_LOOP      = 3'd2;
+  localparam logic [2:0] OFFSET_TXOFF     = 3'd3;
+  localparam logic [2:0] OFFSET_FFINIT    = 3'd4;
+  localparam logic [2:0] OFFSET_STATUS    = 3'd5;
+  localparam logic [2:0] OFFSET_MSE       = 3'd6;
+  localparam logic [2:0] OFFSET_COUNT     = 3'd7;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5258_4551;
+  localparam logic [31:0] CONFIG_VALUE = {20'd0, 4'd7, 4'd0, 4'(LANES)};
+
+  // WRITE CHANNEL
+  // The ready outputs rise straight out of reset, so a transfer offered on
+  // the third edge after the release is taken.
+  logic        address_blocked_q;
+  logic        data_blocked_q;
+  logic        bvalid_q;
+  logic        address_held_q;
+  logic        data_held_q;
+  logic [9:0]  held_address_q;
+  logic [31:0] held_data_q;
+  logic [3:0]  held_strobes_q;
+
+  logic        address_handshake;
+  logic        data_handshake;
+  logic        have_address;
+  logic        have_data;
+  logic        write_fire;
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        bvalid_next;
+  logic [9:0]  write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobes;
+
+  assign s_axi_awready = aresetn_sync & ~address_blocked_q;
+  assign s_axi_wready  = aresetn_sync & ~data_blocked_q;
+
+  assign address_handshake = s_axi_awvalid & s_axi_awready;
+  assign data_handshake    = s_axi_wvalid & s_axi_wready;
+  assign have_address      = address_held_q | address_handshake;
+  assign have_data         = data_held_q | data_handshake;
+  assign write_fire        = have_address & have_data;
+  assign address_held_next = have_address & ~write_fire;
+  assign data_held_next    = have_data & ~write_fire;
+  assign bvalid_next       = write_fire | (bvalid_q & ~s_axi_bready);
+
+  assign write_address = address_held_q ? held_address_q : s_axi_awaddr[11:2];
+  assign write_data    = data_held_q ? held_data_q : s_axi_wdata;
+  assign write_strobes = data_held_q ? held_strobes_q : s_axi_wstrb;
+
+  always_ff @(posedge aclk or negedge aresetn_sync) begin
+    if (!aresetn_sync) begin
+      address_blocked_q <= 1'b0;
+      data_blocked_q    <= 1'b0;
+      bvalid_q          <= 1'b0;
+      address_held_q    <= 1'b0;
+      data_held_q       <= 1'b0;
+      held_address_q    <= '0;
+      held_data_q       <= '0;
+      held_strobes_q    <= '0;
+    end else begin
+      address_blocked_q <= address_held_next | bvalid_next;
+      data_blocked_q    <= data_held_next | bvalid_next;
+      bvalid_q          <= bvalid_next;
+      address_held_q    <= address_held_next;
+      data_held_q       <= data_held_next;
+      if (address_handshake) begin
+        held_address_q <= s_axi_awaddr[11:2];
+      end
+      if (data_handshake) begin
+        held_data_q    <= s_axi_wdata;
+        held_strobes_q <= s_axi_wstrb;
+      end
+    end
+  end
+
+  assign s_axi_bvalid  = bvalid_q;
+  assign s_axi_bresp   = 2'b00;
+
+  // READ CHANNEL
+  // A read that meets a write waits one cycle, so it returns the new value.
+  logic        read_blocked_q;
+  logic        rvalid_q;
+  logic        read_held_q;
+  logic [9:0]  held_read_address_q;
+  logic [31:0] rdata_q;
+
+  logic        read_handshake;
+  logic        have_read;
+  logic        read_fire;
+  logic        read_held_next;
+  logic        rvalid_next;
+  logic [9:0]  read_address;
+  logic [31:0] read_value;
+
+  assign s_axi_arready  = aresetn_sync & ~read_blocked_q;
+  assign read_handshake = s_axi_arvalid & s_axi_arready;
+  assign have_read      = read_held_q | read_handshake;
+  assign read_fire      = have_read & ~write_fire;
+  assign read_held_next = have_read & ~read_fire;
+  assign rvalid_next    = read_fire | (rvalid_q & ~s_axi_rready);
+  assign read_address   = read_held_q ? held_read_address_q : s_axi_araddr[11:2];
+
+  always_ff @(posedge aclk or negedge aresetn_sync) begin
+    if (!aresetn_sync) begin
+      read_blocked_q      <= 1'b0;
+      rvalid_q            <= 1'b0;
+      read_held_q         <= 1'b0;
+      held_read_address_q <= '0;
+      rdata_q             <= '0;
+    end else begin
+      read_blocked_q <= read_held_next | rvalid_next;
+      rvalid_q       <= rvalid_next;
+      read_held_q    <= read_held_next;
+      if (read_handshake) begin
+        held_read_address_q <= s_axi_araddr[11:2];
+      end
+      if (read_fire) begin
+        rdata_q <= read_value;
+      end
+    end
+  end
+
+  assign s_axi_rvalid  = rvalid_q;
+  assign s_axi_rdata   = rdata_q;
+  assign s_axi_rresp   = 2'b00;
+
+  // WRITE DECODE
+  logic       write_global;
+  logic       write_channel_block;
+  logic [2:0] write_channel;
+  logic [2:0] write_offset;
+
+  assign write_global        = write_fire & (write_address[9:6] == 4'h0);
+  assign write_channel_block = write_fire & (write_address[9:6] == 4'h1);
+  assign write_channel       = write_address[5:3];
+  assign write_offset        = write_address[2:0];
+
+  // GLOBAL REGISTERS
+  // Bytes whose strobe is low keep their value.
+  logic [31:0] write_bits;
+  logic [9:0]  ctrl_q;
+  logic [7:0]  idle_timeout_q;
+  logic [11:0] mem_addr_q;                 // {memory, word}
+  logic [31:0] mem_wdata_q;
+
+  assign write_bits = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
+
+  always_ff @(posedge aclk or negedge aresetn_sync) begin
+    if (!aresetn_sync) begin
+      ctrl_q         <= 10'h100;
+      idle_timeout_q <= 8'h40;
+      mem_addr_q     <= '0;
+      mem_wdata_q    <= '0;
+    end else if (write_global) begin
+      case (write_address)
+        ADDR_CTRL:         ctrl_q         <= (ctrl_q & ~write_bits[9:0]) | (write_data[9:0] & write_bits[9:0]);
+        ADDR_IDLE_TIMEOUT: idle_timeout_q <= (idle_timeout_q & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
+        ADDR_MEM_ADDR:     mem_addr_q     <= (mem_addr_q & ~{write_bits[14:12], write_bits[8:0]}) | ({write_data[14:12], write_data[8:0]} & {write_bits[14:12], write_bits[8:0]});
+        ADDR_MEM_WDATA:    mem_wdata_q    <= (mem_wdata_q & ~write_bits) | (write_data & write_bits);
+        default:           ;
+      endcase
+    end
+  end
+
+  assign ctrl         = {22'd0, ctrl_q};
+  assign idle_timeout = idle_timeout_q;
+
+  // CHANNEL REGISTERS
+  logic [7:0][14:0] channel_ctrl_q;
+  logic [7:0][11:0] channel_step_q;
+  logic [7:0][17:0] channel_loop_q;
+  logic [7:0][7:0]  channel_txoff_q;
+  logic [7:0][15:0] channel_ffinit_q;
+
+  always_ff @(posedge aclk or negedge aresetn_sync) begin
+    if (!aresetn_sync) begin
+      for (int channel = 0; channel < 8; channel++) begin
+        channel_ctrl_q[channel]   <= '0;
+        channel_step_q[channel]   <= 12'h448;
+        channel_loop_q[channel]   <= '0;
+        channel_txoff_q[channel]  <= '0;
+        channel_ffinit_q[channel] <= 16'h4000;
+      end
+    end else if (write_channel_block) begin
+      case (write_offset)
+        OFFSET_CTRL:   channel_ctrl_q[write_channel]   <= (channel_ctrl_q[write_channel] & ~write_bits[14:0]) | (write_data[14:0] & write_bits[14:0]);
+        OFFSET_STEP:   channel_step_q[write_channel]   <= (channel_step_q[write_channel] & ~write_bits[11:0]) | (write_data[11:0] & write_bits[11:0]);
+        OFFSET_LOOP:   channel_loop_q[write_channel]   <= (channel_loop_q[write_channel] & ~write_bits[17:0]) | (write_data[17:0] & write_bits[17:0]);
+        OFFSET_TXOFF:  channel_txoff_q[write_channel]  <= (channel_txoff_q[write_channel] & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
+        OFFSET_FFINIT: channel_ffinit_q[write_channel] <= (channel_ffinit_q[write_channel] & ~write_bits[15:0]) | (write_data[15:0] & write_bits[15:0]);
+        default:       ;
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int channel = 0; channel < 8; channel++) begin
+      ch_ctrl[32*channel +: 32]   = {17'd0, channel_ctrl_q[channel]};
+      ch_step[32*channel +: 32]   = {20'd0, channel_step_q[channel]};
+      ch_loop[32*channel +: 32]   = {14'd0, channel_loop_q[channel]};
+      ch_txoff[32*channel +: 32]  = {24'd0, channel_txoff_q[channel]};
+      ch_ffinit[32*channel +: 32] = {16'd0, channel_ffinit_q[channel]};
+    end
+  end
+
+  // CLEAR REQUESTS
+  // Each W1C or write-clear leaves a one-cycle aclk pulse, which the clk side
+  // turns into a one-cycle clear.
+  localparam int CLEAR_SMP_FLAG  = 0;
+  localparam int CLEAR_DEC_FLAG  = 1;
+  localparam int CLEAR_SMP_DROPS = 2;
+  localparam int CLEAR_DEC_DROPS = 3;
+  localparam int CLEAR_PASS_MAX  = 4;
+
+  logic [4:0] clear_request_q;
+
+  always_ff @(posedge aclk or negedge aresetn_sync) begin
+    if (!aresetn_sync) begin
+      clear_request_q <= '0;
+    end else begin
+      clear_request_q[CLEAR_SMP_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[0];
+      clear_request_q[CLEAR_DEC_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[1];
+      clear_request_q[CLEAR_SMP_DROPS] <= write_global & (write_address == ADDR_SMP_DROPS);
+      clear_request_q[CLEAR_DEC_DROPS] <= write_global & (write_address == ADDR_DEC_DROPS);
+      clear_request_q[CLEAR_PASS_MAX]  <= write_global & (write_address == ADDR_PASS_MAX);
+    end
+  end
+
+  // CORE-SIDE COUNTERS
+  // Flags and counters run on clk and the core reset, because a one-cycle clk
+  // event can fall between two aclk edges. The AXI reset leaves them alone.
+  // An event in the cycle of a clear is counted after it.
+  logic [4:0]  clear_seen_q;
+  logic [4:0]  clear_now;
+  logic        smp_overflow_q;
+  logic        dec_drop_q;
+  logic [15:0] smp_drops_q;
+  logic [15:0] dec_drops_q;
+  logic [7:0]  pass_max_q;
+
+  assign clear_now = clear_request_q & ~clear_seen_q;
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      clear_seen_q   <= '0;
+      smp_overflow_q <= 1'b0;
+      dec_drop_q     <= 1'b0;
+      smp_drops_q    <= '0;
+      dec_drops_q    <= '0;
+      pass_max_q     <= '0;
+    end else begin
+      clear_seen_q <= clear_request_q;
+
+      if (clear_now[CLEAR_SMP_FLAG]) begin
+        smp_overflow_q <= smp_overflow_event;
+      end else if (smp_overflow_event) begin
+        smp_overflow_q <= 1'b1;
+      end
+
+      if (clear_now[CLEAR_DEC_FLAG]) begin
+        dec_drop_q <= dec_drop_event;
+      end else if (dec_drop_event) begin
+        dec_drop_q <= 1'b1;
+      end
+
+      if (clear_now[CLEAR_SMP_DROPS]) begin
+        smp_drops_q <= {15'd0, smp_overflow_event};
+      end else if (smp_overflow_event && smp_drops_q != 16'hFFFF) begin
+        smp_drops_q <= smp_drops_q + 16'd1;
+      end
+
+      if (clear_now[CLEAR_DEC_DROPS]) begin
+        dec_drops_q <= {15'd0, dec_drop_event};
+      end else if (dec_drop_event && dec_drops_q != 16'hFFFF) begin
+        dec_drops_q <= dec_drops_q + 16'd1;
+      end
+
+      if (clear_now[CLEAR_PASS_MAX]) begin
+        pass_max_q <= pass_cycles_valid ? pass_cycles : 8'd0;
+      end else if (pass_cycles_valid && pass_cycles > pass_max_q) begin
+        pass_max_q <= pass_cycles;
+      end
+    end
+  end
+
+  // MEMORY WINDOW
+  // mem_req stays high until mem_ack is seen, and the core drops mem_ack
+  // once mem_req is low. The request copies are cleared by the core reset,
+  // not by the AXI reset, so an AXI reset never moves an access in flight.
+  logic        request_q;
+  logic        dropped_q;
+  logic [31:0] window_rdata_q;
+  logic        request_write_q;
+  logic [11:0] request_addr_q;
+  logic [31:0] request_wdata_q;
+
+  logic        core_reset;
+  logic        window_busy;
+  logic        command_go;
+  logic        go_accepted;
+  logic        go_dropped;
+  logic        go_issue;
+  logic        request_done;
+
+  assign core_reset   = ~rst_n_sync;
+  assign window_busy  = request_q | mem_ack;
+  assign command_go   = write_global & (write_address == ADDR_MEM_CMD) & write_strobes[0] & write_data[0];
+  assign go_accepted  = command_go & ~window_busy;
+  assign go_dropped   = go_accepted & core_reset;
+  assign go_issue     = go_accepted & ~core_reset;
+  assign request_done = request_q & mem_ack;
+
+  always_ff @(posedge aclk or negedge aresetn_sync) begin
+    if (!aresetn_sync) begin
+      request_q      <= 1'b0;
+      dropped_q      <= 1'b0;
+      window_rdata_q <= '0;
+    end else begin
+      if (go_issue) begin
+        request_q <= 1'b1;
+      end else if (request_done || (request_q && core_reset)) begin
+        request_q <= 1'b0;
+      end
+
+      if (go_accepted) begin
+        dropped_q <= go_dropped;
+      end else if (request_q && !mem_ack && core_reset) begin
+        dropped_q <= 1'b1;
+      end
+
+      if (request_done && !request_write_q) begin
+        window_rdata_q <= mem_rdata;
+      end
+    end
+  end
+
+  always_ff @(posedge aclk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      request_write_q <= 1'b0;
+      request_addr_q  <= '0;
+      request_wdata_q <= '0;
+    end else if (go_issue) begin
+      request_write_q <= write_data[1];
+      request_addr_q  <= mem_addr_q;
+      request_wdata_q <= mem_wdata_q;
+    end
+  end
+
+  assign mem_req   = request_q;
+  assign mem_write = request_write_q;
+  assign mem_addr  = {request_addr_q[11:9], 3'd0, request_addr_q[8:0]};
+  assign mem_wdata = request_wdata_q;
+
+  // READ MUX
+  logic [2:0]  read_channel;
+  logic [31:0] channel_value;
+
+  assign read_channel = read_address[5:3];
+
+  always_comb begin
+    case (read_address[2:0])
+      OFFSET_CTRL:   channel_value = {17'd0, channel_ctrl_q[read_channel]};
+      OFFSET_STEP:   channel_value = {20'd0, channel_step_q[read_channel]};
+      OFFSET_LOOP:   channel_value = {14'd0, channel_loop_q[read_channel]};
+      OFFSET_TXOFF:  channel_value = {24'd0, channel_txoff_q[read_channel]};
+      OFFSET_FFINIT: channel_value = {16'd0, channel_ffinit_q[read_channel]};
+      OFFSET_STATUS: channel_value = ch_status[32*read_channel +: 32];
+      OFFSET_MSE:    channel_value = ch_mse[32*read_channel +: 32];
+      OFFSET_COUNT:  channel_value = ch_count[32*read_channel +: 32];
+    endcase
+  end
+
+  always_comb begin
+    read_value = '0;
+    if (read_address[9:6] == 4'h1) begin
+      read_value = channel_value;
+    end else begin
+      case (read_address)
+        ADDR_ID:           read_value = ID_VALUE;
+        ADDR_CONFIG:       read_value = CONFIG_VALUE;
+        ADDR_CTRL:         read_value = {22'd0, ctrl_q};
+        ADDR_IDLE_TIMEOUT: read_value = {24'd0, idle_timeout_q};
+        ADDR_STATUS:       read_value = {8'd0, burst_active, ctx_valid, core_reset, retrain_ch, 1'b0, retrain_busy, dec_drop_q, smp_overflow_q};
+        ADDR_SMP_DROPS:    read_value = {16'd0, smp_drops_q};
+        ADDR_DEC_DROPS:    read_value = {16'd0, dec_drops_q};
+        ADDR_PASS_MAX:     read_value = {24'd0, pass_max_q};
+        ADDR_LIVE_PASSES:  read_value = live_passes;
+        ADDR_RERUN_PASSES: read_value = rerun_passes;
+        ADDR_MEM_ADDR:     read_value = {17'd0, mem_addr_q[11:9], 3'd0, mem_addr_q[8:0]};
+        ADDR_MEM_WDATA:    read_value = mem_wdata_q;
+        ADDR_MEM_CMD:      read_value = {30'd0, dropped_q, window_busy};
+        ADDR_MEM_RDATA:    read_value = window_rdata_q;
+        default:           read_value = '0;
+      endcase
+    end
+  end
+
+endmodule
