@@ -32,9 +32,10 @@ A live pass does the following, in this order.
 1. The lanes form the echo replica from the 240 echo taps and the transmit
    ring, and the feedforward sum from the 16 feedforward taps and the
    feedforward history as it stood before the pass.
-2. If the newest history entry is a symbol centre and the burst has pushed at
-   least ``D + 1`` entries, the feedback sum is subtracted, the slicer decides
-   and the error is formed. The carrier loop is updated from the decision.
+2. If the previous pass of the channel pushed at least one entry, the newest
+   history entry is a symbol centre and the burst has pushed at least
+   ``D + 1`` entries, the feedback sum is subtracted, the slicer decides and
+   the error is formed. The carrier loop is updated from the decision.
 3. The residual (sample less replica) goes through the timing interpolator,
    which gives 0, 1 or 2 new entries. Each is derotated by the carrier phase
    and pushed into the history. A pushed centre updates the timing loop.
@@ -137,6 +138,20 @@ the target is the training symbol ``TRAIN[s]``, otherwise the decision. The
 error is ``e = sat16(target*256 - z)`` per rail. The fed-back symbol pushed
 into ``d`` is the target (the training symbol while training).
 
+A pass that follows a pass without output finds the same newest entry and
+does not decide again, which is why a decision needs an entry pushed by the
+previous pass (``A`` of context word 31). When a pass gives two outputs with
+the centre first, that centre is never the newest entry at the start of a
+pass, so its symbol gets no decision and is missing from the decision
+stream. This happens wherever the strobes cross an input sample, at 100 ppm
+about every 10,000 samples and more often while the timing loop jitters about
+such a crossing.
+
+Clearing the fed-back symbols sets their level indices to 0, so until six
+decisions have been pushed the feedback filter sees level -7 on both rails
+in the unused places. This costs no state. The first decisions of a burst
+carry that error, and they fall in the preamble.
+
 The newest feedback term, the subtraction and the slicer form one cycle in
 the RTL: the decision register drives a selection among precomputed
 multiples of ``b[1]`` (1, 3, 5 and 7 times), the sum of the other five terms
@@ -152,10 +167,10 @@ Training symbols
 generator ``x^9 + x^5 + 1``, started at all ones; each step computes
 ``fb = s[8] xor s[4]``, ``s = (s << 1 | fb) mod 512`` and emits ``fb``. Six
 steps make one symbol index, most significant bit first (``q`` bits before
-``i`` bits). For 16-QAM rail index ``v`` is used as ``2*(v >> 1) + 2``, and for
-QPSK as ``4*(v >> 2) + 3``, so that training symbols are points of the
-configured constellation. The far end sends ``TRAIN[0..N-1]`` as the first
-``N`` symbols of each burst.
+``i`` bits). For 16-QAM rail index ``v`` is used as ``(v >> 1) + 2`` (levels
+-3 to 3), and for QPSK as ``(v >> 2) + 3`` (levels -1 and 1), so that
+training symbols are points of the configured constellation. The far end
+sends ``TRAIN[0..N-1]`` as the first ``N`` symbols of each burst.
 
 Quarter-wave sine table
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,8 +251,8 @@ the energy of each filter's own regressor. For a filter with output shift
 ``S`` (echo 5, feedforward 14, feedback 4), step exponent ``MU`` (register),
 error ``e`` and regressor energy ``P``::
 
-    lg(v)  = position of the most significant one of v (v > 0)
-    lgP    = lg(P), or -1 when P = 0
+    lg(v)  = position of the most significant one of v, or -1 when v = 0
+    lgP    = lg(P)
     a      = clamp(lg(|e.r|) + S - MU - lgP, -16, 3)
     b      = clamp(lg(|e.i|) + S - MU - lgP, -16, 3)
     sr, si = sign of e.r, e.i (+1, -1, or 0 for a zero rail)
@@ -247,8 +262,9 @@ The error of the echo canceller is the residual ``r`` with ``P`` the sum of
 ``e`` with ``P`` the sum of ``H.r^2 + H.i^2`` over ``H[0..15]`` before the
 pass. The feedback filter uses ``-e`` with ``P`` the sum of
 ``d.r^2 + d.i^2`` over ``d[1..6]`` before the decision. Each lagged update
-keeps ``(sr, a, si, b)``, its validity and, for the feedforward filter, the
-number of entries pushed by the pass.
+keeps ``(sr, a, si, b)`` and its validity. Every pass also keeps the number
+of entries it pushed (``A``, 1 for a rerun). A lagged update that is not
+valid is stored as all zeros.
 
 A tap with coefficient ``w`` and lagged regressor ``x`` is updated as::
 
@@ -268,12 +284,20 @@ Dither sequence
 
 Each lane has a 16-bit generator ``x^16 + x^15 + x^13 + x^4 + 1``: the next
 state is ``(L << 1 | fb) mod 2^16`` with ``fb = L[15] xor L[14] xor L[12]
-xor L[3]``. At slot 0 of a pass it is loaded with
-``{p[8:0], lane[2:0], 4'b1011}`` and it steps once after every slot. ``p``
-is ``n`` for a live pass and the entry index for a rerun. The tap of slot
-``s`` uses the state after ``s`` steps. The feedback filter has its own
-generator, loaded with ``{p[8:0], 3'b111, 4'b1011}``, which serves ``b[1]``
-to ``b[6]`` in order, stepping after each.
+xor L[3]``. At slot 0 of a pass it holds the state that 16 steps give from
+the seed ``{p[8:0], lane[2:0], 4'b1011}`` (a fixed XOR network on the seed),
+and it steps once after every slot. ``p`` is ``n`` for a live pass and the
+entry index for a rerun. The tap of slot ``s`` uses the state after ``s``
+further steps. The feedback filter has its own generator, which starts from
+the state 16 steps after ``{p[8:0], 3'b111, 4'b1011}`` and serves ``b[1]`` to
+``b[6]`` in order, stepping after each.
+
+The 16 steps are needed because the seed's constant bits would otherwise
+stay in the low bits of the first slots: with the seed itself, the rounding
+of taps 0 to 7 is biased by up to half a coefficient step on every pass, and
+the echo canceller drifts away from the echo. After 16 steps every bit of the
+state depends on ``p``, so over the 512 values of ``p`` each bit is one half
+of the time and the mean rounding error is zero for every slot and shift.
 
 Lagged regressors
 ~~~~~~~~~~~~~~~~~
@@ -304,62 +328,75 @@ tap (``PASS_MAX``), and eight channels at 28 kbaud take
 8 x 56,000 x 72 = 32.3 M cycles per second, 40% of the engine.
 
 Live samples always go first. A rerun pass is issued only when no live sample
-is waiting at the moment the next pass is chosen (cycle 40 of the running
+is waiting at the moment the next pass is chosen (cycle 43 of the running
 pass, or at once when the engine is idle).
 
 Pipeline
 ~~~~~~~~
 
-Cycles are counted from the issue of slot 0 of a pass.
+Cycles are counted from the issue of slot 0 of a pass at the lanes. Each step
+works in the cycle given and registers its result at the end of it. The
+sequencer issues a pass 8 cycles before its slot 0, so that the transmit
+window can fill, and the pass reaches the lanes through the two bus
+registers.
 
 =====================  =========  =============================================
 step                   cycle      note
 =====================  =========  =============================================
-bank read address      s          slot ``s``, one register before the macro
-macro read             s + 1      data after the falling edge
-read data register     s + 2      registered at the macro
-multiply               s + 3
-accumulate             s + 4      last slot accumulates at 67
-lane sum, two stages   68, 69     two registers each way on every lane
-adder, residual        70, 71
-exponents              72
-exponent bus, two      73, 74     ready at the lanes at 75
-update add             s + 10     coefficient delayed through 8 registers
-write data register    s + 10
-macro write            s + 11     first write-back of a pass at cycle 11
+bank read request      s          slot ``s`` at the wrapper's input register
+macro read             s + 2      data after the falling edge, registered
+multiply               s + 3      each product in two halves
+complex sum            s + 4
+accumulate             s + 5      last slot accumulates at 68
+lane sum, two stages   69, 70     two registers each way on every lane
+tail                   71 to 111  lane sums at the tail in cycle 71
+echo lag at the tail   77         at the latest
+echo lag bus, two      78, 79     in the lane's lag register at 80
+dither add             s + 8      first step of the update
+shift                  s + 9
+increment              s + 10
+update add             s + 11     coefficient delayed through 8 registers
+write request          s + 12     from the lane's write data register
+macro write            s + 14     first write-back of a pass at cycle 14
 =====================  =========  =============================================
 
-When two passes of the same channel follow each other, the echo error of the
-first is ready at the lanes in cycle 75, and the first write-back of the
-second (its slot 0, issued at 72) adds its update in cycle 82. The update
-delay of 8 registers between read data and update add leaves 7 cycles of
-margin, so passes need no bubble. The feedforward error of a decision comes
-from the tail (below) by cycle 90, well before the feedforward slots of the
-next pass write back (cycle 72 + 70).
+When two passes of the same channel follow each other, the echo lag of the
+first leaves the tail by cycle 77 and is in the lanes' lag register in cycle
+80, the cycle in which slot 0 of the second pass (issued at 72) begins its
+update. The 8 registers between read data and update add hold the
+coefficient until then, so passes need no bubble. The tail must therefore
+deliver the echo lag no later than 6 cycles after the lane sums. The
+feedforward lag is written into the context by the end of the tail (cycle
+111 at the latest), well before the feedforward slots of the next pass take
+it in cycle 72 + 68.
 
 Tail and context swap
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tail (decision, interpolation, derotation, loops, exponents) of pass
-``k`` runs in cycles 68 to at most 111, while pass ``k + 1`` is in its slots.
-The working context registers hold the channel in the tail. Three register
-sets are used:
+``k`` takes the lane sums in cycle 71 and finishes by cycle 111, while pass
+``k + 1`` is in its slots. The swap of pass ``k + 1`` in its cycle 42 (cycle
+114) leaves two cycles of margin. Two context register sets are
+used:
 
-- *work*: the channel in the tail, and of the pass whose feedforward slots
-  come next,
-- *next*: loaded for the pass after,
-- *write-back*: a finished context on its way to the context memory.
+- *work*: the channel in the tail, and of the feedforward slots after the
+  swap,
+- *next*: the context of the pass chosen to follow.
 
-At cycle 40 of each pass the sets move: if the running pass has another
-channel than *work*, *work* goes to *write-back* and *next* to *work*. The
-context memory is then written from *write-back* in cycles 40 to 71, and
-*next* is loaded for the pass after in the same cycles, in word order 30, 31,
-0 to 29. When the next channel is the running one, nothing is loaded and the
-working registers are kept. When it is the channel in *write-back* (A, B, A),
-*next* is copied from *write-back* instead of read. A read and a write of one
-address therefore never fall in one cycle on any macro. A pass whose context
-must be read issues its first slot no earlier than 34 cycles after the read
-started.
+In cycle 42 of each pass the pass moves to the tail and, if it has another
+channel than *work*, *next* is copied into *work*. The tail has the
+descriptor and the context from cycle 43. The next pass is chosen from cycle
+43 on. Its context is read into *next* in word order 30, 31, 0 to 29, one
+word per cycle, or cleared for a channel's first pass. When its channel is
+the one in *work*, nothing is read and the working registers are kept.
+
+The tail writes every finished word into *work* and into the context memory
+in the same cycle, so the memory holds a channel's context once its tail is
+done. A channel that returns after one other pass (A, B, A) was last written
+by cycle 111 of its pass, which is cycle 39 of the pass in between, and its
+read starts no earlier than cycle 44 of that pass. A read and a write of one
+address therefore never fall in one cycle on any macro. An idle engine
+issues slot 0 of a chosen pass 9 cycles after the choice.
 
 Retraining
 ~~~~~~~~~~
@@ -378,17 +415,29 @@ capture memory at ``{c, i}`` as ``{tsym[5:0], q[12:0], i[12:0]}``, with
 entries per channel, so with decision delay ``D`` at most ``32 - D/2``
 training symbols take part in a rerun (28 at ``D = 8``).
 
+While each pass gives one output, entry ``i`` of a burst is input sample
+``i - 2`` of the burst, because the interpolator inputs are cleared at its
+start. Training symbol ``s`` is therefore labelled on the entry of sample
+``2s - 2``, and the far end's symbols line up with the labels when the
+centre of ``TRAIN[1]`` is the first sample of the burst. ``TRAIN[0]`` then
+falls on a cleared entry, and its decision is meaningless.
+
 When a burst ends and retraining is enabled for the channel, the channel
 joins the retraining queue (order of burst end). One channel retrains at a
 time. An *iteration* reruns the ``E = min(entries of the burst, 2N, 64)``
-captured entries, one rerun pass per entry, with the history, the fed-back
-symbols and the lagged feedforward and feedback updates cleared at its start.
-The rerun pass of entry ``e`` decides when ``e - 1 >= D`` and ``e - 1`` is
-even, with the training symbol of capture entry ``e - 1 - D`` as target,
-updates the feedforward and feedback taps as a live pass does, adds
-``(e.r^2 + e.i^2) >> 8`` to the iteration's MSE (saturating at 2^32 - 1), and
-then pushes entry ``e``. Reruns apply only the feedforward and feedback taps.
-The echo taps, both loops and the decision output are frozen.
+captured entries, one rerun pass per entry. Its start clears what a burst
+start clears except the interpolator inputs and ``c``: the history, the
+fed-back symbols, the lagged feedforward and feedback updates, ``entries``
+and ``m``, and the next entry is a centre. The rerun pass of entry ``e``
+decides when ``e - 1 >= D`` and ``e - 1`` is even (the live rule gives the
+same), with the training symbol of capture entry ``e - 1 - D`` as target,
+mapped to the constellation as for a live pass. It updates the feedforward
+and feedback taps as a live pass does, adds ``(e.r^2 + e.i^2) >> 8`` to the
+iteration's MSE (saturating at 2^32 - 1), and then pushes entry ``e``,
+counting it in ``entries``, ``m`` and ``next_centre`` as a live push. Reruns
+apply only the feedforward and feedback taps. The echo taps and the echo lag,
+both loops (``theta``, ``f``, ``ti``, ``c``), the interpolator inputs, ``n``
+and the decision output are frozen.
 
 After each iteration ``i >= 2`` the MSE is compared with the previous one,
 as in section 2.3 of the same paper. Retraining stops as converged when
@@ -396,7 +445,8 @@ as in section 2.3 of the same paper. Retraining stops as converged when
 ``(m >> 4) + (m >> 5)``, ``m >> 4`` and ``m >> 5`` (9.375, 6.25 and
 3.125%, register choice), or at the iteration limit (1 to 63). A new burst
 on the channel ends its retraining at the next pass boundary (aborted). A
-burst with fewer than ``D + 2`` entries is not rerun.
+burst whose ``E`` is below ``D + 2`` is not rerun (skipped), since no rerun
+pass of it could decide.
 
 Responses to a new burst do not depend on the engine load. Retraining does:
 only its end result is load-independent, and only when it finishes before the
@@ -426,12 +476,18 @@ Transmit window
 ~~~~~~~~~~~~~~~
 
 A slot needs the symbols of positions ``n - 4s - 4`` to ``n - 4s``
-(current and lagged), that is three consecutive symbols at most. The reader
-keeps a window of 12 symbols in registers, fetches one ring word ahead every
-other cycle on average, and shifts the window by two symbols per slot. It
-starts filling 6 cycles before slot 0 with the word holding the newest
-symbol, so every lane gets its symbol in every cycle whatever the alignment
-of the ring pointer.
+(current and lagged), that is the three ring slots ``r - 2s`` to
+``r - 2s - 2``, where ``r`` holds the newest. The reader fetches the word
+holding ``r`` in cycle -6 and the words below it every other cycle after
+that, keeps the last two words (eight symbols) in registers and selects the
+three symbols of slot ``s`` in cycle ``s``, so every lane gets its symbol in
+every cycle whatever the alignment of the ring pointer. Unwritten slots are
+judged by the channel's transmit count at the start of the pass.
+
+A transmit write to the word that the reader fetches in the same cycle is
+held back in a queue of four entries, so a macro row is never read and
+written in one cycle. This only happens when the transmit copy leads the
+pass by less than a word.
 
 Context word map
 ~~~~~~~~~~~~~~~~
@@ -441,7 +497,7 @@ interpolator, 7 decisions, phase, frequency, timing, two lagged words and the
 counts). The map below packs the decisions into the spare bits of history
 words, keeps the MSE and iteration count of the retraining channel in the
 sequencer, recomputes the energies in the pass and packs the lagged words,
-which leaves 102 spare bits and no spare word.
+which leaves 94 spare bits and no spare word.
 
 ======  =====================================================================
 word    contents
@@ -458,8 +514,9 @@ word    contents
 ======  =====================================================================
 
 A lag field is ``{valid, sr[1:0], a[4:0], si[1:0], b[4:0]}`` with a sign
-coded 00 zero, 01 plus, 11 minus, and ``A`` is the number of entries that the
-pass of the feedforward lag pushed. ``entries`` counts the
+coded 00 zero, 01 plus, 11 minus, and all zeros when not valid. ``A`` is the
+number of entries that the pass pushed. ``n`` is the channel's sample count
+including the pass, that is the ``n`` of its next pass. ``entries`` counts the
 entries pushed since the burst start and stops at 127; ``m`` counts the
 pushed centres and stops at 63.
 
@@ -497,9 +554,10 @@ rst_n      clears the engine, the context-valid flags, the retraining queue,
            the decision FIFO, the counters and both sides of the sample FIFO;
            the register values are kept; the decision port shows no valid
            and the memory window drops a request made during it
-aresetn    returns the AXI interface and every register to its reset value;
-           the engine goes on with the reset values (all channels disabled,
-           so samples are dropped without a pass)
+aresetn    returns the AXI interface and every read-write register to its
+           reset value; the engine goes on with the reset values (all
+           channels disabled, so samples are dropped without a pass); status
+           flags and counters belong to the core side and are kept
 srst_n     clears both sides of the sample FIFO; the engine finishes the pass
            it has and then sees an empty FIFO
 =========  ================================================================
@@ -604,26 +662,42 @@ channel's samples, transmit symbols and registers, and on retraining only
 once it has finished. The testbench in ``tb/`` drives the ports from these
 files, checks every decision against them and prints ``BENCH PASS``.
 
-A case is a folder with two files, read in order. ``stim.txt`` holds one
-action a line (numbers in hexadecimal unless marked)::
+A case is a folder with two files, read in order. Numbers in both are
+hexadecimal without a prefix unless marked. ``stim.txt`` holds one action a
+line::
 
     W addr data            AXI write
     R addr data mask       AXI read, compare under the mask
     T ch sym               transmit symbol on the next clk edge
     S ch i q gap           sample (i and q decimal), then gap sclk cycles
     I cycles               wait this many clk cycles (decimal)
-    F                      wait until the FIFO is empty and no pass or
-                           retraining is in flight (timeout 2,000,000 cycles)
+    F                      wait until the FIFO is empty, no pass runs and
+                           the retraining queue is empty with none running
+                           (timeout 2,000,000 cycles)
     X name                 a step that the testbench carries out itself
-                           (a reset, a scan shift), named in the case list
 
-``expect.txt`` holds the decisions, one a line, ``D ch sym quality`` (sym in
-hexadecimal, quality decimal), in the order the channel produced them, and
-after them the memory words that must hold at the end, ``M mem addr data``,
-read through the memory window with the engine idle. A line
-``P ch count`` says that the first ``count`` decisions of the channel are
-checked as a prefix only (used around resets, where how far a channel got
-depends on timing).
+==============  ===============================================================
+X name          step
+==============  ===============================================================
+core_reset      ``rst_n`` low for 20 clk cycles, then a read of ``STATUS`` in
+                the first cycle after the core side leaves reset
+axi_reset       ``aresetn`` low for 20 aclk cycles, then a read of ``ID`` from
+                the third aclk edge after release
+smp_reset       ``srst_n`` low for 20 sclk cycles
+scan_shift      ``scan_en`` = ``test_mode`` = 1 for 300 clk cycles with random
+                ``scan_in``, then both 0, then a pulse on ``rst_n``
+==============  ===============================================================
+
+``expect.txt`` holds the decisions, one a line, ``D ch sym quality`` (quality
+decimal), grouped by channel and in the order the channel produced them. The
+testbench compares each channel's decisions in order and not how channels
+interleave. After them come the memory words that must hold at the end,
+``M mem addr data``, read through the memory window with the engine idle. A
+line ``P ch count``, placed before the decisions, says that the channel's
+``count`` listed decisions are checked as a prefix only: the channel may give
+fewer (it was reset in mid-traffic) or more (its taps became unknown, after a
+retraining was aborted), and only its first ``count`` decisions are
+compared. Such a channel gets no later traffic that is checked.
 
 The runs are:
 

@@ -1,0 +1,583 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+from channel import Link, TX_LEAD
+from rxeq_model import (CHANNELS, CH_COUNT, CH_CTRL, CH_FFINIT, CH_LOOP, CH_MSE, CH_STATUS, CH_STEP, CH_TXOFF,
+                        REG_CTRL, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES, REG_MEM_ADDR, REG_MEM_CMD,
+                        REG_MEM_WDATA, REG_RERUN_PASSES, REG_SMP_DROPS, REG_STATUS, TICK_CYCLES, BURST_MARGIN, Rxeq, channel_register, port_levels)
+
+
+REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASE_DIR = os.path.join(REPOSITORY, "tests", "cases")
+
+FULL_LOAD_GAP = 23       # sclk cycles, just above one pass of 72 engine cycles
+RATED_GAP = 55           # eight channels at 28 kbaud
+
+# loop gains per constellation: (CKP, CKI, TKP, TKI)
+LOOP_GAINS = {0: (1, 0, 6, 10), 1: (3, 2, 8, 12), 2: (5, 4, 10, 14)}
+AMPLITUDE = {0: 256.0, 1: 256.0, 2: 200.0}
+
+# The echo taps adapt on a residual that holds the whole far-end signal, so their gradient noise
+# is about 2^-MU_ECHO of it. 64-QAM needs the smaller step.
+MU_ECHO = {0: 8, 1: 8, 2: 9}
+
+
+def ff_init_for(amplitude):
+    return min(int(round(16384 * 256.0 / amplitude)), 0x7FFF)
+
+
+# SOURCES
+
+class FullScale:
+    def __init__(self, seed, tx_offset=4):
+        self.rng = np.random.default_rng(seed)
+        self.tx_offset = tx_offset
+        self.sent = 0
+        self.tx = []
+        self.n = 0
+
+    def tx_symbol(self, k):
+        while len(self.tx) <= k:
+            self.tx += list(zip(self.rng.choice([-7, 7], 64).tolist(), self.rng.choice([-7, 7], 64).tolist()))
+        return self.tx[k]
+
+    def needed(self, n):
+        return n // 2 - self.tx_offset + TX_LEAD
+
+    def burst(self, count, train_len=32):
+        rails = self.rng.choice([-2048, 2047], size=(count, 2)).tolist()
+        first = self.n
+        self.n += count
+        return Stream(first, [tuple(pair) for pair in rails])
+
+
+class Stream:
+    def __init__(self, first, samples):
+        self.first = first
+        self.samples = samples
+        self.symbols = []
+
+    def __len__(self):
+        return len(self.samples)
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.steps = []
+        self.memory = []
+        self.sources = {}
+        self.idle_ticks = 0x40
+
+    def write(self, address, data):
+        self.steps.append(("W", address, data))
+
+    def read(self, address, mask=0xFFFFFFFF):
+        self.steps.append(("R", address, mask))
+
+    def wait(self, cycles):
+        self.steps.append(("I", int(cycles)))
+
+    def flush(self):
+        self.steps.append(("F",))
+
+    def special(self, name):
+        self.steps.append(("X", name))
+
+    def settle(self):
+        self.wait((self.idle_ticks + 2) * TICK_CYCLES + 2 * BURST_MARGIN)
+        self.flush()
+
+    def configure(self, channel, source=None, const=1, dhalf=4, train_len=32, retrain=False, cloop=True,
+                  tloop=True, mu_echo=None, mu_ff=4, mu_fb=4, gains=None, tx_offset=4, ff_init=0x4000,
+                  enable=True):
+        ckp, cki, tkp, tki = gains if gains is not None else LOOP_GAINS[min(const, 2)]
+        if mu_echo is None:
+            mu_echo = MU_ECHO[min(const, 2)]
+        if source is not None:
+            self.sources[channel] = source
+        self.write(channel_register(channel, CH_STEP), mu_echo | (mu_ff << 4) | (mu_fb << 8))
+        self.write(channel_register(channel, CH_LOOP), ckp | (cki << 4) | (tkp << 9) | (tki << 13))
+        self.write(channel_register(channel, CH_TXOFF), tx_offset)
+        self.write(channel_register(channel, CH_FFINIT), ff_init & 0xFFFF)
+        self.write(channel_register(channel, CH_CTRL), self.ctrl_word(enable, const, dhalf, train_len, retrain,
+                                                                      cloop, tloop))
+
+    @staticmethod
+    def ctrl_word(enable, const, dhalf, train_len, retrain, cloop, tloop):
+        return (int(enable) | (const << 1) | (dhalf << 3) | (train_len << 6) | (int(retrain) << 12)
+                | (int(cloop) << 13) | (int(tloop) << 14))
+
+    def control(self, enable=True, retrain=False, thresh=1, iter_limit=8, idle_ticks=None):
+        if idle_ticks is not None:
+            self.idle_ticks = idle_ticks
+            self.write(REG_IDLE_TIMEOUT, idle_ticks)
+        self.write(REG_CTRL, int(enable) | (int(retrain) << 1) | (thresh << 2) | (iter_limit << 4))
+
+    def source(self, channel, seed, const=1, **options):
+        options.setdefault("amplitude", AMPLITUDE[min(const, 2)])
+        link = Link(seed, const=const, **options)
+        self.sources[channel] = link
+        return link
+
+    # TRAFFIC
+
+    def play(self, events, gap):
+        for position, (channel, n, value) in enumerate(events):
+            source = self.sources[channel]
+            while source.sent <= source.needed(n):
+                self.steps.append(("T", channel, source.tx_symbol(source.sent)))
+                source.sent += 1
+            step_gap = gap(position) if callable(gap) else gap
+            self.steps.append(("S", channel, value[0], value[1], step_gap))
+
+    @staticmethod
+    def events(channel, stream):
+        return [(channel, stream.first + j, value) for j, value in enumerate(stream.samples)]
+
+    @staticmethod
+    def interleave(*lists):
+        merged = []
+        longest = max(len(items) for items in lists)
+        for index in range(longest):
+            for items in lists:
+                if index < len(items):
+                    merged.append(items[index])
+        return merged
+
+    def bursts(self, counts, train_len=32):
+        return {channel: self.sources[channel].burst(count, train_len) for channel, count in counts.items()}
+
+    # CHECKS
+
+    def status_reads(self, channels, retrained=()):
+        self.read(REG_STATUS, 0x00FFFF85)
+        for channel in channels:
+            self.read(channel_register(channel, CH_COUNT))
+            if channel in retrained:
+                self.read(channel_register(channel, CH_STATUS), 0x3F7F)
+                self.read(channel_register(channel, CH_MSE))
+
+    def coefficients(self, *channels):
+        self.memory += [("coef", channel) for channel in channels]
+
+    def contexts(self, *channels):
+        self.memory += [("context", channel) for channel in channels]
+
+    def captures(self, *channels):
+        self.memory += [("capture", channel) for channel in channels]
+
+
+# RUNS
+
+def case_init():
+    case = Case("init")
+    consts = [0, 1, 2, 1, 0, 2, 1, 2]
+    for channel, const in enumerate(consts):
+        case.source(channel, 100 + channel, const=const, snr_db=30, echo=0.1)
+        case.configure(channel, const=const, dhalf=2 + channel % 3, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=False, idle_ticks=0x40)
+    first = case.bursts({channel: 1 for channel in range(CHANNELS)})
+    case.play(case.interleave(*[case.events(c, first[c]) for c in range(CHANNELS)]), 30)
+    case.wait(3000)
+
+    case.special("scan_shift")
+    case.special("axi_reset")
+    case.special("smp_reset")
+    case.read(REG_ID)
+    for channel, const in enumerate(consts):
+        case.source(channel, 200 + channel, const=const, snr_db=30, echo=0.1)
+        case.configure(channel, const=const, dhalf=2 + channel % 3, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=False, idle_ticks=0x40)
+    traffic = case.bursts({channel: 60 for channel in range(CHANNELS)})
+    case.play(case.interleave(*[case.events(c, traffic[c]) for c in range(CHANNELS)]), 30)
+    case.settle()
+    case.status_reads(range(CHANNELS))
+    case.coefficients(*range(CHANNELS))
+    case.contexts(*range(CHANNELS - 1))
+    return case
+
+
+def case_workload(samples=160):
+    case = Case("workload")
+    consts = [2, 1, 0, 2, 1, 2, 0, 1]
+    for channel, const in enumerate(consts):
+        case.source(channel, 300 + channel, const=const, snr_db=32, echo=0.1, tx_const=channel % 3,
+                    tx_offset=3 + channel)
+        case.configure(channel, const=const, dhalf=(3, 4, 2, 4, 3, 4, 1, 2)[channel], retrain=True,
+                       tx_offset=3 + channel, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=True, thresh=1, iter_limit=3, idle_ticks=10)
+    traffic = case.bursts({channel: samples for channel in range(CHANNELS)})
+    case.play(case.interleave(*[case.events(c, traffic[c]) for c in range(CHANNELS)]), RATED_GAP)
+    case.settle()
+    case.read(REG_SMP_DROPS, 0xFFFF)
+    case.read(REG_LIVE_PASSES)
+    case.read(REG_RERUN_PASSES)
+    case.status_reads(range(CHANNELS), retrained=range(CHANNELS))
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core")
+    for channel in range(CHANNELS):
+        const = (1, 2, 0, 1)[channel % 4]
+        case.source(channel, 400 + channel, const=const, snr_db=30, echo=0.1)
+        case.configure(channel, const=const, dhalf=2 + channel % 3, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=False, idle_ticks=0x40)
+    before = case.bursts({channel: 70 for channel in range(4)})
+    case.play(case.interleave(*[case.events(c, before[c]) for c in range(4)]), FULL_LOAD_GAP)
+    case.special("core_reset")
+    after = case.bursts({channel: 80 for channel in range(4, CHANNELS)})
+    case.play(case.interleave(*[case.events(c, after[c]) for c in range(4, CHANNELS)]), 30)
+    case.settle()
+    case.status_reads(range(4, CHANNELS))
+    case.coefficients(*range(4, CHANNELS))
+    case.contexts(4, 5, 6)
+    return case
+
+
+def case_reset_axi():
+    case = Case("reset_axi")
+    for channel in range(4):
+        const = (1, 2, 0, 1)[channel]
+        case.source(channel, 500 + channel, const=const, snr_db=30, echo=0.1)
+        case.configure(channel, const=const, dhalf=2 + channel % 3, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=False, idle_ticks=0x40)
+    before = case.bursts({channel: 70 for channel in range(4)})
+    case.play(case.interleave(*[case.events(c, before[c]) for c in range(4)]), FULL_LOAD_GAP)
+    case.special("axi_reset")
+    for channel in range(4, CHANNELS):
+        const = (2, 1, 0, 2)[channel - 4]
+        case.source(channel, 500 + channel, const=const, snr_db=30, echo=0.1)
+        case.configure(channel, const=const, dhalf=2 + channel % 3, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=False, idle_ticks=0x40)
+    after = case.bursts({channel: 80 for channel in range(4, CHANNELS)})
+    case.play(case.interleave(*[case.events(c, after[c]) for c in range(4, CHANNELS)]), 30)
+    case.settle()
+    case.status_reads(range(4, CHANNELS))
+    case.coefficients(*range(4, CHANNELS))
+    return case
+
+
+def case_reset_smp():
+    case = Case("reset_smp")
+    for channel in range(4):
+        const = (2, 1, 1, 0)[channel]
+        case.source(channel, 600 + channel, const=const, snr_db=30, echo=0.1)
+        case.configure(channel, const=const, dhalf=3, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=False, idle_ticks=0x40)
+    before = case.bursts({0: 60, 1: 60})
+    events = case.interleave(case.events(0, before[0]), case.events(1, before[1]))
+    case.play(events, lambda position: 1 if position >= len(events) - 10 else 40)
+    case.special("smp_reset")
+    after = case.bursts({2: 100, 3: 100})
+    case.play(case.interleave(case.events(2, after[2]), case.events(3, after[3])), 30)
+    case.settle()
+    case.status_reads((2, 3))
+    case.coefficients(2, 3)
+    case.contexts(2)
+    return case
+
+
+def case_same_channel():
+    case = Case("same_channel")
+    case.source(0, 700, const=1, snr_db=30, echo=0.1)
+    case.configure(0, const=1, dhalf=2, retrain=True)
+    case.source(1, 701, const=0, snr_db=25)
+    case.configure(1, const=0, dhalf=2)
+    case.source(2, 702, const=1, snr_db=30)
+    case.configure(2, const=1, dhalf=3)
+    case.source(3, 703, const=2, snr_db=34, echo=0.15)
+    case.configure(3, const=2, dhalf=4, retrain=True, ff_init=ff_init_for(AMPLITUDE[2]))
+    case.control(retrain=True, thresh=2, iter_limit=6, idle_ticks=8)
+
+    queued = case.bursts({0: 120})
+    case.play(case.events(0, queued[0]), lambda position: 300 if position % 4 == 3 else 1)
+    case.settle()
+    case.status_reads((0,), retrained=(0,))
+
+    second = case.bursts({0: 60, 1: 100, 2: 100})
+    alternating = case.interleave(case.events(1, second[1]), case.events(2, second[2]))
+    mixed = []
+    ch0 = case.events(0, second[0])
+    for index, event in enumerate(alternating):
+        mixed.append(event)
+        if index % 3 == 2 and ch0:
+            mixed.append(ch0.pop(0))
+    mixed += ch0
+    case.play(mixed, FULL_LOAD_GAP)
+    case.settle()
+    case.status_reads((0, 1, 2), retrained=(0,))
+
+    third = case.bursts({3: 100})
+    case.play(case.events(3, third[3]), FULL_LOAD_GAP)
+    case.wait((case.idle_ticks + 1) * TICK_CYCLES + 3 * BURST_MARGIN)
+    case.steps.append(("allow_abort", 3))
+    interrupt = case.bursts({3: 40})
+    events = case.events(3, interrupt[3])
+    case.play(events[:8], FULL_LOAD_GAP)
+    case.wait(300)
+    case.read(channel_register(3, CH_STATUS), 0x27)
+    case.write(channel_register(3, CH_CTRL), case.ctrl_word(True, 2, 4, 32, False, True, True))
+    case.play(events[8:], FULL_LOAD_GAP)
+    case.settle()
+    case.read(channel_register(3, CH_STATUS), 0x7E)
+    case.coefficients(0, 1, 2)
+    return case
+
+
+def load_case(name, gap):
+    case = Case(name)
+    case.source(0, 800, const=1, snr_db=30, echo=0.15)
+    case.configure(0, const=1, dhalf=2, retrain=True)
+    case.source(1, 801, const=2, snr_db=34, echo=0.15, tx_offset=6)
+    case.configure(1, const=2, dhalf=4, retrain=True, tx_offset=6, ff_init=ff_init_for(AMPLITUDE[2]))
+    case.control(retrain=True, thresh=1, iter_limit=4, idle_ticks=12)
+    first = case.bursts({0: 100, 1: 240})
+    case.play(case.interleave(case.events(0, first[0]), case.events(1, first[1])), gap)
+    case.settle()
+    second = case.bursts({0: 80, 1: 80})
+    case.play(case.interleave(case.events(0, second[0]), case.events(1, second[1])), gap)
+    case.settle()
+    case.status_reads((0, 1), retrained=(0, 1))
+    case.coefficients(0, 1)
+    return case
+
+
+def case_load_low():
+    return load_case("load_low", 100)
+
+
+def case_load_full():
+    return load_case("load_full", FULL_LOAD_GAP)
+
+
+def case_precursor():
+    case = Case("precursor")
+    amplitude = 150.0
+    case.source(0, 900, const=2, amplitude=amplitude, paths=((-1.0, 0.25), (0.0, 1.0)), snr_db=36)
+    case.configure(0, const=2, dhalf=4, retrain=True, ff_init=ff_init_for(amplitude))
+    case.control(retrain=True, thresh=2, iter_limit=12, idle_ticks=8)
+    first = case.bursts({0: 64})
+    case.play(case.events(0, first[0]), 30)
+    case.settle()
+    second = case.bursts({0: 240})
+    case.play(case.events(0, second[0]), 30)
+    case.settle()
+    case.status_reads((0,), retrained=(0,))
+    case.coefficients(0)
+    return case
+
+
+def case_ppm():
+    case = Case("ppm")
+    case.source(0, 1000, const=1, ppm=100.0, timing=0.04, snr_db=30)
+    case.configure(0, const=1, dhalf=2)
+    case.source(1, 1001, const=1, ppm=-100.0, timing=-0.03, snr_db=30)
+    case.configure(1, const=1, dhalf=2)
+    case.control(retrain=False, idle_ticks=0x40)
+    traffic = case.bursts({0: 500, 1: 500})
+    case.play(case.interleave(case.events(0, traffic[0]), case.events(1, traffic[1])), 30)
+    case.settle()
+    case.status_reads((0, 1))
+    case.coefficients(0, 1)
+    return case
+
+
+def case_echo():
+    case = Case("echo")
+    case.source(0, 1100, const=1, amplitude=160.0, echo=1.0, tx_const=1, snr_db=40)
+    case.configure(0, const=1, dhalf=2, mu_echo=4, ff_init=ff_init_for(160.0))
+    case.source(1, 1101, const=0, amplitude=180.0, echo=1.0, tx_const=2, tx_offset=12, snr_db=30)
+    case.configure(1, const=0, dhalf=3, mu_echo=6, tx_offset=12, ff_init=ff_init_for(180.0))
+    case.control(retrain=False, idle_ticks=0x40)
+    traffic = case.bursts({0: 500, 1: 500})
+    case.play(case.interleave(case.events(0, traffic[0]), case.events(1, traffic[1])), 30)
+    case.settle()
+    case.status_reads((0, 1))
+    case.coefficients(0, 1)
+    return case
+
+
+def case_fullscale():
+    case = Case("fullscale")
+    case.sources[0] = FullScale(1200)
+    case.configure(0, const=2, dhalf=4, retrain=True, cloop=False, tloop=True, mu_echo=0, mu_ff=0, mu_fb=0,
+                   gains=(0, 0, 0, 0), ff_init=0x7FFF)
+    case.source(1, 1201, const=0, snr_db=25)
+    case.configure(1, const=0, dhalf=2, retrain=True)
+    case.source(2, 1202, const=2, snr_db=34, echo=0.2)
+    case.configure(2, const=2, dhalf=4, ff_init=ff_init_for(AMPLITUDE[2]))
+    case.source(3, 1203, const=1, snr_db=30)
+    case.configure(3, const=1, dhalf=3)
+    case.control(retrain=True, thresh=2, iter_limit=3, idle_ticks=10)
+
+    opening = case.bursts({0: 1, 1: 1, 2: 1})
+    case.play([case.events(c, opening[c])[0] for c in (0, 1, 2)], FULL_LOAD_GAP)
+    case.wait(400)
+    case.write(channel_register(0, CH_CTRL), case.ctrl_word(False, 2, 4, 32, True, False, True))
+    case.steps.append(("context_write", 0, 28, lambda word: (word & ~0xFFFFFF) | (1 << 21)))
+    for lane, slot, word in ((0, 0, 0x7FFF8000), (1, 0, 0x80007FFF), (2, 1, 0x7FFF7FFF), (3, 63, 0x80008000)):
+        case.write(REG_MEM_ADDR, (lane << 12) | slot)
+        case.write(REG_MEM_WDATA, word)
+        case.write(REG_MEM_CMD, 3)
+    case.write(channel_register(0, CH_CTRL), case.ctrl_word(True, 2, 4, 32, True, False, True))
+
+    traffic = case.bursts({0: 119, 1: 119, 2: 119, 3: 120})
+    case.play(case.interleave(*[case.events(c, traffic[c]) for c in range(4)]), FULL_LOAD_GAP)
+    case.settle()
+    last = case.bursts({3: 1})
+    case.play(case.events(3, last[3]), FULL_LOAD_GAP)
+    case.settle()
+    case.status_reads(range(4), retrained=(0, 1))
+    case.coefficients(0, 1, 2, 3)
+    case.contexts(0, 1, 2)
+    case.captures(0, 1)
+    return case
+
+
+# STUDIES
+
+def drive(model, channel, source, count, train_len=32, gap=30):
+    stream = source.burst(count, train_len)
+    case = Case("study")
+    case.sources[channel] = source
+    case.play(case.events(channel, stream), gap)
+    first = len(model.decisions[channel])
+    records = []
+    for step in case.steps:
+        model.apply(step)
+        if step[0] == "S":
+            records.append(model.last_record)
+    return stream, model.decisions[channel][first:], records
+
+
+def precursor_errors(dhalf, symbols=2000, seed=900):
+    amplitude = 150.0
+    source = Link(seed, const=2, amplitude=amplitude, paths=((-1.0, 0.25), (0.0, 1.0)), snr_db=40,
+                  transmit=False)
+    case = Case("study")
+    case.configure(0, const=2, dhalf=dhalf, retrain=True, ff_init=ff_init_for(amplitude))
+    case.control(retrain=True, thresh=2, iter_limit=32, idle_ticks=8)
+    model = Rxeq()
+    model.run(case.steps)
+    drive(model, 0, source, 64)
+    model.apply(("I", 4000))
+    model.apply(("F",))
+    iterations = model.channels[0].iterations
+    stream, decisions, _ = drive(model, 0, source, 2 * symbols)
+    wrong = [port_levels(symbol) != tuple(stream.symbols[k]) for k, (symbol, _) in enumerate(decisions)]
+    return dhalf, iterations, sum(wrong[:100]), len(wrong) - 100, sum(wrong[100:])
+
+
+def echo_reduction(mu_echo, rounding, count, seed=1100):
+    source = Link(seed, const=1, amplitude=160.0, echo=1.0, tx_const=1, snr_db=40)
+    case = Case("study")
+    case.configure(0, const=1, dhalf=2, mu_echo=mu_echo, ff_init=ff_init_for(160.0))
+    case.control(retrain=False, idle_ticks=0xFF)
+    model = Rxeq(rounding=rounding)
+    model.run(case.steps)
+    stream, _, records = drive(model, 0, source, count)
+    echo = stream.echo
+    replica = np.array([complex(record["E"][0] >> 5, record["E"][1] >> 5) for record in records])
+    reductions = []
+    for part in range(4):
+        window = slice(part * count // 4, (part + 1) * count // 4)
+        residual = np.mean(np.abs(echo[window] - replica[window]) ** 2)
+        reductions.append(10 * np.log10(np.mean(np.abs(echo[window]) ** 2) / residual))
+    return mu_echo, rounding, count, reductions
+
+
+def study(name, workers):
+    from multiprocessing import Pool
+    with Pool(workers) as pool:
+        if name == "precursor":
+            print("DHALF  iterations  errors in first 100  later decisions  later errors")
+            for dhalf, iterations, early, later, errors in pool.map(precursor_errors, (4, 0)):
+                print(f"{dhalf:5d}  {iterations:10d}  {early:19d}  {later:15d}  {errors:12d}")
+        else:
+            jobs = [(4, "dither", 40000), (4, "zero", 40000), (4, "floor", 40000),
+                    (6, "dither", 160000), (6, "zero", 160000), (8, "zero", 40000)]
+            print("MU_ECHO  rounding  samples  echo reduction in each quarter of the run (dB)")
+            for mu, rounding, count, reductions in pool.starmap(echo_reduction, jobs):
+                quarters = "  ".join(f"{value:6.1f}" for value in reductions)
+                print(f"{mu:7d}  {rounding:8s}  {count:7d}  {quarters}")
+
+
+CASES = {
+    "init": case_init,
+    "workload": case_workload,
+    "reset_core": case_reset_core,
+    "reset_axi": case_reset_axi,
+    "reset_smp": case_reset_smp,
+    "same_channel": case_same_channel,
+    "load_low": case_load_low,
+    "load_full": case_load_full,
+    "precursor": case_precursor,
+    "ppm": case_ppm,
+    "echo": case_echo,
+    "fullscale": case_fullscale,
+}
+
+
+# OUTPUT
+
+def generate(case, trace_dir=None):
+    trace = [] if trace_dir else None
+    model = Rxeq(trace=trace)
+    model.run(case.steps)
+    expect = model.expect_lines(case.memory)
+    folder = os.path.join(CASE_DIR, case.name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stim.txt"), "w") as handle:
+        handle.write("\n".join(model.stim) + "\n")
+    with open(os.path.join(folder, "expect.txt"), "w") as handle:
+        handle.write("\n".join(expect) + "\n")
+    if trace_dir:
+        os.makedirs(trace_dir, exist_ok=True)
+        with open(os.path.join(trace_dir, case.name + ".trace"), "w") as handle:
+            handle.write("\n".join(trace) + "\n")
+    return model, expect
+
+
+def summary(case, model):
+    samples = sum(1 for step in case.steps if step[0] == "S")
+    decisions = sum(len(items) for items in model.decisions)
+    outputs = [sum(counts[k] for counts in model.output_counts) for k in range(3)]
+    return (f"{case.name:13s} samples {samples:5d}  decisions {decisions:5d}  reruns {model.rerun_passes:5d}  "
+            f"passes with 0/2 outputs {outputs[0]}/{outputs[2]}  engine time {model.time / 1e3:7.1f} k cycles")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="runs to generate (all by default)")
+    parser.add_argument("--trace", metavar="DIR", help="also write a per-pass trace of each run into DIR")
+    parser.add_argument("--study", choices=("precursor", "echo"), help="run a model study instead of the runs")
+    parser.add_argument("--jobs", type=int, default=6, help="worker processes of a study")
+    arguments = parser.parse_args()
+    if arguments.study:
+        study(arguments.study, arguments.jobs)
+        return
+    names = arguments.names or list(CASES)
+    for name in names:
+        if name not in CASES:
+            sys.exit(f"unknown run {name}")
+    expects = {}
+    for name in names:
+        case = CASES[name]()
+        model, expect = generate(case, arguments.trace)
+        expects[name] = expect
+        print(summary(case, model))
+    if "load_low" in expects and "load_full" in expects and expects["load_low"] != expects["load_full"]:
+        sys.exit("load_low and load_full expect different results")
+
+
+if __name__ == "__main__":
+    main()

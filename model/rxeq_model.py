@@ -1,0 +1,1193 @@
+from tables import TRAIN, SIN, train_rail_index
+
+
+# SIZES
+
+LANES = 4
+ECHO_TAPS = 240
+FF_TAPS = 16
+FB_TAPS = 6
+HISTORY_ENTRIES = 18
+DECISIONS = 7
+CAPTURE_ENTRIES = 64
+RING_SLOTS = 256
+CHANNELS = 8
+CONTEXT_WORDS = 32
+SLOTS = (ECHO_TAPS + FF_TAPS) // LANES
+
+ECHO_SHIFT = 5
+FF_SHIFT = 14
+FB_SHIFT = 4
+
+MASK24 = (1 << 24) - 1
+MSE_MAX = (1 << 32) - 1
+
+
+# TESTBENCH TIME (clk cycles)
+
+CLK_PER_SCLK = 40.690 / 12.5
+PASS_CYCLES = 72
+TICK_CYCLES = 256
+FIFO_LATENCY = 16
+FIFO_DEPTH = 16
+BURST_MARGIN = 300
+STEP_CYCLES = {"W": 12, "R": 12, "T": 1}
+RESET_CYCLES = {"core_reset": 40, "axi_reset": 60, "smp_reset": 90, "scan_shift": 420}
+
+
+# REGISTER MAP
+
+ID_VALUE = 0x52584551
+CONFIG_VALUE = 0x704
+
+REG_ID = 0x000
+REG_CONFIG = 0x004
+REG_CTRL = 0x008
+REG_IDLE_TIMEOUT = 0x00C
+REG_STATUS = 0x010
+REG_SMP_DROPS = 0x014
+REG_DEC_DROPS = 0x018
+REG_PASS_MAX = 0x01C
+REG_LIVE_PASSES = 0x020
+REG_RERUN_PASSES = 0x024
+REG_MEM_ADDR = 0x030
+REG_MEM_WDATA = 0x034
+REG_MEM_CMD = 0x038
+REG_MEM_RDATA = 0x03C
+
+CHANNEL_BASE = 0x100
+CHANNEL_STRIDE = 0x20
+CH_CTRL = 0x00
+CH_STEP = 0x04
+CH_LOOP = 0x08
+CH_TXOFF = 0x0C
+CH_FFINIT = 0x10
+CH_STATUS = 0x14
+CH_MSE = 0x18
+CH_COUNT = 0x1C
+
+CHANNEL_WRITABLE = {CH_CTRL: 0x7FFF, CH_STEP: 0xFFF, CH_LOOP: 0x3FFFF, CH_TXOFF: 0xFF, CH_FFINIT: 0xFFFF}
+CHANNEL_RESET = {CH_CTRL: 0, CH_STEP: 0x448, CH_LOOP: 0, CH_TXOFF: 0, CH_FFINIT: 0x4000}
+
+MEM_COEF = 0
+MEM_TXHIST = 4
+MEM_CAPTURE = 5
+MEM_CONTEXT = 6
+
+
+def channel_register(channel, offset):
+    return CHANNEL_BASE + CHANNEL_STRIDE * channel + offset
+
+
+# ARITHMETIC
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    if value > high:
+        return high
+    low = -(1 << (bits - 1))
+    if value < low:
+        return low
+    return value
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def lg(value):
+    return value.bit_length() - 1
+
+
+def step_exponents(error, shift, mu, energy):
+    energy_log = lg(energy)
+    fields = []
+    for rail in error:
+        sign = (rail > 0) - (rail < 0)
+        exponent = lg(abs(rail)) + shift - mu - energy_log
+        fields.append(sign)
+        fields.append(min(max(exponent, -16), 3))
+    return tuple(fields)
+
+
+def power_step(value, exponent, dither):
+    if exponent >= 0:
+        return value << exponent
+    shift = -exponent
+    return (value + (dither & ((1 << shift) - 1))) >> shift
+
+
+def byte_swap(value):
+    return ((value & 0xFF) << 8) | (value >> 8)
+
+
+# DITHER GENERATORS
+# Slot 0 takes the state 16 steps after the seed, so that every bit depends on p. With the
+# seed itself the constant low bits 1011 bias the first slots' rounding by up to half a step.
+
+DITHER_JUMP = 16
+
+
+def dither_next(state):
+    feedback = ((state >> 15) ^ (state >> 14) ^ (state >> 12) ^ (state >> 3)) & 1
+    return ((state << 1) | feedback) & 0xFFFF
+
+
+def dither_sequence(seed, length):
+    state = seed
+    for _ in range(DITHER_JUMP):
+        state = dither_next(state)
+    states = []
+    for _ in range(length):
+        states.append(state)
+        state = dither_next(state)
+    return tuple(states)
+
+
+def tap_dither(p):
+    lanes = [dither_sequence((p << 7) | (lane << 4) | 0b1011, SLOTS) for lane in range(LANES)]
+    return tuple(lanes[tap % LANES][tap // LANES] for tap in range(SLOTS * LANES))
+
+
+TAP_DITHER = [tap_dither(p) for p in range(512)]
+TAP_DITHER_SWAPPED = [tuple(byte_swap(state) for state in states) for states in TAP_DITHER]
+FEEDBACK_DITHER = [dither_sequence((p << 7) | (0b111 << 4) | 0b1011, FB_TAPS) for p in range(512)]
+FEEDBACK_DITHER_SWAPPED = [tuple(byte_swap(state) for state in states) for states in FEEDBACK_DITHER]
+
+
+# SYMBOLS
+
+def rail_levels(const):
+    return 2 if const == 0 else 4 if const == 1 else 8
+
+
+def level_of(index):
+    return 2 * index - 7
+
+
+def index_of(level):
+    return (level + 7) >> 1
+
+
+def symbol_levels(symbol):
+    return level_of(symbol & 7), level_of(symbol >> 3)
+
+
+def symbol_index(levels):
+    return (index_of(levels[1]) << 3) | index_of(levels[0])
+
+
+def port_symbol(levels):
+    return ((levels[1] & 0xF) << 4) | (levels[0] & 0xF)
+
+
+def port_levels(value):
+    return signed(value & 0xF, 4), signed(value >> 4, 4)
+
+
+def training_levels(const, raw):
+    return (level_of(train_rail_index(const, raw & 7)), level_of(train_rail_index(const, raw >> 3)))
+
+
+def slice_rail(value, levels):
+    level = 2 * (value >> 9) + 1
+    return min(max(level, 1 - levels), levels - 1)
+
+
+# INTERPOLATOR AND ROTATOR
+
+def interpolate(p0, p1, p2, p3, u):
+    a3 = -p0 + 3 * p1 - 3 * p2 + p3
+    a2 = 2 * p0 - 5 * p1 + 4 * p2 - p3
+    a1 = p2 - p0
+    q = a2 + ((a3 * u) >> 10)
+    q = a1 + ((q * u) >> 10)
+    return saturate(p1 + ((q * u + 1024) >> 11), 13)
+
+
+def sine_cosine(theta):
+    angle = theta >> 14
+    quadrant = angle >> 8
+    k = angle & 255
+    if quadrant == 0:
+        return SIN[k], SIN[256 - k]
+    if quadrant == 1:
+        return SIN[256 - k], -SIN[k]
+    if quadrant == 2:
+        return -SIN[k], -SIN[256 - k]
+    return -SIN[256 - k], SIN[k]
+
+
+def derotate(value, theta):
+    sine, cosine = sine_cosine(theta)
+    real = saturate((value[0] * cosine + value[1] * sine + 8192) >> 14, 13)
+    imag = saturate((value[1] * cosine - value[0] * sine + 8192) >> 14, 13)
+    return real, imag
+
+
+# CONTEXT PACKING
+
+SIGN_CODE = {0: 0, 1: 1, -1: 3}
+CODE_SIGN = {0: 0, 1: 1, 2: 0, 3: -1}
+
+
+def pack_lag(lag):
+    if lag is None:
+        return 0
+    sr, a, si, b = lag
+    return (1 << 14) | (SIGN_CODE[sr] << 12) | ((a & 31) << 7) | (SIGN_CODE[si] << 5) | (b & 31)
+
+
+def unpack_lag(field):
+    if not field >> 14 & 1:
+        return None
+    return (CODE_SIGN[field >> 12 & 3], signed(field >> 7, 5), CODE_SIGN[field >> 5 & 3], signed(field, 5))
+
+
+def pack_pair(value, bits):
+    mask = (1 << bits) - 1
+    return ((value[1] & mask) << bits) | (value[0] & mask)
+
+
+def unpack_pair(word, bits):
+    return signed(word, bits), signed(word >> bits, bits)
+
+
+def pack_capture(tsym, entry):
+    return (tsym << 26) | pack_pair(entry, 13)
+
+
+# CHANNEL CONFIGURATION
+
+class ChannelConfig:
+    def __init__(self, registers, channel):
+        ctrl, step, loop, txoff, ffinit = (registers.channel[channel][offset] for offset in
+                                           (CH_CTRL, CH_STEP, CH_LOOP, CH_TXOFF, CH_FFINIT))
+        self.enabled = ctrl & 1
+        self.const = ctrl >> 1 & 3
+        self.levels = rail_levels(self.const)
+        self.dhalf = ctrl >> 3 & 7
+        self.delay = 2 * self.dhalf
+        self.train_len = min(ctrl >> 6 & 63, 32)
+        self.retrain = ctrl >> 12 & 1
+        self.cloop = ctrl >> 13 & 1
+        self.tloop = ctrl >> 14 & 1
+        self.mu_echo = step & 15
+        self.mu_ff = step >> 4 & 15
+        self.mu_fb = step >> 8 & 15
+        self.ckp = loop & 15
+        self.cki = loop >> 4 & 31
+        self.tkp = loop >> 9 & 15
+        self.tki = loop >> 13 & 31
+        self.tx_offset = txoff & 255
+        self.ff_init = signed(ffinit, 16)
+
+
+class Registers:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.known = True
+        self.ctrl = 0x100
+        self.idle_timeout = 0x40
+        self.mem_addr = 0
+        self.mem_wdata = 0
+        self.mem_rdata = 0
+        self.channel = [dict(CHANNEL_RESET) for _ in range(CHANNELS)]
+
+    @property
+    def enable(self):
+        return self.ctrl & 1
+
+    @property
+    def retrain(self):
+        return self.ctrl >> 1 & 1
+
+    @property
+    def thresh(self):
+        return min(self.ctrl >> 2 & 3, 2)
+
+    @property
+    def iter_limit(self):
+        return max(self.ctrl >> 4 & 63, 1)
+
+    def config(self, channel):
+        return ChannelConfig(self, channel)
+
+
+# CHANNEL STATE
+
+class Channel:
+    def __init__(self):
+        self.echo = [(0, 0)] * ECHO_TAPS
+        self.ff = [(0, 0)] * FF_TAPS
+        self.fb = [(0, 0)] * FB_TAPS
+        self.ring = [0] * RING_SLOTS
+        self.capture = [0] * CAPTURE_ENTRIES
+        self.power_on()
+
+    def power_on(self):
+        self.tx_count = 0
+        self.context_valid = False
+        self.burst_active = False
+        self.last_pass = None
+        self.retrain_pending = False
+        self.retrain_end = 0
+        self.retrain_passes = 0
+        self.predictable = True
+        self.status_flags = 0
+        self.status_exact = True
+        self.flags_known = True
+        self.iterations = 0
+        self.mse = 0
+        self.live_decisions = 0
+        self.clear_context()
+
+    def clear_context(self):
+        self.history = [(0, 0)] * HISTORY_ENTRIES
+        self.decided = [0] * DECISIONS
+        self.inputs = [(0, 0)] * 3
+        self.next_centre = 1
+        self.entries = 0
+        self.theta = 0
+        self.centres = 0
+        self.frequency = 0
+        self.integrator = 0
+        self.position = 65536
+        self.count = 0
+        self.echo_lag = None
+        self.ff_lag = None
+        self.fb_lag = None
+        self.pushed = 0
+
+    def initial_taps(self, config):
+        self.echo = [(0, 0)] * ECHO_TAPS
+        self.ff = [(0, 0)] * FF_TAPS
+        self.ff[config.delay] = (config.ff_init, 0)
+        self.fb = [(0, 0)] * FB_TAPS
+
+    def start_burst(self):
+        self.history = [(0, 0)] * HISTORY_ENTRIES
+        self.decided = [0] * DECISIONS
+        self.inputs = [(0, 0)] * 3
+        self.ff_lag = None
+        self.fb_lag = None
+        self.position = 65536
+        self.next_centre = 1
+        self.entries = 0
+        self.centres = 0
+
+    def start_iteration(self):
+        self.history = [(0, 0)] * HISTORY_ENTRIES
+        self.decided = [0] * DECISIONS
+        self.ff_lag = None
+        self.fb_lag = None
+        self.next_centre = 1
+        self.entries = 0
+        self.centres = 0
+
+    def ring_symbol(self, slot):
+        if self.tx_count >= RING_SLOTS or slot < self.tx_count:
+            return port_levels(self.ring[slot])
+        return (0, 0)
+
+    def context_words(self):
+        words = [pack_pair(tap, 16) for tap in self.fb]
+        for j, entry in enumerate(self.history):
+            aux = self.decided[j] if j < DECISIONS else 0
+            words.append((aux << 26) | pack_pair(entry, 13))
+        words += [pack_pair(value, 13) for value in self.inputs]
+        words.append((self.next_centre << 31) | (self.entries << 24) | self.theta)
+        words.append((self.centres << 26) | (self.frequency & MASK24))
+        words.append(((self.integrator & 0x3FFF) << 18) | self.position)
+        words.append((self.count << 23) | pack_lag(self.echo_lag))
+        words.append((self.pushed << 30) | (pack_lag(self.fb_lag) << 15) | pack_lag(self.ff_lag))
+        return words
+
+    def write_context_word(self, word, data):
+        if word < 6:
+            self.fb[word] = unpack_pair(data, 16)
+        elif word < 24:
+            j = word - 6
+            self.history[j] = unpack_pair(data, 13)
+            if j < DECISIONS:
+                self.decided[j] = data >> 26
+        elif word < 27:
+            self.inputs[word - 24] = unpack_pair(data, 13)
+        elif word == 27:
+            self.next_centre = data >> 31
+            self.entries = data >> 24 & 127
+            self.theta = data & MASK24
+        elif word == 28:
+            self.centres = data >> 26
+            self.frequency = signed(data, 24)
+        elif word == 29:
+            self.integrator = signed(data >> 18, 14)
+            self.position = data & 0x3FFFF
+        elif word == 30:
+            self.count = data >> 23
+            self.echo_lag = unpack_lag(data & 0x7FFF)
+        else:
+            self.pushed = data >> 30
+            self.fb_lag = unpack_lag(data >> 15 & 0x7FFF)
+            self.ff_lag = unpack_lag(data & 0x7FFF)
+
+    def coefficient_word(self, lane, slot):
+        tap = 4 * slot + lane
+        value = self.echo[tap] if tap < ECHO_TAPS else self.ff[tap - ECHO_TAPS]
+        return pack_pair(value, 16)
+
+    def write_coefficient_word(self, lane, slot, data):
+        tap = 4 * slot + lane
+        if tap < ECHO_TAPS:
+            self.echo[tap] = unpack_pair(data, 16)
+        else:
+            self.ff[tap - ECHO_TAPS] = unpack_pair(data, 16)
+
+
+# TAP UPDATES
+# The rounding of an increment below one step is the dithered one. The two other modes exist only
+# for the residual-echo study: floor is the plain arithmetic shift, zero truncates the magnitude.
+
+def rounded_step(value, up, shift, offset, rounding):
+    if rounding == "zero" and value < 0:
+        return -((-value << up) >> shift)
+    return ((value << up) + offset) >> shift
+
+
+def update_taps(taps, regressors, lag, dither, swapped, rounding="dither"):
+    sr, a, si, b = lag
+    shift_a, shift_b = max(-a, 0), max(-b, 0)
+    up_a, up_b = max(a, 0), max(b, 0)
+    mask_a, mask_b = (1 << shift_a) - 1, (1 << shift_b) - 1
+    dithered = rounding == "dither"
+    updated = list(taps)
+    for index, (xr, xi) in enumerate(regressors):
+        if not (xr or xi):
+            continue
+        tap_r, tap_i = taps[index]
+        if dithered:
+            offset_a = dither[index] & mask_a
+            offset_b = swapped[index] & mask_b
+            dr = ((((sr * xr) << up_a) + offset_a) >> shift_a) + ((((si * xi) << up_b) + offset_b) >> shift_b)
+            di = ((((si * xr) << up_b) + offset_b) >> shift_b) + ((((-sr * xi) << up_a) + offset_a) >> shift_a)
+        else:
+            dr = (rounded_step(sr * xr, up_a, shift_a, 0, rounding)
+                  + rounded_step(si * xi, up_b, shift_b, 0, rounding))
+            di = (rounded_step(si * xr, up_b, shift_b, 0, rounding)
+                  + rounded_step(-sr * xi, up_a, shift_a, 0, rounding))
+        updated[index] = (saturate(tap_r + dr, 16), saturate(tap_i + di, 16))
+    return updated
+
+
+# MODEL
+
+class ModelError(Exception):
+    pass
+
+
+CONVERGED = 1 << 3
+LIMIT = 1 << 4
+ABORTED = 1 << 5
+SKIPPED = 1 << 6
+
+
+class Rxeq:
+    def __init__(self, rounding="dither", trace=None):
+        if rounding not in ("dither", "floor", "zero"):
+            raise ModelError(f"unknown rounding {rounding}")
+        self.rounding = rounding
+        self.trace = trace
+        self.registers = Registers()
+        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.decisions = [[] for _ in range(CHANNELS)]
+        self.prefix = [None] * CHANNELS
+        self.stim = []
+        self.allowed_abort = set()
+        self.time = 0.0
+        self.engine_free = 0.0
+        self.pending_passes = []
+        self.traffic = set()
+        self.retrain_queue = []
+        self.first_queue_time = None
+        self.last_live_time = None
+        self.recent = []
+        self.live_passes = 0
+        self.rerun_passes = 0
+        self.live_passes_known = True
+        self.rerun_passes_known = True
+        self.output_counts = [[0, 0, 0] for _ in range(CHANNELS)]
+        self.last_record = None
+
+    # STEPS
+
+    def run(self, steps):
+        for step in steps:
+            self.apply(step)
+
+    def apply(self, step):
+        kind = step[0]
+        if kind == "allow_abort":
+            self.allowed_abort.add(step[1])
+            return
+        if kind == "context_write":
+            channel, index, change = step[1:]
+            data = change(self.channels[channel].context_words()[index]) & 0xFFFFFFFF
+            for address, value in ((REG_MEM_ADDR, (MEM_CONTEXT << 12) | (channel << 5) | index),
+                                   (REG_MEM_WDATA, data), (REG_MEM_CMD, 3)):
+                self.apply(("W", address, value))
+            return
+        self.expire(self.time)
+        if kind == "W":
+            self.write_register(step[1], step[2])
+            self.stim.append(f"W {step[1]:03x} {step[2]:08x}")
+            self.time += STEP_CYCLES["W"]
+        elif kind == "R":
+            value = self.read_register(step[1], step[2])
+            self.stim.append(f"R {step[1]:03x} {value & step[2]:08x} {step[2]:08x}")
+            self.time += STEP_CYCLES["R"]
+        elif kind == "T":
+            channel, levels = step[1], step[2]
+            state = self.channels[channel]
+            state.ring[state.tx_count % RING_SLOTS] = port_symbol(levels)
+            state.tx_count += 1
+            self.stim.append(f"T {channel:x} {port_symbol(levels):02x}")
+            self.time += STEP_CYCLES["T"]
+        elif kind == "S":
+            channel, sample_i, sample_q, gap = step[1:]
+            if gap < 1:
+                raise ModelError("a sample gap must be at least one sclk cycle")
+            self.last_record = self.sample(channel, (sample_i, sample_q))
+            self.stim.append(f"S {channel:x} {sample_i} {sample_q} {gap:x}")
+            self.time += gap * CLK_PER_SCLK
+        elif kind == "I":
+            self.stim.append(f"I {step[1]}")
+            self.time += step[1]
+        elif kind == "F":
+            self.flush()
+            self.stim.append("F")
+        elif kind == "X":
+            self.special(step[1])
+            self.stim.append(f"X {step[1]}")
+        else:
+            raise ModelError(f"unknown step {step!r}")
+
+    # BURSTS
+    # Every sample gets an estimated pass time. A burst ends once the time since the channel's
+    # last pass is past (IDLE_TIMEOUT + 1) ticks plus a margin, and a gap between that and
+    # (IDLE_TIMEOUT - 1) ticks less the margin is refused, since either outcome is possible.
+
+    def safe_gaps(self):
+        ticks = self.registers.idle_timeout
+        same = (ticks - 1) * TICK_CYCLES - BURST_MARGIN
+        new = (ticks + 1) * TICK_CYCLES + BURST_MARGIN
+        return same, new
+
+    def retrain_enabled(self, channel):
+        return self.registers.retrain and self.registers.config(channel).retrain
+
+    def expire(self, now):
+        same, new = self.safe_gaps()
+        ended = []
+        for channel, state in enumerate(self.channels):
+            if state.burst_active and state.last_pass is not None and now - state.last_pass > new:
+                ended.append((state.last_pass, channel))
+        for _, channel in sorted(ended):
+            self.end_burst(channel)
+
+    def end_burst(self, channel):
+        state = self.channels[channel]
+        state.burst_active = False
+        if not self.retrain_enabled(channel):
+            return
+        end_time = state.last_pass + (self.registers.idle_timeout - 1) * TICK_CYCLES
+        if self.first_queue_time is None or end_time < self.first_queue_time:
+            self.first_queue_time = end_time
+        state.retrain_pending = True
+        state.retrain_end = end_time
+        self.retrain_queue.append(channel)
+        if not state.predictable:
+            self.rerun_passes_known = False
+            state.status_exact = False
+            state.flags_known = False
+            return
+        state.retrain_passes = self.retrain(channel)
+
+    def sample(self, channel, value):
+        if not self.registers.known:
+            raise ModelError("sample while the registers are unknown")
+        config = self.registers.config(channel)
+        if not (self.registers.enable and config.enabled):
+            raise ModelError(f"sample for disabled channel {channel}")
+        if self.prefix[channel] is not None:
+            raise ModelError(f"channel {channel} is checked as a prefix and may take no more samples")
+
+        # PASS TIME
+        arrival = self.time
+        self.pending_passes = [t for t in self.pending_passes if t > arrival]
+        if len(self.pending_passes) >= FIFO_DEPTH - 1:
+            raise ModelError(f"sample FIFO may overflow at t={arrival:.0f}")
+        start = max(arrival + FIFO_LATENCY, self.engine_free)
+        if self.retrain_queue and arrival + FIFO_LATENCY > self.engine_free - PASS_CYCLES + 40:
+            start += PASS_CYCLES
+        self.pending_passes.append(start)
+        self.engine_free = start + PASS_CYCLES
+        self.expire(start)
+
+        # BURST
+        state = self.channels[channel]
+        same, new = self.safe_gaps()
+        if state.retrain_pending:
+            if channel not in self.allowed_abort:
+                raise ModelError(f"channel {channel} starts a burst while its retraining may run")
+            if state.predictable and state.retrain_end + 2 * PASS_CYCLES * state.retrain_passes < start + 2000:
+                raise ModelError(f"channel {channel}: the retraining may finish before the new burst")
+            state.predictable = False
+            state.retrain_pending = False
+            state.status_flags = ABORTED
+            state.status_exact = False
+            self.rerun_passes_known = False
+            self.retrain_queue.remove(channel)
+        if state.burst_active:
+            if state.last_pass is None:
+                raise ModelError(f"channel {channel}: burst state unknown after a flush with retraining")
+            if start - state.last_pass > same:
+                raise ModelError(f"channel {channel}: gap of {start - state.last_pass:.0f} cycles is too close "
+                                 f"to the idle timeout")
+            burst_start = False
+        else:
+            burst_start = True
+        state.burst_active = True
+        state.last_pass = start
+        self.traffic.add(channel)
+        self.last_live_time = start
+        self.note_pass(channel)
+        self.live_passes += 1
+        if state.predictable:
+            return self.live_pass(channel, value, burst_start)
+        state.context_valid = True
+        state.count = (state.count + 1) & 511
+        return None
+
+    def note_pass(self, channel, certain=True):
+        if self.recent and self.recent[-1][0] == channel:
+            self.recent[-1] = (channel, certain)
+            return
+        self.recent = (self.recent + [(channel, certain)])[-2:]
+
+    def flush(self):
+        self.expire(self.time)
+        same, new = self.safe_gaps()
+        for channel, state in enumerate(self.channels):
+            if (state.burst_active and state.last_pass is not None and self.retrain_enabled(channel)
+                    and self.time - state.last_pass > same):
+                raise ModelError(f"channel {channel}: burst end uncertain at a flush")
+        work = sum(self.channels[c].retrain_passes for c in self.retrain_queue if self.channels[c].predictable)
+        if self.retrain_queue:
+            certain = self.last_live_time is None or self.last_live_time < self.first_queue_time
+            for channel in self.retrain_queue:
+                self.note_pass(channel, certain)
+        for state in self.channels:
+            state.retrain_pending = False
+        self.retrain_queue = []
+        self.first_queue_time = None
+        self.engine_free = max(self.time, self.engine_free) + work * PASS_CYCLES
+        self.time = self.engine_free + 100
+        self.pending_passes = []
+        if work:
+            for state in self.channels:
+                if state.burst_active:
+                    state.last_pass = None
+        self.traffic = set()
+
+    def special(self, name):
+        if name not in RESET_CYCLES:
+            raise ModelError(f"unknown special step {name}")
+        dirty = set(self.traffic)
+        if name in ("core_reset", "scan_shift"):
+            for state in self.channels:
+                state.power_on()
+            self.retrain_queue = []
+            self.first_queue_time = None
+            self.live_passes = 0
+            self.rerun_passes = 0
+            self.live_passes_known = True
+            self.rerun_passes_known = True
+            self.recent = []
+        else:
+            if dirty:
+                self.live_passes_known = False
+            if self.retrain_queue:
+                self.rerun_passes_known = False
+        if name == "scan_shift":
+            self.registers.known = False
+        if name == "axi_reset":
+            self.registers.reset()
+        for channel in dirty:
+            full_reset = name in ("core_reset", "scan_shift")
+            if full_reset and not self.decisions[channel]:
+                continue
+            self.prefix[channel] = len(self.decisions[channel])
+            self.channels[channel].predictable = False
+        self.traffic = set()
+        self.time = max(self.time, self.engine_free) + RESET_CYCLES[name]
+        self.engine_free = self.time
+        self.pending_passes = []
+
+    # LIVE PASS
+
+    def live_pass(self, channel, sample, burst_start):
+        state = self.channels[channel]
+        config = self.registers.config(channel)
+        if not state.context_valid:
+            state.clear_context()
+            state.initial_taps(config)
+            state.context_valid = True
+        elif burst_start:
+            state.start_burst()
+        n = state.count
+        record = {"kind": "live", "channel": channel, "n": n, "p": n, "burst_start": int(burst_start)}
+
+        # ECHO REPLICA
+        newest = n >> 1
+        ring = [state.ring_symbol((newest - back - config.tx_offset) & 255) for back in range(ECHO_TAPS // 2 + 2)]
+        symbols = [ring[newest - ((n - offset) >> 1)] for offset in range(ECHO_TAPS + 1)]
+        echo_r = echo_i = 0
+        echo_energy = 0
+        for (tap_r, tap_i), (tr, ti) in zip(state.echo, symbols):
+            if tr or ti:
+                echo_r += tap_r * tr - tap_i * ti
+                echo_i += tap_r * ti + tap_i * tr
+                echo_energy += tr * tr + ti * ti
+        residual = (saturate(sample[0] - (echo_r >> ECHO_SHIFT), 13),
+                    saturate(sample[1] - (echo_i >> ECHO_SHIFT), 13))
+
+        # FEEDFORWARD SUM
+        sum_r, sum_i, history_energy = self.feedforward(state)
+
+        # DECISION
+        decide = state.pushed > 0 and not state.next_centre and state.entries >= config.delay + 1
+        target = error = None
+        if decide:
+            symbol = state.centres - 1 - config.dhalf
+            training = None
+            if symbol < config.train_len:
+                training = training_levels(config.const, TRAIN[symbol])
+            z, decision, target, error, feedback_energy = self.decide(state, config, (sum_r, sum_i), training)
+            quality = 255 - min(255, (abs(error[0]) + abs(error[1])) >> 2)
+            self.decisions[channel].append((port_symbol(decision), quality))
+            state.live_decisions = (state.live_decisions + 1) & 0xFFFF
+            record.update(z=z, decision=decision, target=target, error=error, quality=quality)
+            if config.cloop:
+                phase_error = z[1] * target[0] - z[0] * target[1]
+                state.theta = (state.theta + ((phase_error << 8) >> config.ckp)) & MASK24
+                state.frequency = saturate(state.frequency + (phase_error >> config.cki), 24)
+
+        # LAGGED UPDATES
+        if state.echo_lag is not None:
+            state.echo = update_taps(state.echo, symbols[1:], state.echo_lag, TAP_DITHER[n],
+                                     TAP_DITHER_SWAPPED[n], self.rounding)
+        self.lagged_updates(state, n)
+
+        # NEW LAGS
+        state.echo_lag = step_exponents(residual, ECHO_SHIFT, config.mu_echo, echo_energy)
+        self.new_lags(state, config, error, history_energy, feedback_energy if decide else 0)
+        if decide:
+            state.decided = [symbol_index(target)] + state.decided[:DECISIONS - 1]
+
+        # INTERPOLATOR
+        p0, p1, p2 = state.inputs[2], state.inputs[1], state.inputs[0]
+        position = state.position - 65536
+        period = 65536 - (state.integrator >> 4)
+        outputs = []
+        while position < 65536:
+            u = position >> 6
+            outputs.append((interpolate(p0[0], p1[0], p2[0], residual[0], u),
+                            interpolate(p0[1], p1[1], p2[1], residual[1], u)))
+            position += period
+        state.inputs = [residual, state.inputs[0], state.inputs[1]]
+
+        # DEROTATION AND PUSH
+        capture_limit = min(2 * config.train_len, CAPTURE_ENTRIES)
+        detector = None
+        pushed = []
+        for value in outputs:
+            entry = derotate(value, state.theta)
+            state.theta = (state.theta + state.frequency) & MASK24
+            centre = state.next_centre
+            if state.entries < capture_limit:
+                tsym = TRAIN[state.entries >> 1] if centre else 0
+                state.capture[state.entries] = pack_capture(tsym, entry)
+            self.push(state, entry)
+            pushed.append(entry)
+            if centre and state.entries >= 3:
+                h0, h1, h2 = state.history[0], state.history[1], state.history[2]
+                detector = h1[0] * (h0[0] - h2[0]) + h1[1] * (h0[1] - h2[1])
+
+        # TIMING LOOP
+        if config.tloop and detector is not None:
+            state.integrator = saturate(state.integrator + (detector >> config.tki), 14)
+            kick = min(max(detector >> config.tkp, -8192), 8191)
+            position = min(max(position - kick, 65536), 262143)
+        state.position = position
+        state.pushed = len(outputs)
+        state.count = (n + 1) & 511
+        self.output_counts[channel][len(outputs)] += 1
+
+        record.update(E=(echo_r, echo_i), r=residual, Y=(sum_r, sum_i), entries=pushed, g=detector)
+        if self.trace is not None:
+            self.trace_pass(state, record)
+        return record
+
+    def feedforward(self, state):
+        sum_r = sum_i = energy = 0
+        for (tap_r, tap_i), (hr, hi) in zip(state.ff, state.history[:FF_TAPS]):
+            sum_r += tap_r * hr - tap_i * hi
+            sum_i += tap_r * hi + tap_i * hr
+            energy += hr * hr + hi * hi
+        return sum_r, sum_i, energy
+
+    def decide(self, state, config, total, training):
+        feedback_r = feedback_i = energy = 0
+        for (tap_r, tap_i), symbol in zip(state.fb, state.decided[:FB_TAPS]):
+            dr, di = symbol_levels(symbol)
+            feedback_r += tap_r * dr - tap_i * di
+            feedback_i += tap_r * di + tap_i * dr
+            energy += dr * dr + di * di
+        z = (saturate((total[0] >> FF_SHIFT) - (feedback_r >> FB_SHIFT), 16),
+             saturate((total[1] >> FF_SHIFT) - (feedback_i >> FB_SHIFT), 16))
+        decision = (slice_rail(z[0], config.levels), slice_rail(z[1], config.levels))
+        target = training if training is not None else decision
+        error = (saturate(target[0] * 256 - z[0], 16), saturate(target[1] * 256 - z[1], 16))
+        return z, decision, target, error, energy
+
+    def lagged_updates(self, state, p):
+        if state.ff_lag is not None:
+            regressors = state.history[state.pushed:state.pushed + FF_TAPS]
+            state.ff = update_taps(state.ff, regressors, state.ff_lag, TAP_DITHER[p][ECHO_TAPS:],
+                                   TAP_DITHER_SWAPPED[p][ECHO_TAPS:], self.rounding)
+        if state.fb_lag is not None:
+            regressors = [symbol_levels(symbol) for symbol in state.decided[1:FB_TAPS + 1]]
+            state.fb = update_taps(state.fb, regressors, state.fb_lag, FEEDBACK_DITHER[p],
+                                   FEEDBACK_DITHER_SWAPPED[p], self.rounding)
+
+    def new_lags(self, state, config, error, history_energy, feedback_energy):
+        if error is None:
+            state.ff_lag = None
+            state.fb_lag = None
+            return
+        state.ff_lag = step_exponents(error, FF_SHIFT, config.mu_ff, history_energy)
+        state.fb_lag = step_exponents((-error[0], -error[1]), FB_SHIFT, config.mu_fb, feedback_energy)
+
+    def push(self, state, entry):
+        state.history = [entry] + state.history[:HISTORY_ENTRIES - 1]
+        if state.next_centre:
+            state.centres = min(state.centres + 1, 63)
+        state.entries = min(state.entries + 1, 127)
+        state.next_centre ^= 1
+
+    # RETRAINING
+
+    def retrain(self, channel):
+        state = self.channels[channel]
+        config = self.registers.config(channel)
+        state.status_flags = 0
+        state.status_exact = True
+        state.iterations = 0
+        count = min(state.entries, 2 * config.train_len, CAPTURE_ENTRIES)
+        if count < config.delay + 2:
+            state.status_flags = SKIPPED
+            return 0
+        previous = None
+        for iteration in range(1, self.registers.iter_limit + 1):
+            mse = 0
+            for entry in range(count):
+                mse = self.rerun_pass(channel, config, entry, mse)
+            self.rerun_passes += count
+            state.iterations = iteration
+            state.mse = mse
+            if previous is not None and abs(previous - mse) < self.threshold(mse):
+                state.status_flags = CONVERGED
+                break
+            if iteration == self.registers.iter_limit:
+                state.status_flags = LIMIT
+                break
+            previous = mse
+        return count * state.iterations
+
+    def threshold(self, mse):
+        choice = self.registers.thresh
+        if choice == 0:
+            return (mse >> 4) + (mse >> 5)
+        if choice == 1:
+            return mse >> 4
+        return mse >> 5
+
+    def rerun_pass(self, channel, config, entry, mse):
+        state = self.channels[channel]
+        if entry == 0:
+            state.start_iteration()
+        record = {"kind": "rerun", "channel": channel, "n": state.count, "p": entry}
+        sum_r, sum_i, history_energy = self.feedforward(state)
+        decide = state.pushed > 0 and not state.next_centre and state.entries >= config.delay + 1
+        error = None
+        feedback_energy = 0
+        if decide:
+            tsym = state.capture[entry - 1 - config.delay] >> 26
+            training = training_levels(config.const, tsym)
+            z, decision, target, error, feedback_energy = self.decide(state, config, (sum_r, sum_i), training)
+            mse = min(mse + ((error[0] * error[0] + error[1] * error[1]) >> 8), MSE_MAX)
+            record.update(z=z, decision=decision, target=target, error=error)
+        self.lagged_updates(state, entry)
+        self.new_lags(state, config, error, history_energy, feedback_energy)
+        if decide:
+            state.decided = [symbol_index(target)] + state.decided[:DECISIONS - 1]
+        value = unpack_pair(state.capture[entry], 13)
+        self.push(state, value)
+        state.pushed = 1
+        if self.trace is not None:
+            record.update(Y=(sum_r, sum_i), entries=[value], mse=mse)
+            self.trace_pass(state, record)
+        return mse
+
+    # REGISTERS
+
+    def write_register(self, address, data):
+        registers = self.registers
+        if address >= CHANNEL_BASE and address < CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE:
+            channel = (address - CHANNEL_BASE) // CHANNEL_STRIDE
+            offset = (address - CHANNEL_BASE) % CHANNEL_STRIDE
+            if offset in CHANNEL_WRITABLE:
+                state = self.channels[channel]
+                value = data & CHANNEL_WRITABLE[offset]
+                changed = value ^ registers.channel[channel][offset]
+                if offset == CH_CTRL:
+                    changed &= ~1
+                busy = state.retrain_pending or (state.burst_active and self.retrain_enabled(channel))
+                if changed and state.predictable and busy:
+                    raise ModelError(f"channel {channel} registers changed while a retraining may depend on them")
+                registers.channel[channel][offset] = value
+            return
+        if address == REG_CTRL:
+            registers.ctrl = data & 0x3FF
+        elif address == REG_IDLE_TIMEOUT:
+            registers.idle_timeout = data & 0xFF
+        elif address == REG_MEM_ADDR:
+            registers.mem_addr = data & 0x71FF
+        elif address == REG_MEM_WDATA:
+            registers.mem_wdata = data & 0xFFFFFFFF
+        elif address == REG_MEM_CMD and data & 1:
+            memory = registers.mem_addr >> 12
+            word = registers.mem_addr & 0x1FF
+            if data & 2:
+                self.write_memory(memory, word, registers.mem_wdata)
+            else:
+                registers.mem_rdata = self.read_memory(memory, word)
+        elif address == REG_STATUS or address in (REG_SMP_DROPS, REG_DEC_DROPS, REG_PASS_MAX):
+            pass
+
+    def read_register(self, address, mask):
+        value, known = self.register_value(address)
+        if mask & ~known:
+            raise ModelError(f"register {address:03x}: bits {mask & ~known:08x} are not predictable here")
+        return value
+
+    def quiet(self):
+        return self.time >= self.engine_free + 100 and not self.retrain_queue
+
+    def register_value(self, address):
+        registers = self.registers
+        everything = 0xFFFFFFFF
+        if address == REG_ID:
+            return ID_VALUE, everything
+        if address == REG_CONFIG:
+            return CONFIG_VALUE, everything
+        if not registers.known:
+            return 0, 0
+        if address == REG_CTRL:
+            return registers.ctrl, everything
+        if address == REG_IDLE_TIMEOUT:
+            return registers.idle_timeout, everything
+        if address == REG_MEM_ADDR:
+            return registers.mem_addr, everything
+        if address == REG_MEM_WDATA:
+            return registers.mem_wdata, everything
+        if address == REG_MEM_RDATA:
+            return registers.mem_rdata, everything
+        quiet = self.quiet()
+        pending = any(state.retrain_pending for state in self.channels)
+        if address == REG_STATUS:
+            valid = sum(1 << c for c, state in enumerate(self.channels) if state.context_valid)
+            active, active_known = self.burst_bits()
+            value = (valid << 8) | (active << 16)
+            known = 1 | (1 << 7) | (active_known << 16)
+            if quiet:
+                known |= 0xFF << 8
+                if not pending:
+                    known |= 1 << 2
+            return value, known
+        if address == REG_SMP_DROPS:
+            return 0, 0xFFFF
+        if address == REG_LIVE_PASSES:
+            return self.live_passes, everything if quiet and self.live_passes_known else 0
+        if address == REG_RERUN_PASSES:
+            known = quiet and not pending and self.rerun_passes_known
+            return self.rerun_passes, everything if known else 0
+        if CHANNEL_BASE <= address < CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE:
+            channel = (address - CHANNEL_BASE) // CHANNEL_STRIDE
+            offset = (address - CHANNEL_BASE) % CHANNEL_STRIDE
+            state = self.channels[channel]
+            if offset in CHANNEL_WRITABLE:
+                return registers.channel[channel][offset], everything
+            if offset == CH_STATUS:
+                active, active_known = self.burst_bits()
+                value = (active >> channel & 1) | state.status_flags | (state.iterations << 8)
+                known = active_known >> channel & 1
+                if not state.retrain_pending:
+                    known |= 0b110
+                    if state.flags_known:
+                        known |= 0x78
+                    if state.status_exact:
+                        known |= 0x3F << 8
+                return value, known
+            if offset == CH_MSE:
+                return state.mse, everything if state.status_exact and not state.retrain_pending else 0
+            if offset == CH_COUNT:
+                value = state.count | (state.live_decisions << 16)
+                return value, everything if quiet and state.predictable else 0
+        return 0, 0
+
+    def burst_bits(self):
+        same, new = self.safe_gaps()
+        value = known = 0
+        for channel, state in enumerate(self.channels):
+            if not state.burst_active:
+                known |= 1 << channel
+            elif state.last_pass is not None and self.time - state.last_pass < same:
+                value |= 1 << channel
+                known |= 1 << channel
+        return value, known
+
+    # MEMORIES
+
+    def check_window_write(self, channel):
+        if self.registers.config(channel).enabled:
+            raise ModelError(f"window write to channel {channel} while it is enabled")
+        if not self.quiet():
+            raise ModelError("window write while the engine may be busy")
+
+    def write_memory(self, memory, word, data):
+        if memory < LANES:
+            channel, slot = word >> 6, word & 63
+            self.check_window_write(channel)
+            self.channels[channel].write_coefficient_word(memory, slot, data)
+        elif memory == MEM_TXHIST:
+            channel, index = word >> 6, word & 63
+            for byte in range(4):
+                self.channels[channel].ring[4 * index + byte] = data >> (8 * byte) & 0xFF
+        elif memory == MEM_CAPTURE:
+            channel, index = word >> 6, word & 63
+            self.check_window_write(channel)
+            self.channels[channel].capture[index] = data
+        elif memory == MEM_CONTEXT:
+            channel, index = word >> 5 & 7, word & 31
+            self.check_window_write(channel)
+            state = self.channels[channel]
+            if not state.context_valid:
+                raise ModelError(f"context window write to channel {channel} before its first pass")
+            if channel in self.working_channels():
+                raise ModelError(f"context window write to channel {channel} while it is held in registers")
+            state.write_context_word(index, data)
+
+    def read_memory(self, memory, word):
+        if memory < LANES:
+            return self.channels[word >> 6].coefficient_word(memory, word & 63)
+        if memory == MEM_CAPTURE:
+            return self.channels[word >> 6].capture[word & 63]
+        if memory == MEM_CONTEXT:
+            return self.context_word(word >> 5 & 7, word & 31)
+        if memory == MEM_TXHIST:
+            ring = self.channels[word >> 6].ring
+            index = word & 63
+            return sum(ring[4 * index + byte] << (8 * byte) for byte in range(4))
+        return 0
+
+    def working_channels(self):
+        if not all(certain for _, certain in self.recent):
+            return set(range(CHANNELS))
+        return {channel for channel, _ in self.recent}
+
+    def context_word(self, channel, index):
+        state = self.channels[channel]
+        if not state.context_valid or not state.predictable:
+            raise ModelError(f"context of channel {channel} is not defined")
+        if self.recent and (not self.recent[-1][1] or channel == self.recent[-1][0]):
+            raise ModelError(f"context of channel {channel} may still be held in the working registers")
+        return state.context_words()[index]
+
+    def memory_lines(self, requests):
+        lines = []
+        for kind, channel in requests:
+            state = self.channels[channel]
+            if not state.predictable:
+                raise ModelError(f"channel {channel} is not predictable")
+            if kind == "coef":
+                for lane in range(LANES):
+                    for slot in range(SLOTS):
+                        lines.append(f"M {lane:x} {(channel << 6) | slot:03x} {state.coefficient_word(lane, slot):08x}")
+            elif kind == "context":
+                for index in range(CONTEXT_WORDS):
+                    lines.append(f"M {MEM_CONTEXT:x} {(channel << 5) | index:03x} "
+                                 f"{self.context_word(channel, index):08x}")
+            elif kind == "capture":
+                config = self.registers.config(channel)
+                for index in range(min(state.entries, 2 * config.train_len, CAPTURE_ENTRIES)):
+                    lines.append(f"M {MEM_CAPTURE:x} {(channel << 6) | index:03x} {state.capture[index]:08x}")
+            else:
+                raise ModelError(f"unknown memory request {kind}")
+        return lines
+
+    # EXPECTATIONS
+
+    def expect_lines(self, requests=()):
+        if not self.quiet():
+            raise ModelError("the case must end with the engine idle (I and F)")
+        lines = []
+        for channel in range(CHANNELS):
+            if self.prefix[channel] is not None:
+                lines.append(f"P {channel:x} {self.prefix[channel]:x}")
+        for channel in range(CHANNELS):
+            count = self.prefix[channel] if self.prefix[channel] is not None else len(self.decisions[channel])
+            for symbol, quality in self.decisions[channel][:count]:
+                lines.append(f"D {channel:x} {symbol:02x} {quality}")
+        lines += self.memory_lines(requests)
+        return lines
+
+    # TRACE
+
+    def trace_pass(self, state, record):
+        fields = [f"{record['kind']:5s}", f"ch={record['channel']}", f"n={record['n']}", f"p={record['p']}"]
+        if "E" in record:
+            fields.append("E=({},{})".format(*record["E"]))
+            fields.append("r=({},{})".format(*record["r"]))
+        fields.append("Y=({},{})".format(*record["Y"]))
+        if "z" in record:
+            fields.append("z=({},{})".format(*record["z"]))
+            fields.append("dec=({},{})".format(*record["decision"]))
+            fields.append("target=({},{})".format(*record["target"]))
+            fields.append("e=({},{})".format(*record["error"]))
+        fields.append(f"lag_echo={pack_lag(state.echo_lag):04x}")
+        fields.append(f"lag_ff={pack_lag(state.ff_lag):04x}")
+        fields.append(f"lag_fb={pack_lag(state.fb_lag):04x}")
+        fields.append("push=[{}]".format(" ".join(f"({r},{i})" for r, i in record["entries"])))
+        if record.get("g") is not None:
+            fields.append(f"g={record['g']}")
+        fields.append(f"theta={state.theta:06x}")
+        fields.append(f"f={state.frequency}")
+        fields.append(f"c={state.position}")
+        fields.append(f"ti={state.integrator}")
+        if "mse" in record:
+            fields.append(f"mse={record['mse']}")
+        self.trace.append(" ".join(fields))

@@ -1,0 +1,110 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rxeq_model import (FB_TAPS, SLOTS, TAP_DITHER, FEEDBACK_DITHER, Channel, derotate, dither_next,
+                        interpolate, power_step, slice_rail, step_exponents, training_levels)
+from tables import SIN, TRAIN
+
+
+# HELPERS
+
+def worst_dither_bias(table, length):
+    worst = 0.0
+    for index in range(length):
+        states = [table[p][index] for p in range(512)]
+        for bits in range(1, 17):
+            mask = (1 << bits) - 1
+            mean = sum(state & mask for state in states) / len(states)
+            worst = max(worst, abs(mean - mask / 2) / (1 << bits))
+    return worst
+
+
+# CHECKS
+
+def test_slicer():
+    assert [slice_rail(v, 4) for v in (-100000, -513, -512, -1, 0, 511, 512, 100000)] == [-3, -3, -1, -1, 1, 1, 3, 3]
+    assert [slice_rail(v, 2) for v in (-300, 0, 300)] == [-1, 1, 1]
+    assert [slice_rail(v, 8) for v in (1536, 1535, -1537, 32767)] == [7, 5, -7, 7]
+
+
+def test_exponents():
+    assert step_exponents((1000, -3), 14, 4, 1 << 20) == (1, -1, -1, -9)
+    assert step_exponents((0, 32767), 5, 0, 0) == (0, 3, 1, 3)
+    assert step_exponents((1, -32768), 4, 15, 1 << 30) == (1, -16, -1, -16)
+
+
+def test_dither_mean():
+    assert worst_dither_bias(TAP_DITHER, SLOTS * 4) == 0.0
+    assert worst_dither_bias(FEEDBACK_DITHER, FB_TAPS) == 0.0
+
+
+def test_dithered_increment():
+    for value in (-7, -3, 1, 5):
+        for exponent in (-1, -4, -9):
+            mean = sum(power_step(value, exponent, TAP_DITHER[p][17]) for p in range(512)) / 512
+            assert abs(mean - value * 2.0 ** exponent) < 2.0 ** exponent * 0.01 + 0.002
+
+
+def test_generator():
+    state = 0xACE1
+    for _ in range(65535):
+        state = dither_next(state)
+    assert state == 0xACE1
+
+
+def test_interpolator_ramp():
+    for step in (-700, -1, 3, 1000):
+        for u in (0, 1, 511, 512, 1023):
+            expected = step + ((step * u + 512) >> 10)
+            assert interpolate(0, step, 2 * step, 3 * step, u) == expected
+
+
+def test_interpolator_saturates():
+    assert interpolate(-4096, 4095, 4095, -4096, 512) == 4095
+
+
+def test_rotator():
+    assert SIN[0] == 0 and SIN[128] == 11585 and SIN[256] == 16384
+    assert derotate((2047, 2047), 1 << 21) == (2895, 0)
+    assert derotate((1000, 0), 1 << 22) == (0, -1000)
+
+
+def test_training_symbols():
+    assert len(TRAIN) == 64 and all(0 <= value < 64 for value in TRAIN)
+    for raw in TRAIN:
+        assert all(level in (-1, 1) for level in training_levels(0, raw))
+        assert all(level in (-3, -1, 1, 3) for level in training_levels(1, raw))
+
+
+def test_context_round_trip():
+    state = Channel()
+    state.fb = [(k * 1000 - 3000, -k) for k in range(FB_TAPS)]
+    state.history = [(k * 200 - 1800, 4095 - k) for k in range(18)]
+    state.decided = [9 * k % 64 for k in range(7)]
+    state.inputs = [(-4096, 4095), (1, -1), (0, 7)]
+    state.next_centre, state.entries, state.theta = 0, 127, 0xABCDEF
+    state.centres, state.frequency = 63, -12345
+    state.integrator, state.position = -8192, 262143
+    state.count = 511
+    state.echo_lag, state.ff_lag, state.fb_lag, state.pushed = (1, -16, -1, 3), (0, -1, 1, -7), None, 2
+    words = state.context_words()
+    copy = Channel()
+    for index, word in enumerate(words):
+        copy.write_context_word(index, word)
+    assert copy.context_words() == words
+    assert words[27] == 0x7FABCDEF and words[29] == (0x2000 << 18) | 262143
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, check in sorted(globals().items()):
+        if name.startswith("test_") and callable(check):
+            try:
+                check()
+                print(f"pass  {name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL  {name} {error}")
+    sys.exit(1 if failures else 0)
