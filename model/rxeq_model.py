@@ -621,7 +621,7 @@ class Rxeq:
         config = self.registers.config(channel)
         if not (self.registers.enable and config.enabled):
             raise ModelError(f"sample for disabled channel {channel}")
-        if self.prefix[channel] is not None:
+        if self.prefix[channel] is not None and self.channels[channel].predictable:
             raise ModelError(f"channel {channel} is checked as a prefix and may take no more samples")
 
         # PASS TIME
@@ -645,6 +645,7 @@ class Rxeq:
             if state.predictable and state.retrain_end + 2 * PASS_CYCLES * state.retrain_passes < start + 2000:
                 raise ModelError(f"channel {channel}: the retraining may finish before the new burst")
             state.predictable = False
+            self.prefix[channel] = len(self.decisions[channel])
             state.retrain_pending = False
             state.status_flags = ABORTED
             state.status_exact = False
