@@ -371,8 +371,19 @@ module rxeq #(
   logic [LANES*34-1:0] lane_ff_i;
   logic [LANES*15-1:0] lane_energy;
   logic [LANES-1:0]    lane_sums_ready;
-  logic [LANES-1:0]    sums_first_q;
-  logic [LANES-1:0]    sums_second_q;
+  logic                sums_first_q;
+  logic                sums_second_q;
+
+  // Every lane runs the same schedule, so lane 0's strobe times all the sums.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      sums_first_q  <= 1'b0;
+      sums_second_q <= 1'b0;
+    end else begin
+      sums_first_q  <= lane_sums_ready[0];
+      sums_second_q <= sums_first_q;
+    end
+  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic        start_q;
@@ -463,25 +474,15 @@ module rxeq #(
     logic [33:0] ff_i_second_q;
     logic [14:0] energy_second_q;
 
-    always_ff @(posedge clk or negedge rst_n_sync) begin
-      if (!rst_n_sync) begin
-        sums_first_q[k]  <= 1'b0;
-        sums_second_q[k] <= 1'b0;
-      end else begin
-        sums_first_q[k]  <= lane_sums_ready[k];
-        sums_second_q[k] <= sums_first_q[k];
-      end
-    end
-
     always_ff @(posedge clk) begin
-      if (lane_sums_ready[k]) begin
+      if (lane_sums_ready[0]) begin
         echo_r_first_q <= echo_r;
         echo_i_first_q <= echo_i;
         ff_r_first_q   <= ff_r;
         ff_i_first_q   <= ff_i;
         energy_first_q <= energy;
       end
-      if (sums_first_q[k]) begin
+      if (sums_first_q) begin
         echo_r_second_q <= echo_r_first_q;
         echo_i_second_q <= echo_i_first_q;
         ff_r_second_q   <= ff_r_first_q;
@@ -500,14 +501,14 @@ module rxeq #(
   // TAIL
   // The descriptor and work set are valid from lane cycle 43 and the lane sums
   // arrive in cycle 71. The tail must return the echo lag by cycle 77
-  // (sums_valid + 6) and finish by cycle 113 (sums_valid + 42), the cycle
-  // before the next pass's swap.
+  // (sums_valid + 6) for the lanes of a back-to-back pass, and finish by
+  // cycle 111 (sums_valid + 40), two cycles ahead of the next pass's swap in 114.
   rxeq_dfe #(
     .LANES (LANES)
   ) u_dfe (
     .clk            (clk),
     .rst_n          (rst_n_sync),
-    .sums_valid     (sums_second_q[0]),
+    .sums_valid     (sums_second_q),
     .lane_echo_r    (lane_echo_r),
     .lane_echo_i    (lane_echo_i),
     .lane_ff_r      (lane_ff_r),

@@ -110,8 +110,8 @@ module rxeq_lane #(
   end
 
   // READ SIDE COUNTER
-  // The read cycle counts from slot 0 of the pass: address in cycle s, read
-  // data in s+3, products in s+4, accumulation in s+5.
+  // The read cycle counts from slot 0 of the pass: request in cycle s,
+  // multiply on the read data in s+3, complex sum in s+4, accumulate in s+5.
   logic       read_active;
   logic [6:0] read_cycle;
 

@@ -134,14 +134,7 @@ module rxeq_seq #(
   localparam int WORD_ECHO = 30;
   localparam int WORD_LAGS = 31;
 
-  // CHANNEL CONFIGURATION FIELDS
-  function automatic logic [31:0] channel_word(input logic [255:0] bank, input logic [2:0] channel);
-    channel_word = bank[32 * channel +: 32];
-  endfunction
-
-  logic [31:0] sample_ctrl;
-  logic [31:0] head_ctrl;
-  logic [31:0] tick_ctrl;
+  // GLOBAL CONTROL
   logic engine_enable;
   logic retrain_enable;
   logic [1:0] threshold_select;
@@ -196,7 +189,7 @@ module rxeq_seq #(
   logic [25:0] pass_rerun_entry_q;
   logic [5:0]  pass_rerun_target_q;
   logic        pass_rerun_decide_q;
-  logic [14:0] pass_ctrl_q;
+  logic [12:0] pass_ctrl_q;                 // {TLOOP, CLOOP, TRAIN_LEN, DHALF, CONST}
   logic [11:0] pass_step_q;
   logic [17:0] pass_loop_q;
   logic [7:0]  pass_txoff_q;
@@ -216,8 +209,7 @@ module rxeq_seq #(
   logic [3:0]  cursor;
 
   assign sample_channel = pop_data[26:24];
-  assign sample_ctrl = channel_word(ch_ctrl, sample_channel);
-  assign sample_enabled = engine_enable && sample_ctrl[0];
+  assign sample_enabled = engine_enable && ch_ctrl[32 * sample_channel];
   assign choice_open = !chosen_q && pass_cycle_q >= CYCLE_CHOICE;
   assign choose_live = choice_open && pop_valid && sample_enabled;
   assign choose_drop = choice_open && pop_valid && !sample_enabled;
@@ -225,7 +217,7 @@ module rxeq_seq #(
   assign pop = choose_live || choose_drop;
   assign first_of_channel = !ctx_valid[sample_channel];
   assign issue = chosen_q && !issued_q && pass_cycle_q >= PASS_SPACING;
-  assign cursor = {pass_ctrl_q[5:3], 1'b0};
+  assign cursor = {pass_ctrl_q[4:2], 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,7 +255,7 @@ module rxeq_seq #(
       end else begin
         pass_context_n_q <= channel_n_q[pass_channel_q];
       end
-      pass_ctrl_q   <= ch_ctrl[32 * pass_channel_q +: 15];
+      pass_ctrl_q   <= {ch_ctrl[32 * pass_channel_q + 13 +: 2], ch_ctrl[32 * pass_channel_q + 1 +: 11]};
       pass_step_q   <= ch_step[32 * pass_channel_q +: 12];
       pass_loop_q   <= ch_loop[32 * pass_channel_q +: 18];
       pass_txoff_q  <= ch_txoff[32 * pass_channel_q +: 8];
@@ -318,7 +310,7 @@ module rxeq_seq #(
   logic [25:0] tail_rerun_entry_q;
   logic [5:0]  tail_rerun_target_q;
   logic        tail_rerun_decide_q;
-  logic [14:0] tail_ctrl_q;
+  logic [12:0] tail_ctrl_q;
   logic [11:0] tail_step_q;
   logic [17:0] tail_loop_q;
 
@@ -362,11 +354,11 @@ module rxeq_seq #(
   assign tail_rerun_entry   = tail_rerun_entry_q;
   assign tail_rerun_target  = tail_rerun_target_q;
   assign tail_rerun_decide  = tail_rerun_decide_q;
-  assign tail_constellation = tail_ctrl_q[2:1];
-  assign tail_dhalf         = tail_ctrl_q[5:3];
-  assign tail_train_len     = tail_ctrl_q[11] ? 6'd32 : tail_ctrl_q[11:6];
-  assign tail_cloop         = tail_ctrl_q[13];
-  assign tail_tloop         = tail_ctrl_q[14];
+  assign tail_constellation = tail_ctrl_q[1:0];
+  assign tail_dhalf         = tail_ctrl_q[4:2];
+  assign tail_train_len     = tail_ctrl_q[10] ? 6'd32 : tail_ctrl_q[10:5];
+  assign tail_cloop         = tail_ctrl_q[11];
+  assign tail_tloop         = tail_ctrl_q[12];
   assign tail_mu_echo       = tail_step_q[3:0];
   assign tail_mu_ff         = tail_step_q[7:4];
   assign tail_mu_fb         = tail_step_q[11:8];
@@ -676,8 +668,7 @@ module rxeq_seq #(
   logic       head_found;
   logic [2:0] head_channel;
 
-  assign tick_ctrl = channel_word(ch_ctrl, tick_channel);
-  assign queue_join = burst_end && retrain_enable && tick_ctrl[12];
+  assign queue_join = burst_end && retrain_enable && ch_ctrl[32 * tick_channel + 12];
 
   always_comb begin
     head = '0;
@@ -755,8 +746,7 @@ module rxeq_seq #(
                           || (tail_busy_q && tail_channel_q == head_channel);
   assign retrain_start = retrain_state_q == RETRAIN_IDLE && head_found && !head_in_flight;
   assign head_entries = captured_q[head_channel];
-  assign head_ctrl = channel_word(ch_ctrl, head_channel);
-  assign head_cursor = {1'b0, head_ctrl[5:3], 1'b0};
+  assign head_cursor = {1'b0, ch_ctrl[32 * head_channel + 3 +: 3], 1'b0};
   assign abort = choose_live && retrain_state_q != RETRAIN_IDLE && sample_channel == retrain_channel_q;
   assign rerun_due = retrain_state_q == RETRAIN_RUN;
   assign last_tail_done = done && tail_busy_q && !tail_live_q && tail_channel_q == retrain_channel_q
