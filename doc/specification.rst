@@ -30,12 +30,13 @@ of the channel received before the current one, kept modulo 512.
 A live pass does the following, in this order.
 
 1. The lanes form the echo replica from the 240 echo taps and the transmit
-   ring, and the feedforward sum from the 16 feedforward taps and the
-   feedforward history as it stood before the pass.
-2. If the previous pass of the channel pushed at least one entry, the newest
-   history entry is a symbol centre and the burst has pushed at least
-   ``D + 1`` entries, the feedback sum is subtracted, the slicer decides and
-   the error is formed. The carrier loop is updated from the decision.
+   ring, and the feedforward sum from the 16 feedforward taps and the 16
+   history entries from the newest centre on, as the history stood before
+   the pass.
+2. If the previous pass of the channel pushed the newest centre and the
+   burst has pushed enough entries to reach back ``D`` entries from it, the
+   feedback sum is subtracted, the slicer decides and the error is formed.
+   The carrier loop is updated from the decision.
 3. The residual (sample less replica) goes through the timing interpolator,
    which gives 0, 1 or 2 new entries. Each is derotated by the carrier phase
    and pushed into the history. A pushed centre updates the timing loop.
@@ -111,11 +112,13 @@ has passed it (count >= 256, or slot < count).
 Feedforward filter
 ~~~~~~~~~~~~~~~~~~
 
-The history ``H[0..17]`` holds the newest 18 entries, ``H[0]`` the newest.
-The filter uses ``H[0..15]``; ``H[16]`` and ``H[17]`` are kept for the lagged
-update. With ``w[k]`` the feedforward tap multiplying ``H[k]``::
+The history ``H[0..18]`` holds the newest 19 entries, ``H[0]`` the newest.
+The newest centre is ``H[o]``. The offset ``o`` is 0 when ``H[0]`` is a
+centre and 1 when it is a midpoint. The filter uses ``H[o..o+15]``, and the
+older entries are kept for the lagged update. With ``w[k]`` the feedforward
+tap multiplying ``H[k + o]``::
 
-    Y = sum over k < 16 of w[k] * H[k]
+    Y = sum over k < 16 of w[k] * H[k + o]
 
 Decision and feedback
 ~~~~~~~~~~~~~~~~~~~~~
@@ -131,21 +134,22 @@ The slicer decides each rail with ``M`` levels per rail (2, 4 or 8)::
     level(v) = clamp(2 * (v >> 9) + 1, -(M - 1), M - 1)
 
 The decision delay ``D = 2 * DHALF[c]`` (0 to 14) sets which symbol is
-decided: at a decision the newest entry ``H[0]`` is the centre of symbol
-``m0`` and the decision belongs to symbol ``s = m0 - D/2``, whose centre lies
-at ``H[D]``. The initial cursor tap is ``w[D]``. While ``s < TRAIN_LEN[c]``
+decided. At a decision the newest centre ``H[o]`` belongs to symbol ``m0``,
+and the decision belongs to symbol ``s = m0 - D/2``, whose centre lies at
+``H[D + o]``. The initial cursor tap is ``w[D]``. While ``s < TRAIN_LEN[c]``
 the target is the training symbol ``TRAIN[s]``, otherwise the decision. The
 error is ``e = sat16(target*256 - z)`` per rail. The fed-back symbol pushed
 into ``d`` is the target (the training symbol while training).
 
-A pass that follows a pass without output finds the same newest entry and
-does not decide again, which is why a decision needs an entry pushed by the
-previous pass (``A`` of context word 31). When a pass gives two outputs with
-the centre first, that centre is never the newest entry at the start of a
-pass, so its symbol gets no decision and is missing from the decision
-stream. This happens wherever the strobes cross an input sample, at 100 ppm
-about every 10,000 samples and more often while the timing loop jitters about
-such a crossing.
+A pass decides when ``S > o`` and the burst has pushed at least
+``D + 1 + o`` entries, where ``S`` is the shift that the previous pass left
+in context word 31 (see *Lagged regressors*). ``S > o`` holds exactly when
+the previous pass pushed ``H[o]``. The newest centre is ``H[0]`` when that
+pass pushed it last, and ``H[1]`` when it pushed the centre and then a
+midpoint. A pass that follows a pass without output finds the same newest
+centre and does not decide again. From the centre of symbol ``D/2`` on,
+every centre therefore leads to exactly one decision, made in the next pass
+of its channel. A centre pushed by the last pass of a burst leads to none.
 
 Clearing the fed-back symbols sets their level indices to 0, so until six
 decisions have been pushed the feedback filter sees level -7 on both rails
@@ -259,12 +263,11 @@ error ``e`` and regressor energy ``P``::
 
 The error of the echo canceller is the residual ``r`` with ``P`` the sum of
 ``t.r^2 + t.i^2`` over its 240 regressor symbols. The feedforward filter uses
-``e`` with ``P`` the sum of ``H.r^2 + H.i^2`` over ``H[0..15]`` before the
+``e`` with ``P`` the sum of ``H.r^2 + H.i^2`` over ``H[o..o+15]`` before the
 pass. The feedback filter uses ``-e`` with ``P`` the sum of
 ``d.r^2 + d.i^2`` over ``d[1..6]`` before the decision. Each lagged update
-keeps ``(sr, a, si, b)`` and its validity. Every pass also keeps the number
-of entries it pushed (``A``, 1 for a rerun). A lagged update that is not
-valid is stored as all zeros.
+keeps ``(sr, a, si, b)`` and its validity. Every pass also keeps its shift
+``S``. A lagged update that is not valid is stored as all zeros.
 
 A tap with coefficient ``w`` and lagged regressor ``x`` is updated as::
 
@@ -304,8 +307,10 @@ Lagged regressors
 
 - Echo tap ``j``: the symbol of position ``(n - 1 - j) mod 512``, that is the
   previous pass's position of the same tap.
-- Feedforward tap ``k``: ``H[k + A]``, where ``A`` (0, 1 or 2) is the number
-  of entries the previous pass pushed.
+- Feedforward tap ``k``: ``H[k + S]``, the entry that was ``H[k + o]`` in
+  the previous pass. That pass's shift is ``S = o + A``, its own offset plus
+  the number ``A`` of entries it pushed (0 to 2, 1 for a rerun), so ``S`` is
+  0 to 3 and ``H[18]`` is needed.
 - Feedback tap ``i``: ``d[i + 1]`` (the previous pass pushed one decision).
 
 A lagged feedforward and feedback update exists only after a pass that
@@ -368,7 +373,9 @@ coefficient until then, so passes need no bubble. The tail must therefore
 deliver the echo lag no later than 6 cycles after the lane sums. The
 feedforward lag is written into the context by the end of the tail (cycle
 111 at the latest), well before the feedforward slots of the next pass take
-it in cycle 72 + 68.
+it in cycle 72 + 68. The feedforward slots take ``H[k + o]`` and the lagged
+``H[k + S]`` from the work set, with ``o`` from ``next_centre`` in word 27
+and ``S`` from word 31 as the previous pass left them.
 
 Tail and context swap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -460,14 +467,17 @@ Every macro reads on port 1 and writes on port 0. Every macro input is
 driven from a register and the read data is registered before any logic.
 All macros are deselected while ``scan_en`` is high.
 
-=============  ==================================  ===========================
-instance       macro                               contents
-=============  ==================================  ===========================
-u_coef[k]      sky130_sram_2kbyte_1rw1r_32x512_8   lane ``k``: ``{coef.q, coef.i}`` at ``{c, s}``
-u_txhist       sky130_sram_2kbyte_1rw1r_32x512_8   ring: four symbols at ``{c, slot[7:2]}``, byte ``slot[1:0]``
-u_capture      sky130_sram_2kbyte_1rw1r_32x512_8   ``{tsym, q, i}`` at ``{c, index}``
-u_context      sky130_sram_1kbyte_1rw1r_32x256_8   32 words per channel at ``{c, word}``
-=============  ==================================  ===========================
+==========================  ==================================  ===========================
+instance                    macro                               contents
+==========================  ==================================  ===========================
+g_lane[k].u_lane.u_coef     sky130_sram_2kbyte_1rw1r_32x512_8   lane ``k``: ``{coef.q, coef.i}`` at ``{c, s}``
+u_tx.u_txhist               sky130_sram_2kbyte_1rw1r_32x512_8   ring: four symbols at ``{c, slot[7:2]}``, byte ``slot[1:0]``
+u_seq.u_capture             sky130_sram_2kbyte_1rw1r_32x512_8   ``{tsym, q, i}`` at ``{c, index}``
+u_seq.u_context             sky130_sram_1kbyte_1rw1r_32x256_8   32 words per channel at ``{c, word}``
+==========================  ==================================  ===========================
+
+Each wrapper holds the macro itself as ``u_macro``. Elsewhere this document
+calls the banks u_coef[0] to u_coef[3].
 
 Transmit symbols are written with the byte mask, one per cycle, so the ring
 needs no read-modify-write.
@@ -492,33 +502,36 @@ pass by less than a word.
 Context word map
 ~~~~~~~~~~~~~~~~
 
-A straightforward count comes to 35 words (18 history, 6 feedback, 3
+A straightforward count comes to 36 words (19 history, 6 feedback, 3
 interpolator, 7 decisions, phase, frequency, timing, two lagged words and the
-counts). The map below packs the decisions into the spare bits of history
-words, keeps the MSE and iteration count of the retraining channel in the
-sequencer, recomputes the energies in the pass and packs the lagged words,
-which leaves 94 spare bits and no spare word.
+counts). The map below packs the decisions and the oldest history entry into
+the spare bits of history words, keeps the MSE and iteration count of the
+retraining channel in the sequencer, recomputes the energies in the pass and
+packs the lagged words, which leaves 68 spare bits and no spare word.
 
 ======  =====================================================================
 word    contents
 ======  =====================================================================
 0-5     ``b[1..6]`` as ``{q[15:0], i[15:0]}``
 6-23    ``H[0..17]`` as ``{aux[5:0], q[12:0], i[12:0]}``; aux of ``H[0..6]``
-        holds ``d[1..7]`` as level indices, the others 0
+        holds ``d[1..7]`` as level indices, aux of ``H[7..11]`` holds
+        ``H[18]``, the others 0
 24-26   ``x[-1]``, ``x[-2]``, ``x[-3]`` as ``{6'b0, q[12:0], i[12:0]}``
 27      ``{next_centre, entries[6:0], theta[23:0]}``
 28      ``{m[5:0], 2'b0, f[23:0]}``
 29      ``{ti[13:0], c[17:0]}``
 30      ``{n[8:0], 8'b0, echo lag[14:0]}``
-31      ``{A[1:0], fb lag[14:0], ff lag[14:0]}``
+31      ``{S[1:0], fb lag[14:0], ff lag[14:0]}``
 ======  =====================================================================
 
 A lag field is ``{valid, sr[1:0], a[4:0], si[1:0], b[4:0]}`` with a sign
-coded 00 zero, 01 plus, 11 minus, and all zeros when not valid. ``A`` is the
-number of entries that the pass pushed. ``n`` is the channel's sample count
-including the pass, that is the ``n`` of its next pass. ``entries`` counts the
-entries pushed since the burst start and stops at 127; ``m`` counts the
-pushed centres and stops at 63.
+coded 00 zero, 01 plus, 11 minus, and all zeros when not valid. ``H[18]`` is
+held as the 26-bit value ``{q[12:0], i[12:0]}``, whose bits ``6j`` to
+``6j + 5`` are the aux of ``H[7 + j]``, so the top four aux bits of
+``H[11]`` are 0. ``S`` is the shift of the pass. ``n`` is the channel's
+sample count including the pass, that is the ``n`` of its next pass.
+``entries`` counts the entries pushed since the burst start and stops at 127;
+``m`` counts the pushed centres and stops at 63.
 
 Initial state
 ~~~~~~~~~~~~~

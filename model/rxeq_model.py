@@ -7,8 +7,9 @@ LANES = 4
 ECHO_TAPS = 240
 FF_TAPS = 16
 FB_TAPS = 6
-HISTORY_ENTRIES = 18
+HISTORY_ENTRIES = 19
 DECISIONS = 7
+OLDEST_CHUNKS = 5          # aux fields of H[7..11] that hold H[18]
 CAPTURE_ENTRIES = 64
 RING_SLOTS = 256
 CHANNELS = 8
@@ -360,7 +361,7 @@ class Channel:
         self.echo_lag = None
         self.ff_lag = None
         self.fb_lag = None
-        self.pushed = 0
+        self.shift = 0
 
     def initial_taps(self, config):
         self.echo = [(0, 0)] * ECHO_TAPS
@@ -395,15 +396,21 @@ class Channel:
 
     def context_words(self):
         words = [pack_pair(tap, 16) for tap in self.fb]
-        for j, entry in enumerate(self.history):
-            aux = self.decided[j] if j < DECISIONS else 0
+        oldest = pack_pair(self.history[HISTORY_ENTRIES - 1], 13)
+        for j, entry in enumerate(self.history[:HISTORY_ENTRIES - 1]):
+            if j < DECISIONS:
+                aux = self.decided[j]
+            elif j < DECISIONS + OLDEST_CHUNKS:
+                aux = oldest >> (6 * (j - DECISIONS)) & 63
+            else:
+                aux = 0
             words.append((aux << 26) | pack_pair(entry, 13))
         words += [pack_pair(value, 13) for value in self.inputs]
         words.append((self.next_centre << 31) | (self.entries << 24) | self.theta)
         words.append((self.centres << 26) | (self.frequency & MASK24))
         words.append(((self.integrator & 0x3FFF) << 18) | self.position)
         words.append((self.count << 23) | pack_lag(self.echo_lag))
-        words.append((self.pushed << 30) | (pack_lag(self.fb_lag) << 15) | pack_lag(self.ff_lag))
+        words.append((self.shift << 30) | (pack_lag(self.fb_lag) << 15) | pack_lag(self.ff_lag))
         return words
 
     def write_context_word(self, word, data):
@@ -414,6 +421,11 @@ class Channel:
             self.history[j] = unpack_pair(data, 13)
             if j < DECISIONS:
                 self.decided[j] = data >> 26
+            elif j < DECISIONS + OLDEST_CHUNKS:
+                low = 6 * (j - DECISIONS)
+                oldest = pack_pair(self.history[HISTORY_ENTRIES - 1], 13) & ~(63 << low)
+                oldest |= (data >> 26) << low
+                self.history[HISTORY_ENTRIES - 1] = unpack_pair(oldest, 13)
         elif word < 27:
             self.inputs[word - 24] = unpack_pair(data, 13)
         elif word == 27:
@@ -430,7 +442,7 @@ class Channel:
             self.count = data >> 23
             self.echo_lag = unpack_lag(data & 0x7FFF)
         else:
-            self.pushed = data >> 30
+            self.shift = data >> 30
             self.fb_lag = unpack_lag(data >> 15 & 0x7FFF)
             self.ff_lag = unpack_lag(data & 0x7FFF)
 
@@ -766,10 +778,11 @@ class Rxeq:
                     saturate(sample[1] - (echo_i >> ECHO_SHIFT), 13))
 
         # FEEDFORWARD SUM
-        sum_r, sum_i, history_energy = self.feedforward(state)
+        offset = state.next_centre
+        sum_r, sum_i, history_energy = self.feedforward(state, offset)
 
         # DECISION
-        decide = state.pushed > 0 and not state.next_centre and state.entries >= config.delay + 1
+        decide = self.decides(state, config, offset)
         target = error = None
         if decide:
             symbol = state.centres - 1 - config.dhalf
@@ -833,7 +846,7 @@ class Rxeq:
             kick = min(max(detector >> config.tkp, -8192), 8191)
             position = min(max(position - kick, 65536), 262143)
         state.position = position
-        state.pushed = len(outputs)
+        state.shift = offset + len(outputs)
         state.count = (n + 1) & 511
         self.output_counts[channel][len(outputs)] += 1
 
@@ -842,9 +855,15 @@ class Rxeq:
             self.trace_pass(state, record)
         return record
 
-    def feedforward(self, state):
+    # H[offset] is the newest centre. The shift left by the previous pass exceeds the offset
+    # exactly when that pass pushed it. The shift includes the previous offset, which never
+    # changes the outcome, so the number of entries pushed need not be kept.
+    def decides(self, state, config, offset):
+        return state.shift > offset and state.entries > config.delay + offset
+
+    def feedforward(self, state, offset):
         sum_r = sum_i = energy = 0
-        for (tap_r, tap_i), (hr, hi) in zip(state.ff, state.history[:FF_TAPS]):
+        for (tap_r, tap_i), (hr, hi) in zip(state.ff, state.history[offset:offset + FF_TAPS]):
             sum_r += tap_r * hr - tap_i * hi
             sum_i += tap_r * hi + tap_i * hr
             energy += hr * hr + hi * hi
@@ -866,7 +885,7 @@ class Rxeq:
 
     def lagged_updates(self, state, p):
         if state.ff_lag is not None:
-            regressors = state.history[state.pushed:state.pushed + FF_TAPS]
+            regressors = state.history[state.shift:state.shift + FF_TAPS]
             state.ff = update_taps(state.ff, regressors, state.ff_lag, TAP_DITHER[p][ECHO_TAPS:],
                                    TAP_DITHER_SWAPPED[p][ECHO_TAPS:], self.rounding)
         if state.fb_lag is not None:
@@ -931,8 +950,9 @@ class Rxeq:
         if entry == 0:
             state.start_iteration()
         record = {"kind": "rerun", "channel": channel, "n": state.count, "p": entry}
-        sum_r, sum_i, history_energy = self.feedforward(state)
-        decide = state.pushed > 0 and not state.next_centre and state.entries >= config.delay + 1
+        offset = state.next_centre
+        sum_r, sum_i, history_energy = self.feedforward(state, offset)
+        decide = self.decides(state, config, offset)
         error = None
         feedback_energy = 0
         if decide:
@@ -947,7 +967,7 @@ class Rxeq:
             state.decided = [symbol_index(target)] + state.decided[:DECISIONS - 1]
         value = unpack_pair(state.capture[entry], 13)
         self.push(state, value)
-        state.pushed = 1
+        state.shift = offset + 1
         if self.trace is not None:
             record.update(Y=(sum_r, sum_i), entries=[value], mse=mse)
             self.trace_pass(state, record)

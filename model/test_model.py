@@ -81,19 +81,20 @@ def test_training_symbols():
 def test_context_round_trip():
     state = Channel()
     state.fb = [(k * 1000 - 3000, -k) for k in range(FB_TAPS)]
-    state.history = [(k * 200 - 1800, 4095 - k) for k in range(18)]
+    state.history = [(k * 200 - 1800, 4095 - k) for k in range(18)] + [(-4096, 2731)]
     state.decided = [9 * k % 64 for k in range(7)]
     state.inputs = [(-4096, 4095), (1, -1), (0, 7)]
     state.next_centre, state.entries, state.theta = 0, 127, 0xABCDEF
     state.centres, state.frequency = 63, -12345
     state.integrator, state.position = -8192, 262143
     state.count = 511
-    state.echo_lag, state.ff_lag, state.fb_lag, state.pushed = (1, -16, -1, 3), (0, -1, 1, -7), None, 2
+    state.echo_lag, state.ff_lag, state.fb_lag, state.shift = (1, -16, -1, 3), (0, -1, 1, -7), None, 3
     words = state.context_words()
     copy = Channel()
     for index, word in enumerate(words):
         copy.write_context_word(index, word)
     assert copy.context_words() == words
+    assert copy.history == state.history
     assert words[27] == 0x7FABCDEF and words[29] == (0x2000 << 18) | 262143
 
 

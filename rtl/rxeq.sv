@@ -543,7 +543,7 @@ module rxeq #(
     .echo_lag_valid (echo_lag_valid),
     .echo_lag       (echo_lag),
     .ff_lag         (),
-    .ff_pushed      (),
+    .ff_shift       (),
     .dec_push       (dec_push),
     .dec_sym        (dec_push_sym),
     .dec_quality    (dec_push_quality),

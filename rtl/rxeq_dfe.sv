@@ -53,7 +53,7 @@ module rxeq_dfe #(
   output logic                  echo_lag_valid,   // live passes only
   output logic [14:0]           echo_lag,
   output logic [14:0]           ff_lag,           // valid from done
-  output logic [1:0]            ff_pushed,        // A, valid from done
+  output logic [1:0]            ff_shift,         // S, valid from done
 
   // DECISION
   output logic                  dec_push,
@@ -73,7 +73,7 @@ module rxeq_dfe #(
 
   // PREPARATION
   // From context_ready the feedback sum of b[2..6], the feedback energy and the feedforward
-  // energy of H[0..13] are formed on the shared multipliers, so that the decision follows the
+  // energy of H[o..o+13] are formed on the shared multipliers, so that the decision follows the
   // lane sums at once.
   localparam logic [4:0] PrepLast = 5'd24;
 
@@ -118,6 +118,7 @@ module rxeq_dfe #(
   localparam logic [5:0] StepFrequencyWord = 6'd13;
   localparam logic [5:0] StepCaptureFirst = 6'd13;
   localparam logic [5:0] StepLagWord = 6'd14;
+  localparam logic [5:0] StepOldest = 6'd14;
   localparam logic [5:0] StepHistoryFirst = 6'd15;
   localparam logic [5:0] StepCaptureSecond = 6'd16;
   localparam logic [5:0] StepHistoryLast = 6'd32;
@@ -151,6 +152,9 @@ module rxeq_dfe #(
   logic [6:0]  entries;
   logic [5:0]  centres;
   logic [5:0]  symbol [1:7];            // d[1..7] as level indices
+  logic        offset;                  // the newest centre is H[offset]
+  logic [1:0]  shift_before;            // S of the previous pass
+  logic [25:0] oldest;                  // H[18]
 
   always_comb begin
     for (int w = 0; w < 32; w++) begin
@@ -162,6 +166,9 @@ module rxeq_dfe #(
   end
 
   assign next_centre = burst_start || word[27][31];
+  assign offset = next_centre;
+  assign shift_before = word[31][31:30];
+  assign oldest = {word[17][27:26], word[16][31:26], word[15][31:26], word[14][31:26], word[13][31:26]};
   assign entries = burst_start ? 7'd0 : word[27][30:24];
   assign centres = burst_start ? 6'd0 : word[28][31:26];
 
@@ -261,11 +268,11 @@ module rxeq_dfe #(
     if (active_q || sums_valid) begin
       tap_select = 3'(step_q - 6'd1);
       symbol_select = step_q <= StepTapsLast ? step_q[2:0] : history_symbol_select;
-      history_select = step_q <= 6'd1 ? 5'(6'd14 + step_q) : history_write_index - {3'd0, pushes};
+      history_select = step_q <= 6'd1 ? 5'(6'd14 + step_q) + {4'd0, offset} : history_write_index - {3'd0, pushes};
     end else begin
       tap_select = 3'(prep_q[4:1] + 4'd2);
       symbol_select = 3'(prep_q[4:1] + 4'd2);
-      history_select = prep_q - 5'd10;
+      history_select = prep_q - 5'd10 + {4'd0, offset};
     end
   end
 
@@ -287,6 +294,9 @@ module rxeq_dfe #(
       if (history_select == 5'(j)) begin
         history_old = word[6 + j][25:0];
       end
+    end
+    if (history_select == 5'd18) begin
+      history_old = oldest;
     end
     if (burst_start) begin
       history_old = '0;
@@ -401,11 +411,12 @@ module rxeq_dfe #(
     .symbol (train_raw)
   );
 
-  // A pass decides only when the previous pass pushed the centre now at H[0], so a pass that
-  // pushes nothing never decides the same symbol twice.
+  // S > o holds exactly when the previous pass pushed the newest centre H[o]. S includes the
+  // previous pass's own offset, which never changes the outcome, so its push count is not kept.
   always_ff @(posedge clk) begin
     if (prepare) begin
-      decide_q <= word[31][31:30] != 2'd0 && !next_centre && entries > {3'd0, dhalf, 1'b0} && (live || rerun_decide);
+      decide_q <= shift_before > {1'b0, offset} && entries > {3'd0, dhalf, 1'b0} + {6'd0, offset}
+                  && (live || rerun_decide);
       if (live) begin
         training_q <= symbol_number < train_length;
         train_target_q <= map_training(train_raw);
@@ -758,6 +769,7 @@ module rxeq_dfe #(
   logic [6:0] entries_next;
   logic [5:0] centres_next;
   logic       next_centre_next;
+  logic [1:0] shift_next;
 
   assign pushes = live ? outputs : 2'd1;
   assign centres_pushed = pushes == 2'd2 ? 2'd1 : {1'b0, pushes[0] && next_centre};
@@ -766,6 +778,7 @@ module rxeq_dfe #(
   assign entries_next = entries_sum > 8'd127 ? 7'd127 : entries_sum[6:0];
   assign centres_next = centres_sum > 7'd63 ? 6'd63 : centres_sum[5:0];
   assign next_centre_next = next_centre ^ pushes[0];
+  assign shift_next = {1'b0, offset} + pushes;
 
   // CAPTURE
   logic       capture_second;
@@ -797,8 +810,20 @@ module rxeq_dfe #(
   end
 
   // HISTORY WRITE-BACK
+  // H'[18] is taken before the history words that hold its sources are rewritten, and goes out
+  // in the aux fields of H'[7..11].
   logic [25:0] history_entry;
   logic [5:0]  history_symbol;
+  logic [25:0] oldest_q;
+  logic [29:0] oldest_aux;
+
+  always_ff @(posedge clk) begin
+    if (step_q == StepOldest) begin
+      oldest_q <= history_old;
+    end
+  end
+
+  assign oldest_aux = {4'd0, oldest_q};
 
   always_comb begin
     if (history_write_index < {3'd0, pushes}) begin
@@ -812,8 +837,10 @@ module rxeq_dfe #(
     end else begin
       history_entry = history_old;
     end
-    if (history_write_index > 5'd6) begin
+    if (history_write_index > 5'd11) begin
       history_symbol = 6'd0;
+    end else if (history_write_index > 5'd6) begin
+      history_symbol = oldest_aux[6 * (history_write_index - 5'd7) +: 6];
     end else if (decide_q && history_write_index == 5'd0) begin
       history_symbol = decision_q;
     end else begin
@@ -854,7 +881,7 @@ module rxeq_dfe #(
       data_next = {centres_next, 2'd0, frequency};
     end else if (step_q == StepLagWord) begin
       word_next = 5'd31;
-      data_next = {pushes, fb_lag_q, ff_lag};
+      data_next = {shift_next, fb_lag_q, ff_lag};
     end else if (step_q >= StepHistoryFirst && step_q <= StepHistoryLast) begin
       word_next = 5'd6 + history_write_index;
       data_next = {history_symbol, history_entry};
@@ -874,7 +901,7 @@ module rxeq_dfe #(
     context_word <= word_next;
     context_data <= data_next;
     if (step_q == StepLagWord) begin
-      ff_pushed <= pushes;
+      ff_shift <= shift_next;
     end
   end
 

@@ -131,6 +131,7 @@ module rxeq_seq #(
   localparam logic [7:0] PASS_SPACING     = 8'd72;
 
   localparam int WORD_H0 = 6;
+  localparam int WORD_PHASE = 27;
   localparam int WORD_ECHO = 30;
   localparam int WORD_LAGS = 31;
 
@@ -505,7 +506,9 @@ module rxeq_seq #(
   logic        ff_lag_slot;
   logic [1:0]  ff_group;
   logic [1:0]  ff_lag_group;
-  logic [1:0]  pushed;
+  logic        offset;                      // the newest centre is H[offset]
+  logic [1:0]  shift;                       // S of the previous pass
+  logic [25:0] history [19];
   logic        history_cleared;
   logic [14:0] echo_lag_for_pass;
 
@@ -535,7 +538,18 @@ module rxeq_seq #(
   end
 
   assign history_cleared = tail_burst_start_q;
-  assign pushed = work_q[WORD_LAGS][31:30];
+  assign offset = work_q[WORD_PHASE][31];
+  assign shift = work_q[WORD_LAGS][31:30];
+
+  // H[18] is kept in the aux fields of H[7..11]
+  always_comb begin
+    for (int j = 0; j < 18; j++) begin
+      history[j] = work_q[WORD_H0 + j][25:0];
+    end
+    history[18] = {work_q[WORD_H0 + 11][27:26], work_q[WORD_H0 + 10][31:26], work_q[WORD_H0 + 9][31:26],
+                   work_q[WORD_H0 + 8][31:26], work_q[WORD_H0 + 7][31:26]};
+  end
+
   assign ff_slot = late_cycle_q >= CYCLE_FF_FIRST && late_cycle_q <= CYCLE_FF_LAST;
   assign ff_lag_slot = late_cycle_q >= CYCLE_FF_LAG && late_cycle_q <= CYCLE_FF_LAG_END;
   assign ff_group = 2'(late_cycle_q - CYCLE_FF_FIRST);
@@ -549,13 +563,13 @@ module rxeq_seq #(
     for (int k = 0; k < LANES; k++) begin
       if (ff_slot) begin
         lane_regressor[26 * k +: 26] = history_cleared ? 26'd0
-                                       : work_q[WORD_H0 + LANES * int'(ff_group) + k][25:0];
+                                       : history[LANES * int'(ff_group) + k + int'(offset)];
       end else begin
         lane_regressor[26 * k +: 26] = symbol_regressor(tx_symbol[8 * k +: 8]);
       end
       if (ff_lag_slot) begin
         lane_lagged_regressor[26 * k +: 26] = history_cleared ? 26'd0
-                                              : work_q[WORD_H0 + LANES * int'(ff_lag_group) + k + int'(pushed)][25:0];
+                                              : history[LANES * int'(ff_lag_group) + k + int'(shift)];
       end else begin
         lane_lagged_regressor[26 * k +: 26] = symbol_regressor(tx_lagged_symbol[8 * k +: 8]);
       end
