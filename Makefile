@@ -1,0 +1,36 @@
+BUILD ?= build
+THREADS ?= 8
+
+NETLIST := $(BUILD)/synth/rxeq.v
+SDC := constraints/rxeq.sdc
+KIT := $(BUILD)/kit
+FLOW_DIR := $(BUILD)/flow
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place early check-floorplan picture ci-flow clean
+
+all: place
+
+synth: $(NETLIST)
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+place: $(FLOW_DIR)/3_place.odb
+
+early: $(FLOW_DIR)/early.passed
+
+# CI gives CHECK_DEF=$(FLOW_DIR)/2_gplace.def, the last layout it builds.
+CHECK_DEF ?= $(FLOW_DIR)/3_place.def
+check-floorplan: $(CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF)
+
+picture: $(FLOW_DIR)/placed.png
+
+# CI stops after global placement, whose stages fail on unconstrained
+# endpoints, constraints that match nothing, illegal macros and open supplies.
+ci-flow: $(FLOW_DIR)/2_gplace.odb
+
+clean:
+	rm -rf $(BUILD)/synth $(KIT) $(FLOW_DIR) $(EQ_DIR) $(BUILD)/reset_xcheck

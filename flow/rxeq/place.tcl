@@ -1,0 +1,65 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] scan.tcl]
+set step [flow_env PLACE_STEP]
+set density 0.5
+
+if {$step eq "global"} {
+
+  # GLOBAL PLACEMENT
+  # Nets are weighted by timing but the netlist is left alone, so the netlist
+  # that CI proves against the RTL differs from synthesis only by scan.
+  run_hook global_place
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
+
+  # SCAN CHAINS
+  scan_stitch $scan_chains
+  global_placement -incremental -density $density
+
+  set faults [check_constraints]
+  if {[llength $faults] > 0} {
+    flow_fail "constraints: [join [lrange $faults 0 9] {; }]"
+  }
+  # Cells are not on their rows yet, so the grid is checked as at the floorplan.
+  set faults [check_supplies {VDD VSS} -floorplanning]
+  if {[llength $faults] > 0} {
+    flow_fail "unconnected supply: [join [lrange $faults 0 9] {; }]"
+  }
+  estimate_parasitics -placement
+  report_timing_summary 2_gplace
+  run_hook global_estimate
+  save_stage 2_gplace
+
+} elseif {$step eq "detail"} {
+
+  # PORTS AND DESIGN RULES
+  run_hook detail_place
+  estimate_parasitics -placement
+  buffer_ports
+  # scan_en is held by case analysis in the constraints, and would keep
+  # all its loads without -case_ports.
+  repair_design -case_ports
+  detailed_placement
+
+  # SETUP
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+  improve_placement
+  check_placement
+
+  # REPORTS
+  # The placed slack may miss the period by at most 5% before routing starts.
+  set period [get_property [get_clocks clk] period]
+  set target [expr {-0.05 * $period}]
+  estimate_parasitics -placement
+  set slack [report_timing_summary 3_place]
+  report_cells [report_file 3_place_cells.rpt] [report_file synthesized.txt]
+  report_design_area
+  set stream [open [report_file 3_place.rpt] a]
+  puts $stream [format "placement slack target %.3f ns: %s" $target [expr {$slack >= $target ? "met" : "missed"}]]
+  close $stream
+  save_stage 3_place
+
+} else {
+  flow_fail "PLACE_STEP must be global or detail, not $step"
+}
