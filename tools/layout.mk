@@ -1,0 +1,74 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+LIB_SLOW ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LEF_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+MACRO_LEFS ?= $(SRAM_LEF_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(SRAM_LEF_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+KIT_FILES = $(KIT)/limits.tcl $(KIT)/*.lib
+LAYOUT_COMMON = $(sort $(wildcard flow/lib/*.tcl)) flow/rxeq/setup.tcl $(sort $(wildcard tools/hooks/*.tcl)) $(SDC) $(MACRO_LEFS)
+
+LAYOUT_ENV = THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) FLOW_HOOKS=tools/hooks \
+  PLATFORM_DIR=$(PLATFORM_DIR) LIB_SLOW=$(LIB_SLOW) MACRO_LEFS="$(MACRO_LEFS)" \
+  KIT_LIMITS=$(KIT)/limits.tcl NETLIST=$(NETLIST) SDC=$(SDC)
+
+# Constraints that name nothing are only warnings to the tool, so its log is searched for them.
+LAYOUT_UNMATCHED = '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
+
+# STAMPS
+# A stage reruns only when the content of its inputs, its settings or the
+# tool's version changes.
+# $(call content_stamp,stamp,files,settings)
+define content_stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2 && echo '$3' && $(LAYPNR) -version; } | sha256sum > $1.next
+	@if cmp -s $1.next $1; then rm -f $1.next; else mv $1.next $1; echo "layout: $(notdir $1) changed"; fi
+endef
+
+# $(call layout_run,stage,script,input,extra environment)
+define layout_run
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "layout: $1"
+	@$(LAYOUT_ENV) FLOW_IN=$3 $4 $(LAYPNR) -exit $2 > $(FLOW_DIR)/logs/$1.log 2>&1 \
+	  || { tail -n 40 $(FLOW_DIR)/logs/$1.log; echo "layout: $1 failed, see $(FLOW_DIR)/logs/$1.log"; exit 1; }
+	@if grep -E $(LAYOUT_UNMATCHED) $(FLOW_DIR)/logs/$1.log; then \
+	  echo "layout: $1 has constraints that match nothing"; exit 1; fi
+	@grep -h '^report:\|^scan:\|^pdn:' $(FLOW_DIR)/logs/$1.log || true
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# FLOORPLAN
+$(FLOW_DIR)/1_floorplan.stamp: $(NETLIST) $(KIT)/limits.tcl FORCE
+	$(call content_stamp,$@,$(LAYOUT_COMMON) flow/rxeq/floorplan.tcl flow/rxeq/pdn.tcl flow/rxeq/scan.tcl $(NETLIST) $(KIT_FILES),$(PLATFORM_DIR) $(LIB_SLOW))
+
+$(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.stamp
+	$(call layout_run,1_floorplan,flow/rxeq/floorplan.tcl,)
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+$(FLOW_DIR)/2_gplace.stamp: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call content_stamp,$@,$(LAYOUT_COMMON) flow/rxeq/place.tcl flow/rxeq/scan.tcl $(KIT_FILES) $(FLOW_DIR)/1_floorplan.stamp,$(PLATFORM_DIR) $(LIB_SLOW))
+
+$(FLOW_DIR)/2_gplace.odb $(FLOW_DIR)/2_gplace.def &: $(FLOW_DIR)/2_gplace.stamp
+	$(call layout_run,2_gplace,flow/rxeq/place.tcl,$(FLOW_DIR)/1_floorplan.odb,PLACE_STEP=global)
+
+# DETAILED PLACEMENT
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_gplace.odb FORCE
+	$(call content_stamp,$@,$(LAYOUT_COMMON) flow/rxeq/place.tcl flow/rxeq/scan.tcl $(KIT_FILES) $(FLOW_DIR)/2_gplace.stamp,$(PLATFORM_DIR) $(LIB_SLOW))
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/3_place.stamp
+	$(call layout_run,3_place,flow/rxeq/place.tcl,$(FLOW_DIR)/2_gplace.odb,PLACE_STEP=detail)
+
+# EARLY SIGN-OFF
+# The marker is written only on a verdict that passes, so a failing report
+# stays for reading and the next make runs the check again.
+$(FLOW_DIR)/early.passed: $(FLOW_DIR)/3_place.def $(SDC) $(KIT)/limits.tcl signoff/rxeq.toml
+	@rm -f $@
+	$(SIGNOFF) run signoff/rxeq.toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early -j $(THREADS)
+	@touch $@
+
+# PICTURE
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_place.def scripts/layout_picture.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" \
+	  PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
