@@ -34,3 +34,27 @@ ci-flow: $(FLOW_DIR)/2_gplace.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(KIT) $(FLOW_DIR) $(EQ_DIR) $(BUILD)/reset_xcheck
+
+# CI
+# The bench with its mutants, the flow through global placement, equivalence of
+# that netlist, early sign-off on its DEF and the floorplan and reset checks.
+.PHONY: ci ci-model ci-signoff ci-equiv ci-early ci-floorplan
+
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan reset-xcheck
+
+ci-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/cases.py
+	git diff --exit-code --stat -- tests/cases
+
+ci-signoff:
+	$(SIGNOFF) run signoff/rxeq.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci-equiv: $(FLOW_DIR)/2_gplace.odb
+	$(MAKE) equiv EQ_NETLIST=$(FLOW_DIR)/2_gplace.v
+
+ci-early: $(FLOW_DIR)/2_gplace.odb
+	$(SIGNOFF) run signoff/rxeq.toml --early $(FLOW_DIR)/2_gplace.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+ci-floorplan: $(FLOW_DIR)/2_gplace.odb
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/2_gplace.def

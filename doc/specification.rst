@@ -600,13 +600,16 @@ at each end, take::
 
     6 x 683.1 + 479.8 + 6 x 40 + 2 x 30 = 4878.4 um
 
-At 45% utilization, counted as (cells + taps + macros) / core, with about
-0.5 mm^2 of cells and 1.89 mm^2 of macros, the core area is about
-5.3 mm^2 and the core about 1.09 mm high, an aspect ratio of 4.45:1. An exact
-4:1 at this length would need a 1.22 mm core and 40% utilization, and
-rotating macros by 90 degrees would put their met4 pins on side edges, so we
-take 4.45:1. The first floorplan is a 4.90 x 1.11 mm die. The outline is
-recomputed from the measured cell area at RTL freeze.
+Utilization is counted as (cells + taps + macros) / core. The plan assumed
+about 0.5 mm^2 of cells, which with 1.90 mm^2 of macros gives a 5.3 mm^2 core
+at 45%, 1.09 mm high, an aspect ratio of 4.45:1. Rotating macros by 90
+degrees would put their met4 pins on side edges, so the length stays fixed
+and the height follows from the cell area.
+
+The trial netlist measured 0.64 mm^2 of cells and 0.06 mm^2 of taps (run 1 in
+``runs/``), so 45% needs a 5.93 mm^2 core: 447 rows of 2.72 um, a core of
+4879.7 x 1215.8 um and a die of 4900 x 1237.6 um, an aspect ratio of 4.01:1.
+The outline is recomputed from the measured cell area at RTL freeze.
 
 - Macro row, west to east: u_coef[0], u_coef[1], u_txhist, u_context,
   u_capture, u_coef[2], u_coef[3], all R0, a little south of centre so that

@@ -9,8 +9,8 @@ import sys
 # PLAN TARGETS
 UTILIZATION = 0.45
 UTILIZATION_BAND = 0.02  # two points, about 18 rows of core height at this length
-ASPECT = 4.45
-ASPECT_BAND = 0.10  # the plan rounds the core to 4.88 x 1.09 mm
+ASPECT = 4.0
+ASPECT_BAND = 0.5  # about 4:1; a single macro row allows 4.0 to 4.5 at 45%
 CHANNEL_UM = 40.0
 END_UM = 30.0
 NORTH_SHARE = 0.60

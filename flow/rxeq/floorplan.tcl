@@ -3,8 +3,9 @@ set block [ord::get_db_block]
 record_synthesized [report_file synthesized.txt]
 
 # DIE AND CORE
-set die_area {0 0 4900 1110}
-set core_area {9.66 10.88 4889.34 1098.88}
+# 447 rows give 45% utilization with the trial netlist's cell area (run 1).
+set die_area {0 0 4900 1237.6}
+set core_area {9.66 10.88 4889.34 1226.72}
 initialize_floorplan -site unithd -die_area $die_area -core_area $core_area
 source [file join $platform make_tracks.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
