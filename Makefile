@@ -21,10 +21,12 @@ place: $(FLOW_DIR)/3_place.odb
 
 early: $(FLOW_DIR)/early.passed
 
-# CI gives CHECK_DEF=$(FLOW_DIR)/2_gplace.def, the last layout it builds.
+# CI gives CHECK_DEF=$(FLOW_DIR)/2_gplace.def, the last layout it builds, where
+# the starting utilization is judged.
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def
+CHECK_OPTIONS ?= --placed
 check-floorplan: $(CHECK_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_OPTIONS) $(CHECK_DEF)
 
 picture: $(FLOW_DIR)/placed.png
 
@@ -57,4 +59,4 @@ ci-early: $(FLOW_DIR)/2_gplace.odb
 	$(SIGNOFF) run signoff/rxeq.toml --early $(FLOW_DIR)/2_gplace.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 ci-floorplan: $(FLOW_DIR)/2_gplace.odb
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/2_gplace.def
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/2_gplace.def CHECK_OPTIONS=

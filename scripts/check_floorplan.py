@@ -229,7 +229,7 @@ def core_box(design):
             max(row[2] for row in rows), max(row[1] for row in rows) + height)
 
 
-def check_utilization(design, masters, settings, report):
+def check_utilization(design, masters, settings, report, starting):
     llx, lly, urx, ury = core_box(design)
     core = (urx - llx) * (ury - lly)
     area = 0.0
@@ -239,9 +239,13 @@ def check_utilization(design, masters, settings, report):
             raise CheckError(f"no LEF for {component['master']} ({name})")
         area += master["width"] * master["height"]
     used = area / core
-    report.line(abs(used - UTILIZATION) <= UTILIZATION_BAND, "utilization",
-                f"{100 * used:.1f}% of {core / 1e6:.3f} mm2 counting cells, taps and macros "
-                f"(plan {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f})")
+    # The 45% is the starting figure. After repair it is only reported.
+    if starting:
+        report.line(abs(used - UTILIZATION) <= UTILIZATION_BAND, "starting utilization",
+                    f"{100 * used:.1f}% of {core / 1e6:.3f} mm2 counting cells, taps and macros "
+                    f"(plan {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f})")
+    else:
+        print(f"INFO utilization: {100 * used:.1f}% of {core / 1e6:.3f} mm2 after repair, not judged")
     aspect = (urx - llx) / (ury - lly)
     report.line(abs(aspect - ASPECT) <= ASPECT_BAND, "aspect",
                 f"core {urx - llx:.2f} x {ury - lly:.2f} um, {aspect:.3f}:1 (plan {ASPECT} +- {ASPECT_BAND})")
@@ -558,6 +562,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "rxeq"))
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--placed", action="store_true", help="a DEF after setup repair: utilization is not judged")
     options = parser.parse_args()
     lefs = options.lef
     if not lefs:
@@ -569,7 +574,7 @@ def main():
     settings = read_settings(options.flow)
     design = read_def(options.def_file)
     report = Report()
-    check_utilization(design, masters, settings, report)
+    check_utilization(design, masters, settings, report, not options.placed)
     row = find_macros(design, masters, report)
     if row is not None:
         boxes = check_macros(design, masters, settings, report, row)
