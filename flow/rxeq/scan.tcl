@@ -19,6 +19,32 @@ proc scan_twin {master} {
 
 # SWAP
 
+# The SRAM wrappers' select flops are set by scan_en itself, so during shift
+# they hold and would break any chain through them. They stay plain flops.
+proc scan_held_by_enable {inst scan_en} {
+  foreach pin {SET_B RESET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq $scan_en} {
+      return 1
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] eq $scan_en} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc scan_swap {} {
   set block [ord::get_db_block]
   set scan_en [[$block findBTerm scan_en] getNet]
@@ -27,6 +53,10 @@ proc scan_swap {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] ne "NULL" || [scan_clock_pin $inst] eq "NULL" || [$master findMTerm Q] eq "NULL"} {
+      continue
+    }
+    if {[scan_held_by_enable $inst $scan_en]} {
+      lappend kept "[plain_name $inst] (set by scan_en)"
       continue
     }
     set twin [scan_twin $master]
@@ -50,7 +80,7 @@ proc scan_swap {} {
     [$inst findITerm SCE] connect $scan_en
     incr swapped
   }
-  puts "scan: $swapped flops swapped, [llength $kept] registers without a scan twin"
+  puts "scan: $swapped flops swapped, [llength $kept] registers left as plain flops"
   foreach name $kept {
     puts "scan: not scanned $name"
   }
