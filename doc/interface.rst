@@ -58,7 +58,9 @@ Sample port
 A sample is taken on each rising ``sclk`` edge with ``smp_valid`` high. It
 enters a 16-entry FIFO towards the core clock. When the FIFO is full the
 sample is dropped, ``SMP_DROPS`` counts it and ``STATUS.SMP_OVERFLOW`` is
-set. The port has no ready, so the FIFO must not fill at the rated load of
+set. Each drop flips a flag that the core side follows on ``clk``, so drops
+are counted exactly while ``clk`` runs; of several drops while ``clk`` is
+stopped, an even number leaves no trace. The port has no ready, so the FIFO must not fill at the rated load of
 eight channels at 28 kbaud (448,000 samples per second against one pass per
 72 cycles, 1.11 M per second).
 
@@ -182,7 +184,8 @@ offset  name        access  fields                                            re
                             [3] CONVERGED, [4] LIMIT, [5] ABORTED,
                             [6] SKIPPED, [13:8] ITERATIONS
 0x18    CH_MSE      RO      MSE of the last completed iteration               0
-0x1C    CH_COUNT    RO      [8:0] n, [31:16] decisions of live passes         0
+0x1C    CH_COUNT    RO      [8:0] n, [31:16] decisions of live passes,        0
+                            those dropped at the decision FIFO included
 ======  ==========  ======  ================================================  ======
 
 A pass samples its channel's registers when it is issued. A change made

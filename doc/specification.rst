@@ -702,6 +702,14 @@ axi_reset       ``aresetn`` low for 20 aclk cycles, then a read of ``ID`` from
 smp_reset       ``srst_n`` low for 20 sclk cycles
 scan_shift      ``scan_en`` = ``test_mode`` = 1 for 300 clk cycles with random
                 ``scan_in``, then both 0, then a pulse on ``rst_n``
+test_reset      ``test_mode`` high, a pulse on ``srst_n`` between clk edges,
+                ``test_mode`` low again after four sclk edges
+clk_stop        clk and aclk stay low until ``clk_start``; only samples come
+                in between
+dec_hold        ``dec_ready`` low until ``dec_release``, starting after
+                ``dec_valid`` has been low for 64 cycles
+axi_overlap     writes with partial strobes, each with a read offered in the
+                same cycle, and write-clears with a single strobe
 ==============  ===============================================================
 
 ``expect.txt`` holds the decisions, one a line, ``D ch sym quality`` (quality

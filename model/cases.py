@@ -8,8 +8,9 @@ import numpy as np
 
 from channel import Link, TX_LEAD
 from rxeq_model import (CHANNELS, CH_COUNT, CH_CTRL, CH_FFINIT, CH_LOOP, CH_MSE, CH_STATUS, CH_STEP, CH_TXOFF,
-                        REG_CTRL, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES, REG_MEM_ADDR, REG_MEM_CMD,
-                        REG_MEM_WDATA, REG_RERUN_PASSES, REG_SMP_DROPS, REG_STATUS, TICK_CYCLES, BURST_MARGIN, Rxeq, channel_register, port_levels)
+                        MEM_TXHIST, REG_CTRL, REG_DEC_DROPS, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES, REG_MEM_ADDR,
+                        REG_MEM_CMD, REG_MEM_RDATA, REG_MEM_WDATA, REG_RERUN_PASSES, REG_SMP_DROPS, REG_STATUS,
+                        TICK_CYCLES, BURST_MARGIN, WINDOW_CYCLES, Rxeq, channel_register, pack_lag, port_levels, signed)
 
 
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -56,6 +57,21 @@ class FullScale:
         return Stream(first, [tuple(pair) for pair in rails])
 
 
+class Constant:
+    def __init__(self, value):
+        self.value = value
+        self.sent = 0
+        self.n = 0
+
+    def needed(self, n):
+        return -1
+
+    def burst(self, count, train_len=32):
+        first = self.n
+        self.n += count
+        return Stream(first, [self.value] * count)
+
+
 class Stream:
     def __init__(self, first, samples):
         self.first = first
@@ -81,6 +97,9 @@ class Case:
 
     def read(self, address, mask=0xFFFFFFFF):
         self.steps.append(("R", address, mask))
+
+    def known_bits(self, address):
+        self.steps.append(("R", address, None))
 
     def wait(self, cycles):
         self.steps.append(("I", int(cycles)))
@@ -138,6 +157,12 @@ class Case:
             step_gap = gap(position) if callable(gap) else gap
             self.steps.append(("S", channel, value[0], value[1], step_gap))
 
+    def lead(self, channel, count):
+        source = self.sources[channel]
+        for _ in range(count):
+            self.steps.append(("T", channel, source.tx_symbol(source.sent)))
+            source.sent += 1
+
     @staticmethod
     def events(channel, stream):
         return [(channel, stream.first + j, value) for j, value in enumerate(stream.samples)]
@@ -158,7 +183,9 @@ class Case:
     # CHECKS
 
     def status_reads(self, channels, retrained=()):
-        self.read(REG_STATUS, 0x00FFFF85)
+        self.read(REG_STATUS, 0x00FFFF87)
+        self.read(REG_SMP_DROPS, 0xFFFF)
+        self.read(REG_DEC_DROPS, 0xFFFF)
         for channel in channels:
             self.read(channel_register(channel, CH_COUNT))
             if channel in retrained:
@@ -173,6 +200,24 @@ class Case:
 
     def captures(self, *channels):
         self.memory += [("capture", channel) for channel in channels]
+
+    # MEMORY WINDOW
+
+    def window_write(self, memory, word, data):
+        self.write(REG_MEM_ADDR, (memory << 12) | word)
+        self.write(REG_MEM_WDATA, data)
+        self.write(REG_MEM_CMD, 3)
+
+    def window_read(self, memory, word):
+        self.write(REG_MEM_ADDR, (memory << 12) | word)
+        self.write(REG_MEM_CMD, 1)
+        self.wait(WINDOW_CYCLES)
+        self.read(REG_MEM_CMD, 3)
+        self.read(REG_MEM_RDATA)
+
+    def window_done(self):
+        self.wait(WINDOW_CYCLES)
+        self.read(REG_MEM_CMD, 3)
 
 
 # RUNS
@@ -261,6 +306,20 @@ def case_reset_axi():
     after = case.bursts({channel: 80 for channel in range(4, CHANNELS)})
     case.play(case.interleave(*[case.events(c, after[c]) for c in range(4, CHANNELS)]), 30)
     case.settle()
+
+    # DECISION FIFO OVERFLOW
+    # With dec_ready held low from an empty FIFO, the first sixteen decisions are kept and the rest dropped.
+    case.special("dec_hold")
+    held = case.bursts({4: 50, 5: 50})
+    case.play(case.interleave(case.events(4, held[4]), case.events(5, held[5])), 30)
+    case.flush()
+    case.read(REG_STATUS, 0x3)
+    case.read(REG_DEC_DROPS)
+    case.special("dec_release")
+    case.write(REG_STATUS, 0x2)
+    case.read(REG_STATUS, 0x3)
+    case.write(REG_DEC_DROPS, 0)
+    case.read(REG_DEC_DROPS)
     case.status_reads(range(4, CHANNELS))
     case.coefficients(*range(4, CHANNELS))
     return case
@@ -281,8 +340,65 @@ def case_reset_smp():
     case.play(case.interleave(case.events(2, after[2]), case.events(3, after[3])), 30)
     case.settle()
     case.status_reads((2, 3))
-    case.coefficients(2, 3)
-    case.contexts(2)
+
+    # OVERFLOW WITH CLK RUNNING
+    case.source(4, 604, const=1, snr_db=30, transmit=False)
+    case.configure(4, const=1, dhalf=3)
+    flood = case.events(4, case.bursts({4: 60})[4])
+    case.play(flood[:20], 30)
+    case.steps.append(("allow_overflow", 4))
+    case.play(flood[20:], 1)
+    case.flush()
+    case.read(REG_STATUS, 0x3)
+    case.known_bits(REG_SMP_DROPS)
+    case.special("core_reset")
+    case.read(REG_SMP_DROPS)
+    more = case.bursts({2: 40, 3: 40})
+    case.play(case.interleave(case.events(2, more[2]), case.events(3, more[3])), 30)
+    case.flush()
+    case.read(REG_SMP_DROPS)
+    case.read(REG_STATUS, 0x3)
+
+    # OVERFLOW WITH CLK STOPPED
+    # Nothing leaves the FIFO while clk is stopped, so the seventeenth sample is the one dropped. The
+    # srst_n pulse in test mode then clears the FIFO with no clk edge in reset and must add no count.
+    case.source(5, 605, const=1, snr_db=30, transmit=False)
+    case.configure(5, const=1, dhalf=3)
+    held = case.events(5, case.bursts({5: 50})[5])
+    case.play(held[:10], 30)
+    case.flush()
+    case.special("clk_stop")
+    case.play(held[10:27], 1)
+    case.special("clk_start")
+    case.flush()
+    case.play(held[27:], 30)
+    case.flush()
+    case.read(REG_SMP_DROPS)
+    case.read(REG_STATUS, 0x3)
+    case.special("axi_overlap")
+    case.read(REG_STATUS, 0x3)
+    case.write(REG_STATUS, 0x1)
+    case.read(REG_STATUS, 0x3)
+    case.special("test_reset")
+    case.wait(100)
+    case.read(REG_SMP_DROPS)
+    case.read(REG_STATUS, 0x3)
+
+    # STALE FIFO HEAD
+    # The reset leaves both pointers at entry 0, which now gets a sample of the disabled channel 7. After
+    # sixteen samples the empty FIFO shows that entry again while channel 6 retrains, and the sample of
+    # channel 5 makes the first rerun read channel 6's context from memory.
+    case.source(6, 606, const=1, snr_db=30, transmit=False)
+    case.configure(6, const=1, dhalf=2, retrain=True)
+    case.control(retrain=True, thresh=1, iter_limit=2, idle_ticks=0x40)
+    case.sources[7] = Constant((100, -100))
+    case.play(case.events(7, case.bursts({7: 1})[7]), 30)
+    case.play(case.events(6, case.bursts({6: 14})[6]), 30)
+    case.play(case.events(5, case.bursts({5: 1})[5]), 30)
+    case.settle()
+    case.status_reads((2, 3, 5, 6), retrained=(6,))
+    case.coefficients(2, 3, 5, 6)
+    case.contexts(2, 3)
     return case
 
 
@@ -329,7 +445,24 @@ def case_same_channel():
     case.play(events[8:], FULL_LOAD_GAP)
     case.settle()
     case.read(channel_register(3, CH_STATUS), 0x7E)
-    case.coefficients(0, 1, 2)
+
+    # ONE-PASS BURSTS
+    # With IDLE_TIMEOUT 0 a burst ends at the channel's first tick after its pass, which may come while
+    # that pass is still in its slots. A positive ti from the fast far end gives the single pass two
+    # entries, which D = 0 can rerun, so a retraining that starts too early finds none and is skipped.
+    case.source(4, 704, const=1, ppm=6000.0, snr_db=30, transmit=False)
+    case.configure(4, const=1, dhalf=0, gains=(3, 2, 6, 8))
+    case.play(case.events(4, case.bursts({4: 120})[4]), 30)
+    case.settle()
+    case.write(channel_register(4, CH_CTRL), case.ctrl_word(True, 1, 0, 32, True, True, True))
+    case.control(retrain=True, thresh=2, iter_limit=2, idle_ticks=0)
+    for _ in range(16):
+        case.play(case.events(4, case.bursts({4: 1})[4]), 30)
+        case.settle()
+        case.read(channel_register(4, CH_STATUS), 0x3F7F)
+        case.read(channel_register(4, CH_MSE))
+    case.status_reads((4,))
+    case.coefficients(0, 1, 2, 4)
     return case
 
 
@@ -376,18 +509,45 @@ def case_precursor():
     return case
 
 
+# The next pass of the channel gets the centre first (o = 1), decides and finds c at 65536 with a
+# positive ti, so it pushes a centre and a midpoint. Its own lagged update and that of the pass after it
+# use S = 3 and read H[18]. Live traffic alone never gets there: after two outputs c is at least
+# 2P - 8191, so the next pass has one output at most and cannot decide with o = 1.
+FF_LAG = pack_lag((1, -6, -1, -7))     # for a channel whose last pass did not decide
+
+
+def force_two_outputs(case, channel, ctrl):
+    case.write(channel_register(channel, CH_CTRL), ctrl & ~1)
+    case.wait(400)
+    case.steps.append(("context_write", channel, 27, lambda word: word | 1 << 31))
+    case.steps.append(("context_write", channel, 29,
+                       lambda word: (max(signed(word >> 18, 14), 64) & 0x3FFF) << 18 | 65536))
+    case.steps.append(("context_write", channel, 31,
+                       lambda word: word | 3 << 30 | (0 if word >> 14 & 1 else FF_LAG)))
+    case.write(channel_register(channel, CH_CTRL), ctrl)
+
+
 def case_ppm():
     case = Case("ppm")
     case.source(0, 1000, const=1, ppm=100.0, timing=0.04, snr_db=30)
     case.configure(0, const=1, dhalf=2)
     case.source(1, 1001, const=1, ppm=-100.0, timing=-0.03, snr_db=30)
     case.configure(1, const=1, dhalf=2)
+    case.source(2, 1002, const=1, ppm=6000.0, snr_db=30, transmit=False)
+    case.configure(2, const=1, dhalf=2, gains=(3, 2, 6, 8))
     case.control(retrain=False, idle_ticks=0x40)
-    traffic = case.bursts({0: 500, 1: 500})
-    case.play(case.interleave(case.events(0, traffic[0]), case.events(1, traffic[1])), 30)
+    traffic = case.bursts({0: 500, 1: 500, 2: 300})
+    events = case.interleave(case.events(2, traffic[2]), case.events(0, traffic[0]), case.events(1, traffic[1]))
+    ctrl = case.ctrl_word(True, 1, 2, 32, False, True, True)
+    for part in range(10):
+        case.play(events[part * 90:(part + 1) * 90], 30)
+        if part:
+            force_two_outputs(case, 2, ctrl)
+    case.play(events[900:], 30)
     case.settle()
-    case.status_reads((0, 1))
-    case.coefficients(0, 1)
+    case.status_reads((0, 1, 2))
+    case.coefficients(0, 1, 2)
+    case.contexts(2)
     return case
 
 
@@ -399,10 +559,22 @@ def case_echo():
     case.configure(1, const=0, dhalf=3, mu_echo=6, tx_offset=12, ff_init=ff_init_for(180.0))
     case.control(retrain=False, idle_ticks=0x40)
     traffic = case.bursts({0: 500, 1: 500})
-    case.play(case.interleave(case.events(0, traffic[0]), case.events(1, traffic[1])), 30)
+    events = case.interleave(case.events(0, traffic[0]), case.events(1, traffic[1]))
+    case.play(events[:300], 30)
+
+    # RING WINDOW
+    # Channel 5 has no traffic. The second write is held back while channel 0's symbols stream.
+    case.window_write(MEM_TXHIST, (5 << 6) | 9, 0x7193F1DD)
+    case.window_done()
+    case.window_write(MEM_TXHIST, (5 << 6) | 63, 0x11335577)
+    case.lead(0, 12)
+    case.window_done()
+    case.window_read(MEM_TXHIST, (5 << 6) | 63)
+    case.play(events[300:], 30)
     case.settle()
     case.status_reads((0, 1))
     case.coefficients(0, 1)
+    case.memory.append(("txhist", 5, 9, 63))
     return case
 
 
@@ -433,11 +605,23 @@ def case_fullscale():
     traffic = case.bursts({0: 119, 1: 119, 2: 119, 3: 120})
     case.play(case.interleave(*[case.events(c, traffic[c]) for c in range(4)]), FULL_LOAD_GAP)
     case.settle()
+
+    # CARRY INTO THE OUTPUT SHIFT
+    # A constant input and the single tap FF_INIT give 2098 * 2007 = 256 * 16384 + 16382 on both rails,
+    # so z sits exactly on a QPSK level, every error after the first decision is 0 and no tap moves.
+    # The fraction is two steps below a carry, so a lane sum that is a little high changes z.
+    case.sources[4] = Constant((2007, 2007))
+    case.configure(4, const=0, dhalf=0, train_len=0, cloop=False, tloop=False, mu_echo=15, mu_ff=15,
+                   mu_fb=15, gains=(0, 0, 0, 0), ff_init=2098)
+    carry = case.bursts({4: 40})
+    case.play(case.events(4, carry[4]), FULL_LOAD_GAP)
+    case.settle()
+
     last = case.bursts({3: 1})
     case.play(case.events(3, last[3]), FULL_LOAD_GAP)
     case.settle()
-    case.status_reads(range(4), retrained=(0, 1))
-    case.coefficients(0, 1, 2, 3)
+    case.status_reads(range(5), retrained=(0, 1))
+    case.coefficients(0, 1, 2, 3, 4)
     case.contexts(0, 1, 2)
     case.captures(0, 1)
     return case
@@ -552,7 +736,9 @@ def summary(case, model):
     decisions = sum(len(items) for items in model.decisions)
     outputs = [sum(counts[k] for counts in model.output_counts) for k in range(3)]
     return (f"{case.name:13s} samples {samples:5d}  decisions {decisions:5d}  reruns {model.rerun_passes:5d}  "
-            f"passes with 0/2 outputs {outputs[0]}/{outputs[2]}  engine time {model.time / 1e3:7.1f} k cycles")
+            f"passes with 0/2 outputs {outputs[0]:2d}/{outputs[2]:2d}  decisions with o = 1 "
+            f"{sum(model.offset_decisions):2d}  updates with S = 3 {sum(model.oldest_updates):2d}  "
+            f"engine time {model.time / 1e3:7.1f} k cycles")
 
 
 def main():

@@ -31,9 +31,12 @@ PASS_CYCLES = 72
 TICK_CYCLES = 256
 FIFO_LATENCY = 16
 FIFO_DEPTH = 16
+OVERFLOW_MARGIN = 3        # samples either side of a full FIFO whose fate the time estimate cannot tell
 BURST_MARGIN = 300
 STEP_CYCLES = {"W": 12, "R": 12, "T": 1}
-RESET_CYCLES = {"core_reset": 40, "axi_reset": 60, "smp_reset": 90, "scan_shift": 420}
+RESET_CYCLES = {"core_reset": 40, "axi_reset": 60, "smp_reset": 90, "scan_shift": 420, "test_reset": 120}
+BENCH_STEP_CYCLES = {"clk_stop": 0, "clk_start": 10, "dec_hold": 100, "dec_release": 10, "axi_overlap": 400}
+WINDOW_CYCLES = 200        # a window access is done by then, also while passes run
 
 
 # REGISTER MAP
@@ -330,6 +333,7 @@ class Channel:
         self.power_on()
 
     def power_on(self):
+        self.leaves_fifo = 0
         self.tx_count = 0
         self.context_valid = False
         self.burst_active = False
@@ -531,6 +535,18 @@ class Rxeq:
         self.live_passes_known = True
         self.rerun_passes_known = True
         self.output_counts = [[0, 0, 0] for _ in range(CHANNELS)]
+        self.smp_drops = (0, 0)                         # least and most dropped samples
+        self.smp_overflow = False                       # None while it may or may not be set
+        self.dec_drops = 0
+        self.dec_drop = False
+        self.clock_stopped = False
+        self.held_samples = 0
+        self.held_drops = 0
+        self.overflow_channel = None
+        self.decisions_held = None                      # decisions queued while dec_ready is held low
+        self.window_go = None
+        self.offset_decisions = [0] * CHANNELS          # live decisions with o = 1
+        self.oldest_updates = [0] * CHANNELS            # lagged feedforward updates with S = 3, which read H[18]
         self.last_record = None
 
     # STEPS
@@ -544,6 +560,11 @@ class Rxeq:
         if kind == "allow_abort":
             self.allowed_abort.add(step[1])
             return
+        if kind == "allow_overflow":
+            self.overflow_channel = step[1]
+            return
+        if self.clock_stopped and kind not in ("S", "X"):
+            raise ModelError("only samples can be offered while clk is stopped")
         if kind == "context_write":
             channel, index, change = step[1:]
             data = change(self.channels[channel].context_words()[index]) & 0xFFFFFFFF
@@ -557,8 +578,13 @@ class Rxeq:
             self.stim.append(f"W {step[1]:03x} {step[2]:08x}")
             self.time += STEP_CYCLES["W"]
         elif kind == "R":
-            value = self.read_register(step[1], step[2])
-            self.stim.append(f"R {step[1]:03x} {value & step[2]:08x} {step[2]:08x}")
+            mask = step[2]
+            if mask is None:
+                mask = self.register_value(step[1])[1]
+                if not mask:
+                    raise ModelError(f"register {step[1]:03x}: no bit is predictable here")
+            value = self.read_register(step[1], mask)
+            self.stim.append(f"R {step[1]:03x} {value & mask:08x} {mask:08x}")
             self.time += STEP_CYCLES["R"]
         elif kind == "T":
             channel, levels = step[1], step[2]
@@ -573,7 +599,8 @@ class Rxeq:
                 raise ModelError("a sample gap must be at least one sclk cycle")
             self.last_record = self.sample(channel, (sample_i, sample_q))
             self.stim.append(f"S {channel:x} {sample_i} {sample_q} {gap:x}")
-            self.time += gap * CLK_PER_SCLK
+            if not self.clock_stopped:
+                self.time += gap * CLK_PER_SCLK
         elif kind == "I":
             self.stim.append(f"I {step[1]}")
             self.time += step[1]
@@ -631,25 +658,51 @@ class Rxeq:
         if not self.registers.known:
             raise ModelError("sample while the registers are unknown")
         config = self.registers.config(channel)
+        state = self.channels[channel]
         if not (self.registers.enable and config.enabled):
-            raise ModelError(f"sample for disabled channel {channel}")
+            if self.clock_stopped or self.overflow_channel is not None:
+                raise ModelError(f"sample for disabled channel {channel} while the FIFO may fill")
+            state.leaves_fifo = max(self.time + FIFO_LATENCY, self.engine_free)
+            return None
         if self.prefix[channel] is not None and self.channels[channel].predictable:
             raise ModelError(f"channel {channel} is checked as a prefix and may take no more samples")
 
-        # PASS TIME
+        # SAMPLE FIFO
+        # With clk stopped nothing leaves the FIFO, so exactly the samples past its depth are dropped.
+        # The channel of an allowed overflow becomes unknown from its first sample that may be dropped.
         arrival = self.time
         self.pending_passes = [t for t in self.pending_passes if t > arrival]
-        if len(self.pending_passes) >= FIFO_DEPTH - 1:
+        queued = len(self.pending_passes)
+        if self.clock_stopped:
+            self.held_samples += 1
+            if self.held_samples > FIFO_DEPTH:
+                self.held_drops += 1
+                if self.held_drops > 1:
+                    raise ModelError("more than one sample dropped while clk is stopped")
+                self.count_drops(1, 1)
+                return None
+        elif channel == self.overflow_channel and queued > FIFO_DEPTH - 1 - OVERFLOW_MARGIN:
+            self.lose_channel(channel)
+            if queued >= FIFO_DEPTH + OVERFLOW_MARGIN:
+                self.count_drops(1, 1)
+                return None
+            self.count_drops(0, 1)
+            self.live_passes_known = False
+        elif queued >= FIFO_DEPTH - 1:
             raise ModelError(f"sample FIFO may overflow at t={arrival:.0f}")
+        if self.decisions_held is not None and not state.predictable:
+            raise ModelError(f"channel {channel} is unknown while decisions are held")
+
+        # PASS TIME
         start = max(arrival + FIFO_LATENCY, self.engine_free)
         if self.retrain_queue and arrival + FIFO_LATENCY > self.engine_free - PASS_CYCLES + 40:
             start += PASS_CYCLES
         self.pending_passes.append(start)
+        state.leaves_fifo = start
         self.engine_free = start + PASS_CYCLES
         self.expire(start)
 
         # BURST
-        state = self.channels[channel]
         same, new = self.safe_gaps()
         if state.retrain_pending:
             if channel not in self.allowed_abort:
@@ -684,6 +737,20 @@ class Rxeq:
         state.count = (state.count + 1) & 511
         return None
 
+    def lose_channel(self, channel):
+        state = self.channels[channel]
+        if state.predictable:
+            state.predictable = False
+            self.prefix[channel] = len(self.decisions[channel])
+
+    def count_drops(self, least, most):
+        low, high = self.smp_drops
+        self.smp_drops = (min(low + least, 0xFFFF), min(high + most, 0xFFFF))
+        if least:
+            self.smp_overflow = True
+        elif most and not self.smp_overflow:
+            self.smp_overflow = None
+
     def note_pass(self, channel, certain=True):
         if self.recent and self.recent[-1][0] == channel:
             self.recent[-1] = (channel, certain)
@@ -709,6 +776,7 @@ class Rxeq:
         self.engine_free = max(self.time, self.engine_free) + work * PASS_CYCLES
         self.time = self.engine_free + 100
         self.pending_passes = []
+        self.overflow_channel = None
         if work:
             for state in self.channels:
                 if state.burst_active:
@@ -716,10 +784,20 @@ class Rxeq:
         self.traffic = set()
 
     def special(self, name):
+        if name in BENCH_STEP_CYCLES:
+            self.bench_step(name)
+            return
         if name not in RESET_CYCLES:
             raise ModelError(f"unknown special step {name}")
+        if self.clock_stopped or self.decisions_held is not None:
+            raise ModelError(f"{name} while clk is stopped or decisions are held")
         dirty = set(self.traffic)
+        self.window_go = None
         if name in ("core_reset", "scan_shift"):
+            self.smp_drops = (0, 0)
+            self.smp_overflow = False
+            self.dec_drops = 0
+            self.dec_drop = False
             for state in self.channels:
                 state.power_on()
             self.retrain_queue = []
@@ -748,6 +826,34 @@ class Rxeq:
         self.time = max(self.time, self.engine_free) + RESET_CYCLES[name]
         self.engine_free = self.time
         self.pending_passes = []
+
+    # Steps of the bench itself. The FIFO and the decision port must be empty when clk stops or
+    # dec_ready is held, so that exactly the entries past the depth are dropped.
+    def bench_step(self, name):
+        if name == "clk_stop":
+            if not self.quiet() or self.clock_stopped:
+                raise ModelError("clk may stop only with the engine idle")
+            self.clock_stopped = True
+            self.held_samples = 0
+            self.held_drops = 0
+        elif name == "clk_start":
+            if not self.clock_stopped:
+                raise ModelError("clk_start without clk_stop")
+            self.clock_stopped = False
+        elif name == "dec_hold":
+            if not self.quiet() or self.decisions_held is not None:
+                raise ModelError("dec_ready may be held only with the engine idle")
+            self.decisions_held = 0
+        elif name == "dec_release":
+            if not self.quiet() or self.decisions_held is None:
+                raise ModelError("dec_ready may be released only with the engine idle, after dec_hold")
+            self.decisions_held = None
+        elif name == "axi_overlap":
+            if self.window_go is not None and self.time - self.window_go < WINDOW_CYCLES:
+                raise ModelError("axi_overlap while a window access may be busy")
+            self.smp_drops = (0, 0)
+            self.dec_drops = 0
+        self.time += BENCH_STEP_CYCLES[name]
 
     # LIVE PASS
 
@@ -790,8 +896,16 @@ class Rxeq:
             if symbol < config.train_len:
                 training = training_levels(config.const, TRAIN[symbol])
             z, decision, target, error, feedback_energy = self.decide(state, config, (sum_r, sum_i), training)
+            self.offset_decisions[channel] += offset
             quality = 255 - min(255, (abs(error[0]) + abs(error[1])) >> 2)
-            self.decisions[channel].append((port_symbol(decision), quality))
+            if self.decisions_held is None:
+                self.decisions[channel].append((port_symbol(decision), quality))
+            elif self.decisions_held < FIFO_DEPTH:
+                self.decisions[channel].append((port_symbol(decision), quality))
+                self.decisions_held += 1
+            else:
+                self.dec_drops = min(self.dec_drops + 1, 0xFFFF)
+                self.dec_drop = True
             state.live_decisions = (state.live_decisions + 1) & 0xFFFF
             record.update(z=z, decision=decision, target=target, error=error, quality=quality)
             if config.cloop:
@@ -803,6 +917,8 @@ class Rxeq:
         if state.echo_lag is not None:
             state.echo = update_taps(state.echo, symbols[1:], state.echo_lag, TAP_DITHER[n],
                                      TAP_DITHER_SWAPPED[n], self.rounding)
+        if state.ff_lag is not None and state.shift == 3:
+            self.oldest_updates[channel] += 1
         self.lagged_updates(state, n)
 
         # NEW LAGS
@@ -985,6 +1101,8 @@ class Rxeq:
                 value = data & CHANNEL_WRITABLE[offset]
                 changed = value ^ registers.channel[channel][offset]
                 if offset == CH_CTRL:
+                    if changed & 1 and self.time < state.leaves_fifo + 40:
+                        raise ModelError(f"channel {channel} enabled or disabled while its sample may be queued")
                     changed &= ~1
                 busy = state.retrain_pending or (state.burst_active and self.retrain_enabled(channel))
                 if changed and state.predictable and busy:
@@ -1000,14 +1118,22 @@ class Rxeq:
         elif address == REG_MEM_WDATA:
             registers.mem_wdata = data & 0xFFFFFFFF
         elif address == REG_MEM_CMD and data & 1:
+            self.window_go = self.time
             memory = registers.mem_addr >> 12
             word = registers.mem_addr & 0x1FF
             if data & 2:
                 self.write_memory(memory, word, registers.mem_wdata)
             else:
                 registers.mem_rdata = self.read_memory(memory, word)
-        elif address == REG_STATUS or address in (REG_SMP_DROPS, REG_DEC_DROPS, REG_PASS_MAX):
-            pass
+        elif address == REG_STATUS:
+            if data & 1:
+                self.smp_overflow = False
+            if data & 2:
+                self.dec_drop = False
+        elif address == REG_SMP_DROPS:
+            self.smp_drops = (0, 0)
+        elif address == REG_DEC_DROPS:
+            self.dec_drops = 0
 
     def read_register(self, address, mask):
         value, known = self.register_value(address)
@@ -1042,15 +1168,21 @@ class Rxeq:
         if address == REG_STATUS:
             valid = sum(1 << c for c, state in enumerate(self.channels) if state.context_valid)
             active, active_known = self.burst_bits()
-            value = (valid << 8) | (active << 16)
-            known = 1 | (1 << 7) | (active_known << 16)
+            value = (valid << 8) | (active << 16) | int(bool(self.smp_overflow)) | (self.dec_drop << 1)
+            known = (self.smp_overflow is not None) | (1 << 1) | (1 << 7) | (active_known << 16)
             if quiet:
                 known |= 0xFF << 8
                 if not pending:
                     known |= 1 << 2
             return value, known
         if address == REG_SMP_DROPS:
-            return 0, 0xFFFF
+            low, high = self.smp_drops
+            return low, everything & ~((1 << (low ^ high).bit_length()) - 1)
+        if address == REG_DEC_DROPS:
+            return self.dec_drops, everything
+        if address == REG_MEM_CMD:
+            done = self.window_go is not None and self.time - self.window_go >= WINDOW_CYCLES
+            return 0, 0x3 if done else 0
         if address == REG_LIVE_PASSES:
             return self.live_passes, everything if quiet and self.live_passes_known else 0
         if address == REG_RERUN_PASSES:
@@ -1150,7 +1282,7 @@ class Rxeq:
 
     def memory_lines(self, requests):
         lines = []
-        for kind, channel in requests:
+        for kind, channel, *words in requests:
             state = self.channels[channel]
             if not state.predictable:
                 raise ModelError(f"channel {channel} is not predictable")
@@ -1162,6 +1294,10 @@ class Rxeq:
                 for index in range(CONTEXT_WORDS):
                     lines.append(f"M {MEM_CONTEXT:x} {(channel << 5) | index:03x} "
                                  f"{self.context_word(channel, index):08x}")
+            elif kind == "txhist":
+                for word in words:
+                    lines.append(f"M {MEM_TXHIST:x} {(channel << 6) | word:03x} "
+                                 f"{self.read_memory(MEM_TXHIST, (channel << 6) | word):08x}")
             elif kind == "capture":
                 config = self.registers.config(channel)
                 for index in range(min(state.entries, 2 * config.train_len, CAPTURE_ENTRIES)):

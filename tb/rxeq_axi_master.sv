@@ -132,6 +132,55 @@ module rxeq_axi_master (
     busy = 0;
   endtask
 
+  // A write and a read offered in the same cycle. The read may be taken with the write or after it,
+  // never before, and its data is returned once both responses are in.
+  task automatic write_read(input logic [11:0] write_address, input logic [31:0] data, input logic [3:0] strobe,
+                            input logic [11:0] read_address, output logic [31:0] read_data);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    int waited;
+
+    acquire();
+    drive_point();
+    awaddr = write_address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = strobe;
+    wvalid = 1'b1;
+    araddr = read_address;
+    arvalid = 1'b1;
+    {aw_done, w_done, ar_done, b_done, r_done} = '0;
+    waited = 0;
+    while (!(b_done && r_done)) begin
+      sample_point();
+      if (awvalid && awready) aw_done = 1;
+      if (wvalid && wready) w_done = 1;
+      if (arvalid && arready) begin
+        if (!(aw_done && w_done)) fail($sformatf("AXI read of 0x%03h taken before the write to 0x%03h offered with it",
+                                                 read_address, write_address));
+        ar_done = 1;
+      end
+      if (bvalid) b_done = 1;
+      if (rvalid) begin
+        read_data = rdata;
+        r_done = 1;
+      end
+      waited++;
+      if (waited > HANDSHAKE_LIMIT) fail($sformatf("AXI write to 0x%03h with a read of 0x%03h not done within %0d aclk cycles",
+                                                   write_address, read_address, HANDSHAKE_LIMIT));
+      drive_point();
+      if (aw_done) awvalid = 1'b0;
+      if (w_done) wvalid = 1'b0;
+      if (ar_done) arvalid = 1'b0;
+    end
+    writes++;
+    reads++;
+    busy = 0;
+  endtask
+
   // Reset drops every transfer in flight, and the bench only resets between transfers.
   always @(negedge aresetn) begin
     aw_taken = 0;

@@ -5,6 +5,7 @@ module rxeq_decision_monitor (
   input  logic       rst_n,
   input  logic       checks_on,
   input  logic       hold,            // dec_ready low and no checks, for scan shift
+  input  logic       block,           // dec_ready low with the checks on, to fill the decision FIFO
   input  logic [7:0] dec_sym,
   input  logic [7:0] dec_quality,
   input  logic [2:0] dec_tag,
@@ -118,7 +119,7 @@ module rxeq_decision_monitor (
     decision_t word;
 
     stall_lfsr = {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
-    dec_ready = !hold && stall_lfsr[6:0] >= (stall_percent * 128) / 100;
+    dec_ready = !hold && !block && stall_lfsr[6:0] >= (stall_percent * 128) / 100;
     word.sym = dec_sym;
     word.quality = dec_quality;
     if (checks_on) begin

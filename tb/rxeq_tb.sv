@@ -8,10 +8,12 @@ module rxeq_tb;
   localparam logic [11:0] IDLE_TIMEOUT = 12'h00C;
   localparam logic [11:0] STATUS       = 12'h010;
   localparam logic [11:0] SMP_DROPS    = 12'h014;
+  localparam logic [11:0] DEC_DROPS    = 12'h018;
   localparam logic [11:0] PASS_MAX     = 12'h01C;
   localparam logic [11:0] LIVE_PASSES  = 12'h020;
   localparam logic [11:0] RERUN_PASSES = 12'h024;
   localparam logic [11:0] MEM_ADDR     = 12'h030;
+  localparam logic [11:0] MEM_WDATA    = 12'h034;
   localparam logic [11:0] MEM_CMD      = 12'h038;
   localparam logic [11:0] MEM_RDATA    = 12'h03C;
   localparam logic [11:0] CH_BASE      = 12'h100;
@@ -31,6 +33,7 @@ module rxeq_tb;
   logic clk = 0;
   logic aclk = 0;
   logic sclk = 0;
+  bit   clk_held = 0;      // clk stays low from the next low phase on, for X clk_stop
 
   // aclk toggles on every clk rising edge in the same time step, so that its rising edges fall exactly
   // on clk's. Verilator runs a process woken by a clock edge before the design's flip-flops of that edge,
@@ -39,6 +42,7 @@ module rxeq_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     #(period_ns / 2);
     forever begin
+      if (clk_held) wait (!clk_held);
       clk = 1;
       aclk = !aclk;
       #(period_ns / 2) clk = 0;
@@ -141,6 +145,7 @@ module rxeq_tb;
   logic checks_on = 0;
   logic axi_checks_on = 0;
   logic decision_hold = 0;
+  logic decision_block = 0;
 
   rxeq_axi_master axi (
     .clk       (clk),
@@ -171,6 +176,7 @@ module rxeq_tb;
     .rst_n       (rst_n),
     .checks_on   (checks_on),
     .hold        (decision_hold),
+    .block       (decision_block),
     .dec_sym     (dec_sym),
     .dec_quality (dec_quality),
     .dec_tag     (dec_tag),
@@ -189,7 +195,8 @@ module rxeq_tb;
   } action_kind_t;
 
   typedef enum logic [31:0] {
-    CORE_RESET = 1, AXI_RESET, SMP_RESET, SCAN_SHIFT
+    CORE_RESET = 1, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET, CLK_STOP, CLK_START, DEC_HOLD, DEC_RELEASE,
+    AXI_OVERLAP
   } step_t;
 
   typedef struct packed {
@@ -332,6 +339,12 @@ module rxeq_tb;
             "axi_reset":  action.a = AXI_RESET;
             "smp_reset":  action.a = SMP_RESET;
             "scan_shift": action.a = SCAN_SHIFT;
+            "test_reset": action.a = TEST_RESET;
+            "clk_stop": action.a = CLK_STOP;
+            "clk_start": action.a = CLK_START;
+            "dec_hold": action.a = DEC_HOLD;
+            "dec_release": action.a = DEC_RELEASE;
+            "axi_overlap": action.a = AXI_OVERLAP;
             default: bad_line(name, line, text);
           endcase
           cycle_budget += 1000;
@@ -521,8 +534,10 @@ module rxeq_tb;
 
   // Runs beside the next actions, so that a sample can still reach the port on the third sclk edge.
   always @(core_released) begin
-    check_read(STATUS, 32'h0, 32'hFFFF_FFFC, "first read after rst_n");
+    check_read(STATUS, 32'h0, 32'hFFFF_FFFF, "first read after rst_n");
     check_read(MEM_CMD, 32'h2, 32'hFFFF_FFFF, "window request made during rst_n");
+    check_read(SMP_DROPS, 32'h0, 32'hFFFF_FFFF, "SMP_DROPS after rst_n");
+    check_read(DEC_DROPS, 32'h0, 32'hFFFF_FFFF, "DEC_DROPS after rst_n");
   end
 
   // A sample or symbol offered while its side is in reset must be ignored. It goes to the channel used
@@ -533,6 +548,18 @@ module rxeq_tb;
     smp_i = '0;
     smp_q = '0;
     smp_valid = 1;
+    @(negedge sclk);
+    smp_valid = 0;
+  endtask
+
+  // The sample side leaves reset on the second sclk edge after release, so a sample held on the first
+  // two edges must be ignored as well. The case's next sample then goes on the third edge.
+  task automatic offer_early_sample();
+    smp_tag = smp_channel[2:0];
+    smp_i = '0;
+    smp_q = '0;
+    smp_valid = 1;
+    repeat (2) @(posedge sclk);
     @(negedge sclk);
     smp_valid = 0;
   endtask
@@ -559,7 +586,7 @@ module rxeq_tb;
       begin
         repeat (2) @(posedge clk);
         axi.write(MEM_CMD, 32'h1);
-        check_read(STATUS, 32'h80, 32'hFFFF_FFFC, "read during rst_n");
+        check_read(STATUS, 32'h80, 32'hFFFF_FFFF, "read during rst_n");
       end
     join
     @(posedge aclk);
@@ -569,10 +596,7 @@ module rxeq_tb;
         repeat (2) @(posedge clk);
         -> core_released;
       end
-      begin
-        repeat (2) @(posedge sclk);
-        @(negedge sclk);
-      end
+      offer_early_sample();
     join
     smp_aligned = 1;
   endtask
@@ -605,9 +629,74 @@ module rxeq_tb;
     join
     @(posedge sclk);
     #(sclk_period_ns * 0.3) srst_n = 1;
-    repeat (2) @(posedge sclk);
-    @(negedge sclk);
+    offer_early_sample();
     smp_aligned = 1;
+  endtask
+
+  // With test_mode high the reset pins act directly, so a pulse on srst_n between two clk edges clears
+  // both sides of the sample FIFO without a clk edge in reset. test_mode falls only after every
+  // synchronizer has let go again.
+  task automatic test_reset();
+    @(negedge clk);
+    test_mode = 1;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.2) srst_n = 0;
+    #(period_ns * 0.2) srst_n = 1;
+    repeat (4) @(posedge sclk);
+    @(negedge clk);
+    test_mode = 0;
+  endtask
+
+  // CLOCK STOP
+  // clk (and with it aclk) stops low while the sample port goes on, so nothing leaves the sample FIFO.
+  task automatic clk_stop();
+    @(negedge clk);
+    clk_held = 1;
+  endtask
+
+  task automatic clk_start();
+    clk_held = 0;
+    @(negedge clk);
+  endtask
+
+  // DECISION PORT HOLD
+  // dec_ready is held low from an empty decision FIFO on, with the port checks still on.
+  task automatic dec_hold();
+    int quiet = 0;
+
+    while (quiet < 64) begin
+      @(negedge clk);
+      quiet = dec_valid ? 0 : quiet + 1;
+    end
+    decision_block = 1;
+  endtask
+
+  // AXI CORNERS
+  // MEM_WDATA is restored at the end, and both drop counters are left cleared.
+  task automatic axi_overlap();
+    logic [31:0] saved;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    axi.read(MEM_WDATA, saved);
+    axi.write(MEM_WDATA, 32'h1122_3344);
+    axi.write_read(MEM_WDATA, 32'hAABB_CCDD, 4'b0101, MEM_WDATA, value);
+    if (value !== 32'h11BB_33DD)
+      mismatch($sformatf("read of MEM_WDATA with a write in the same cycle gave 0x%08h, expected 0x11bb33dd", value));
+    axi.write_read(MEM_WDATA, 32'h5566_7788, 4'b1010, MEM_WDATA, value);
+    if (value !== 32'h55BB_77DD)
+      mismatch($sformatf("read of MEM_WDATA with a write in the same cycle gave 0x%08h, expected 0x55bb77dd", value));
+    axi.write(MEM_WDATA, 32'hFFFF_FFFF, 4'b0000);
+    check_read(MEM_WDATA, 32'h55BB_77DD, 32'hFFFF_FFFF, "MEM_WDATA after a write with no strobe");
+
+    axi.read(STATUS, status);
+    axi.write(STATUS, 32'h3, 4'b1110);
+    check_read(STATUS, status, 32'h3, "STATUS after a W1C write with byte 0 disabled");
+    axi.write(SMP_DROPS, 32'hFFFF_FFFF, 4'b0010);
+    axi.write(DEC_DROPS, 32'hFFFF_FFFF, 4'b1000);
+    check_read(SMP_DROPS, 32'h0, 32'hFFFF_FFFF, "SMP_DROPS after a write with one strobe");
+    check_read(DEC_DROPS, 32'h0, 32'hFFFF_FFFF, "DEC_DROPS after a write with one strobe");
+    axi.write(MEM_WDATA, saved);
   endtask
 
   // Shifting fills every flip-flop with scan data. The rst_n pulse that follows clears the core side
@@ -637,6 +726,40 @@ module rxeq_tb;
     join
     decision_hold = 0;
   endtask
+
+  // STEP RUNNERS
+  // The steps run in two processes of their own. The compiled code of one process that held every step
+  // grew past what the sign-off build compiles in one piece.
+  event  step_request;
+  step_t step;
+  bit    step_busy = 0;
+
+  always @(step_request) begin
+    if (step inside {CORE_RESET, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET}) begin
+      case (step)
+        CORE_RESET: core_reset();
+        AXI_RESET: axi_reset();
+        SMP_RESET: smp_reset();
+        SCAN_SHIFT: scan_shift();
+        default: test_reset();
+      endcase
+      step_busy = 0;
+    end
+  end
+
+  always @(step_request) begin
+    if (!(step inside {CORE_RESET, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET})) begin
+      case (step)
+        CLK_STOP: clk_stop();
+        CLK_START: clk_start();
+        DEC_HOLD: dec_hold();
+        DEC_RELEASE: decision_block = 0;
+        AXI_OVERLAP: axi_overlap();
+        default: fail("unknown step");
+      endcase
+      step_busy = 0;
+    end
+  end
 
   // MAIN
   initial begin
@@ -696,14 +819,12 @@ module rxeq_tb;
         SAMPLE: send_sample(action.a, action.b, action.c, action.d);
         IDLE: repeat (action.a) @(negedge clk);
         FLUSH: wait_idle(action.line);
-        STEP:
-          case (action.a)
-            CORE_RESET: core_reset();
-            AXI_RESET: axi_reset();
-            SMP_RESET: smp_reset();
-            SCAN_SHIFT: scan_shift();
-            default: fail("unknown step");
-          endcase
+        STEP: begin
+          step = step_t'(action.a);
+          step_busy = 1;
+          -> step_request;
+          wait (!step_busy);
+        end
         default: fail("unknown action");
       endcase
     end
