@@ -151,3 +151,66 @@ sum (about 2.3 ns derated), the pin counts per edge (144, 30 and 33), the IR
 drop with both ends of met5 fed (about 20 um of strap width per rail keeps
 50 mA within 3%) and the tracks for the north-band buses, without finding a
 fault.
+
+
+Later findings
+--------------
+
+These were found after the review, by the model, the RTL and the bench, and
+are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - After a pass that pushed no entry, the same centre was decided a
+       second time: two decisions for one symbol.
+     - high
+     - A decision needs an entry pushed by the previous pass.
+     - every bench run (decisions compared one for one)
+   * - L2
+     - With the dither generator loaded straight from its seed, the constant
+       low bits biased the rounding of taps 0 to 7 by up to 0.43 of a step
+       on every pass, and the echo canceller drifted away (-7 dB).
+     - high
+     - The generator starts 16 steps after the seed, so every state bit
+       depends on ``n``.
+     - model self-check of the dither mean (``model/test_model.py``)
+   * - L3
+     - A pass with two outputs, centre first, left that centre undecided:
+       a lost symbol, that is a framing slip, about every 10,000 samples at
+       100 ppm (10 in a 24,000-sample model run).
+     - high
+     - The next pass decides on ``H[1]`` with the feedforward sum over
+       ``H[1..16]``; the lagged shift ``S = o + A`` and a 19th history entry
+       keep the update exact. No decision was lost in the same run after.
+     - bench ``ppm`` (16 decisions with offset 1)
+   * - L4
+     - With the echo as strong as the far end, the dithered canceller settles
+       at about 16 dB of echo reduction (model, ``MU_ECHO`` 6, 160,000
+       samples), short of the 28 dB that 64-QAM needs.
+     - high
+     - Open. The 16-bit coefficient word is fixed by the banks; a finer
+       replica shift or a smaller step while the far end is silent are the
+       candidates. Figures in ``model/README.rst``.
+     - model study ``python3 model/cases.py --study echo``
+   * - L5
+     - The synthesized netlist has 58,283 cells and the placed one 72,707,
+       against about 38,000 placed cells required. The sequencer's two
+       1024-bit context sets, the tail's datapath and placement's repeaters
+       make most of it.
+     - high
+     - Open. ``LANES`` stays 4; the breakdown is in run 1.
+     - run 1 (``runs/run1_trial_placement.rst``)
+   * - L6
+     - In 24,000-sample model runs at 100 ppm, symbol errors rise after
+       about symbol 7,000, with and without the L3 fix.
+     - medium
+     - Open, not yet diagnosed.
+     - none yet

@@ -664,8 +664,25 @@ Residual echo floor
 With 16-bit coefficients and the step ``MU_ECHO``, increments below one
 coefficient step are rounded to zero without dither, and the echo reduction
 stops once ``|r|`` falls below about ``2^(lgP + MU - 5)``. The dithered
-rounding keeps the expected increment exact. The floor that the model
-reaches is given in ``model/README.rst`` with the run that made it.
+rounding keeps the expected increment exact.
+
+The model study ``python3 model/cases.py --study echo`` (16-QAM far end, an
+echo of the same power, 40 dB SNR) gives the floor. With the dither the
+canceller settles at about 16 dB of echo reduction at ``MU_ECHO = 6`` (15.8 dB
+in the last quarter of 160,000 samples), while without it the taps do not
+move at all (0.1 dB). The floor is set by the NLMS misadjustment on an error
+that holds the whole far-end signal and by the dither's own rounding noise on
+taps whose step is 1/32 of a sample unit per symbol level. It is short of the
+28 dB that 64-QAM needs, which is an open item.
+
+Decision delay
+--------------
+
+The model study ``python3 model/cases.py --study precursor`` (64-QAM, a
+symbol-spaced precursor of 0.25, 40 dB SNR) shows why ``D`` exists. At
+``D = 8`` there are no errors in 1,896 decisions after training; at ``D = 0``
+1,591 of 1,900 decisions are wrong, because the precursor cannot be
+cancelled when the decided symbol is the newest entry.
 
 
 Verification
