@@ -35,14 +35,14 @@ picture: $(FLOW_DIR)/placed.png
 ci-flow: $(FLOW_DIR)/2_gplace.odb
 
 clean:
-	rm -rf $(BUILD)/synth $(KIT) $(FLOW_DIR) $(EQ_DIR) $(BUILD)/reset_xcheck
+	rm -rf $(BUILD)/synth $(KIT) $(FLOW_DIR) $(EQ_DIR) $(BUILD)/reset_xcheck $(BUILD)/scan_shift
 
 # CI
 # The bench with its mutants, the flow through global placement, equivalence of
 # that netlist, early sign-off on its DEF and the floorplan and reset checks.
-.PHONY: ci ci-model ci-signoff ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-model ci-signoff ci-equiv ci-early ci-floorplan ci-scan
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan reset-xcheck
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-scan reset-xcheck
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -57,6 +57,9 @@ ci-equiv: $(FLOW_DIR)/2_gplace.odb
 
 ci-early: $(FLOW_DIR)/2_gplace.odb
 	$(SIGNOFF) run signoff/rxeq.toml --early $(FLOW_DIR)/2_gplace.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+ci-scan: $(FLOW_DIR)/2_gplace.odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/2_gplace.v
 
 ci-floorplan: $(FLOW_DIR)/2_gplace.odb
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/2_gplace.def CHECK_OPTIONS=
