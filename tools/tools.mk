@@ -7,3 +7,4 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/scan.mk
