@@ -9,7 +9,7 @@ FLOW_DIR := $(BUILD)/flow
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place early check-floorplan picture ci-flow clean
+.PHONY: all synth floorplan place cts early check-floorplan picture ci-flow clean
 
 all: place
 
@@ -18,6 +18,8 @@ synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 
 place: $(FLOW_DIR)/3_place.odb
+
+cts: $(FLOW_DIR)/4_cts_clocks.passed
 
 early: $(FLOW_DIR)/early.passed
 

@@ -9,5 +9,7 @@ before the tree. Area is the standard-cell area without taps and macros.
 run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC    area (um2)    record
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
 1      3dfcebe    placement        +0.852    0           not run  not run   not    824,942       ``run1_trial_placement.rst``
-                                                                                   run
+                                                                            run
+2      3e023d4    clock tree       +0.522    0           +0.088   not run   not    845,946       ``run2_clock_tree.rst``
+                                                                            run
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================

@@ -17,4 +17,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 1400 {*}$options $::env(PICTURE_PNG)
+save_image -width 2400 {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,167 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set block [ord::get_db_block]
+
+proc placed_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![is_tap $inst]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![is_tap $inst]} {
+      set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc mean_latency {clock} {
+  set sum 0.0
+  set pins [all_registers -rise_clock [get_clocks $clock] -clock_pins]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Nets of the tree from each clock port down to the nets that drive a
+# register or macro clock pin. These are the trunks, which get the wide rule.
+proc clock_trunk_nets {ports} {
+  set block [ord::get_db_block]
+  set trunks {}
+  foreach port $ports {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      set below {}
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[is_repeater $master] || [string match *dlclkp* [$master getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend below [$output getNet]
+            }
+          }
+        } else {
+          incr sinks
+        }
+      }
+      if {$sinks == 0 && [llength $below] > 0} {
+        lappend trunks $net
+      }
+      lappend nets {*}$below
+    }
+  }
+  return $trunks
+}
+
+# TREE
+set cells_placed [placed_cells]
+set gates_placed [llength [insts_of_master *dlclkp*]]
+set tree_skew 0.35           ;# half the skew limit, the rest is kept for variation along the strip
+set tree_options {}
+run_hook clock_tree
+estimate_parasitics -placement
+clock_tree_synthesis -apply_ndr none {*}$tree_options
+detailed_placement
+report_cts -out_file [report_file 4_cts_tree.rpt]
+set cells_tree [placed_cells]
+set gates_tree [llength [insts_of_master *dlclkp*]]
+
+# MATCHED INSERTION
+# aclk reaches only the register file at the west end, so its tree is far
+# shallower than clk's. Delay cells at its root bring its mean insertion to
+# clk's, so that paths between the two need no mass hold repair. sclk is
+# asynchronous in func mode, but scan mode times it with clk, so it is matched
+# in the same way. A coarse cell adds about 0.65 ns at ss and clkbuf_2 about
+# 0.2 ns, so the loop ends within 0.15 ns of clk.
+estimate_parasitics -placement
+set clk_mean [mean_latency clk]
+set delays {}
+foreach clock {aclk sclk} {
+  set offset [expr {$clk_mean - [mean_latency $clock]}]
+  set net [[$block findBTerm $clock] getNet]
+  set inserted 0
+  while {$offset > 0.15} {
+    if {[incr inserted] > 12} {
+      flow_fail [format "%s still %.3f ns before clk after 12 delay cells" $clock $offset]
+    }
+    set cell [expr {$offset > 0.8 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+    lappend delays [insert_buffer -buffer_cell $cell -net [$net getName] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay]
+    detailed_placement
+    estimate_parasitics -placement
+    set offset [expr {$clk_mean - [mean_latency $clock]}]
+  }
+  puts [format "report: %d delay cells on %s, mean insertion %+.3f ns from clk's" $inserted $clock [expr {-$offset}]]
+}
+if {[llength $delays] > 0} {
+  set_dont_touch $delays
+}
+
+# CORNERS
+# The fast library is read only now, because the tree is balanced at ss alone
+# and a second library read into one scene would take its delays.
+read_liberty [flow_env LIB_FAST]
+define_scene ss -liberty [list [flow_env LIB_SLOW] {*}$kit_macro_libs]
+define_scene ff -liberty [list [flow_env LIB_FAST] {*}$kit_macro_libs]
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean arrival of the tree, so the constraints are
+# read again now that it stands.
+set ::clock_tree_built 1
+read_sdc [flow_env SDC]
+estimate_parasitics -placement
+set setup_tree [sta::worst_slack -max]
+set hold_tree [sta::worst_slack -min]
+puts [format "report: after the tree worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_tree $hold_tree]
+
+# SETUP AND HOLD
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1       ;# for the routed wires, which estimates only foretell
+detailed_placement
+check_placement
+set cells_repair [placed_cells]
+
+# TRUNK RULE
+set clock_ports {clk aclk sclk}
+set trunk_width [string map {: " "} $kit_trunk_ndr_width]
+set trunk_spacing [string map {: " "} $kit_trunk_ndr_spacing]
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+set trunks [clock_trunk_nets $clock_ports]
+foreach net $trunks {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "report: [llength $trunks] clock trunk nets on rule clock_trunk (width $trunk_width, spacing $trunk_spacing)"
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_summary 4_cts
+set stream [open [report_file 4_cts.rpt] a]
+foreach scene {ss ff} {
+  foreach side {max min} {
+    puts $stream [format "%s %s worst slack %.3f ns, total negative slack %.3f ns" $scene \
+      [expr {$side eq "max" ? "setup" : "hold"}] [sta::worst_slack -$side -scene $scene] \
+      [sta::total_negative_slack -$side -scene $scene]]
+  }
+}
+puts $stream [format "after the tree, before repair: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_tree $hold_tree]
+puts $stream "placed cells: $cells_placed before the tree, $cells_tree after it, $cells_repair after repair"
+puts $stream [format "cell area: %.1f um2" [cell_area]]
+puts $stream "clock gates: $gates_placed before the tree, $gates_tree after it"
+puts $stream "delay cells at the aclk and sclk roots: [llength $delays]"
+close $stream
+puts "report: placed cells $cells_placed before the tree, $cells_tree after it, $cells_repair after repair"
+puts "report: clock gates $gates_placed before the tree, $gates_tree after it"
+save_stage 4_cts
