@@ -1,9 +1,12 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 LIB_SLOW ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LEF_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 MACRO_LEFS ?= $(SRAM_LEF_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(SRAM_LEF_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 KIT_FILES = $(KIT)/limits.tcl $(KIT)/*.lib
-LAYOUT_COMMON = $(sort $(wildcard flow/lib/*.tcl)) flow/rxeq/setup.tcl $(sort $(wildcard tools/hooks/*.tcl)) $(SDC) $(MACRO_LEFS)
+# Hooks of the clock-tree stage stay out of the stamps of the stages before it.
+CLOCK_HOOKS = $(sort $(wildcard tools/hooks/clock_*.tcl))
+LAYOUT_COMMON = $(sort $(wildcard flow/lib/*.tcl)) flow/rxeq/setup.tcl $(sort $(filter-out $(CLOCK_HOOKS),$(wildcard tools/hooks/*.tcl))) $(SDC) $(MACRO_LEFS)
 
 LAYOUT_ENV = THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) FLOW_HOOKS=tools/hooks \
   PLATFORM_DIR=$(PLATFORM_DIR) LIB_SLOW=$(LIB_SLOW) MACRO_LEFS="$(MACRO_LEFS)" \
@@ -56,6 +59,26 @@ $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_gplace.odb FORCE
 
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/3_place.stamp
 	$(call layout_run,3_place,flow/rxeq/place.tcl,$(FLOW_DIR)/2_gplace.odb,PLACE_STEP=detail)
+
+# CLOCK TREE
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	$(call content_stamp,$@,$(LAYOUT_COMMON) $(CLOCK_HOOKS) flow/rxeq/clock.tcl $(KIT_FILES) $(LIB_FAST) $(FLOW_DIR)/3_place.stamp,$(PLATFORM_DIR) $(LIB_SLOW) $(LIB_FAST))
+
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.stamp
+	$(call layout_run,4_cts,flow/rxeq/clock.tcl,$(FLOW_DIR)/3_place.odb,LIB_FAST=$(LIB_FAST))
+
+# CLOCK REPORT
+# Insertion and skew of a stage's database. The marker is written only when
+# every clock meets its limits, so the next make measures a failing one again.
+$(FLOW_DIR)/%_clocks.passed: $(FLOW_DIR)/%.odb scripts/clock_report.tcl
+	@rm -f $@
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(LAYOUT_ENV) FLOW_IN=$< CLOCK_REPORT=$(FLOW_DIR)/reports/$*_clocks.rpt \
+	  $(LAYPNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/logs/$*_clocks.log 2>&1 \
+	  || { grep -h '^clocks:' $(FLOW_DIR)/logs/$*_clocks.log || tail -n 20 $(FLOW_DIR)/logs/$*_clocks.log; \
+	       echo "layout: clock report on $*.odb failed, see $(FLOW_DIR)/logs/$*_clocks.log"; exit 1; }
+	@grep -h '^clocks:' $(FLOW_DIR)/logs/$*_clocks.log
+	@touch $@
 
 # EARLY SIGN-OFF
 # The marker is written only on a verdict that passes, so a failing report
