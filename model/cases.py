@@ -8,8 +8,9 @@ import numpy as np
 
 from channel import Link, TX_LEAD
 from rxeq_model import (CHANNELS, CH_COUNT, CH_CTRL, CH_FFINIT, CH_LOOP, CH_MSE, CH_STATUS, CH_STEP, CH_TXOFF,
-                        MEM_TXHIST, REG_CTRL, REG_DEC_DROPS, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES, REG_MEM_ADDR,
-                        REG_MEM_CMD, REG_MEM_RDATA, REG_MEM_WDATA, REG_RERUN_PASSES, REG_SMP_DROPS, REG_STATUS,
+                        MEM_TXHIST, REG_CONFIG, REG_CTRL, REG_DEC_DROPS, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES,
+                        REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_RDATA, REG_MEM_WDATA, REG_PASS_MAX, REG_RERUN_PASSES,
+                        REG_SMP_DROPS, REG_STATUS,
                         TICK_CYCLES, BURST_MARGIN, WINDOW_CYCLES, Rxeq, channel_register, pack_lag, port_levels, signed)
 
 
@@ -384,6 +385,24 @@ def case_reset_smp():
     case.read(REG_SMP_DROPS)
     case.read(REG_STATUS, 0x3)
 
+    # REGISTER MAP CORNERS
+    # Writes to read-only and unmapped addresses change nothing, unmapped addresses read 0, and a
+    # write-clear of PASS_MAX with the engine idle leaves 0.
+    case.read(REG_CONFIG)
+    case.write(REG_MEM_ADDR, 0xFFFFFFFF)
+    case.read(REG_MEM_ADDR)
+    case.write(REG_MEM_ADDR, 0)
+    for address in (REG_ID, REG_CONFIG, REG_LIVE_PASSES, REG_MEM_RDATA, 0x028, 0x040, 0x0FC, 0x200, 0xFFC,
+                    channel_register(2, CH_STATUS), channel_register(2, CH_MSE), channel_register(2, CH_COUNT)):
+        case.write(address, 0xFFFFFFFF)
+    for address in (REG_ID, REG_CONFIG, REG_MEM_RDATA, 0x028, 0x02C, 0x040, 0x0FC, 0x200, 0x7F0, 0xFFC):
+        case.read(address)
+    case.known_bits(REG_LIVE_PASSES)
+    case.known_bits(channel_register(2, CH_STATUS))
+    case.read(channel_register(2, CH_COUNT))
+    case.write(REG_PASS_MAX, 0)
+    case.read(REG_PASS_MAX)
+
     # STALE FIFO HEAD
     # The reset leaves both pointers at entry 0, which now gets a sample of the disabled channel 7. After
     # sixteen samples the empty FIFO shows that entry again while channel 6 retrains, and the sample of
@@ -416,7 +435,9 @@ def case_same_channel():
 
     queued = case.bursts({0: 120})
     case.play(case.events(0, queued[0]), lambda position: 300 if position % 4 == 3 else 1)
-    case.settle()
+    case.wait((case.idle_ticks + 2) * TICK_CYCLES + 2 * BURST_MARGIN)
+    clear_pass_max(case)
+    case.flush()
     case.status_reads((0,), retrained=(0,))
 
     second = case.bursts({0: 60, 1: 100, 2: 100})
@@ -450,20 +471,61 @@ def case_same_channel():
     # With IDLE_TIMEOUT 0 a burst ends at the channel's first tick after its pass, which may come while
     # that pass is still in its slots. A positive ti from the fast far end gives the single pass two
     # entries, which D = 0 can rerun, so a retraining that starts too early finds none and is skipped.
+    # The bursts start at sixteen offsets against the 256-cycle tick, so some ticks fall in the slots.
     case.source(4, 704, const=1, ppm=6000.0, snr_db=30, transmit=False)
     case.configure(4, const=1, dhalf=0, gains=(3, 2, 6, 8))
     case.play(case.events(4, case.bursts({4: 120})[4]), 30)
     case.settle()
     case.write(channel_register(4, CH_CTRL), case.ctrl_word(True, 1, 0, 32, True, True, True))
     case.control(retrain=True, thresh=2, iter_limit=2, idle_ticks=0)
-    for _ in range(16):
+    for index in range(16):
+        case.wait(16 * index)
         case.play(case.events(4, case.bursts({4: 1})[4]), 30)
         case.settle()
         case.read(channel_register(4, CH_STATUS), 0x3F7F)
         case.read(channel_register(4, CH_MSE))
-    case.status_reads((4,))
-    case.coefficients(0, 1, 2, 4)
+
+    # A single pass at D = 2 leaves fewer than D + 2 entries, so its retraining is skipped.
+    case.write(channel_register(4, CH_CTRL), case.ctrl_word(True, 1, 1, 32, True, True, True))
+    case.play(case.events(4, case.bursts({4: 1})[4]), 30)
+    case.settle()
+    case.read(channel_register(4, CH_STATUS), 0x3F7F)
+
+    # QUEUED CHANNEL
+    # Channel 6 ends its burst right after channel 5 and waits in the queue while channel 5 retrains,
+    # until its next sample takes it out as aborted.
+    case.control(retrain=True, thresh=2, iter_limit=6, idle_ticks=8)
+    case.write(REG_PASS_MAX, 0)
+    case.read(REG_PASS_MAX)
+    for channel in (5, 6):
+        case.source(channel, 700 + channel, const=1, snr_db=30)
+        case.configure(channel, const=1, dhalf=2, retrain=True)
+    pair = case.bursts({5: 80, 6: 80})
+    case.play(case.interleave(case.events(5, pair[5]), case.events(6, pair[6])), FULL_LOAD_GAP)
+    case.wait((case.idle_ticks + 2) * TICK_CYCLES + 2 * BURST_MARGIN)
+    case.steps.append(("allow_abort", 6))
+    again = case.events(6, case.bursts({6: 30})[6])
+    case.play(again[:8], FULL_LOAD_GAP)
+    case.wait(300)
+    case.read(channel_register(6, CH_STATUS), 0x27)
+    case.write(channel_register(6, CH_CTRL), case.ctrl_word(True, 1, 2, 32, False, True, True))
+    case.play(again[8:], FULL_LOAD_GAP)
+    clear_pass_max(case)
+    case.settle()
+    case.read(channel_register(6, CH_STATUS), 0x7E)
+    case.status_reads((4, 5), retrained=(5,))
+    case.coefficients(0, 1, 2, 4, 5)
     return case
+
+
+# Write-clears of PASS_MAX while reruns issue every 72 cycles. A write and its wait take 70 cycles,
+# so the clear moves by two cycles against the issue each time and meets it within 36 writes. The
+# clear falls on the clk edge after an aclk edge and meets only passes issued on such edges, which is
+# why two retrainings carry the writes.
+def clear_pass_max(case, count=36):
+    for _ in range(count):
+        case.write(REG_PASS_MAX, 0)
+        case.wait(66)
 
 
 def load_case(name, gap):
@@ -527,6 +589,26 @@ def force_two_outputs(case, channel, ctrl):
     case.write(channel_register(channel, CH_CTRL), ctrl)
 
 
+# One sine table step per entry, so that theta passes every table index within 256 entries. The far
+# end of the sweep channel carries the same offset, twice f/2^24 turns per symbol because a symbol
+# spans two entries.
+SWEEP_FREQUENCY = 1 << 14
+SWEEP_OFFSET = 2.0 * SWEEP_FREQUENCY / (1 << 24)
+FREQUENCY_TOP = 0x7FFF00               # 256 below the largest f
+FREQUENCY_BOTTOM = 0x800100            # 256 above the smallest
+
+
+def preset_frequencies(case, settings):
+    for channel, ctrl, _ in settings:
+        case.write(channel_register(channel, CH_CTRL), ctrl & ~1)
+    case.wait(400)
+    for channel, _, frequency in settings:
+        case.steps.append(("context_write", channel, 28,
+                           lambda word, frequency=frequency: (word & ~0xFFFFFF) | frequency))
+    for channel, ctrl, _ in settings:
+        case.write(channel_register(channel, CH_CTRL), ctrl)
+
+
 def case_ppm():
     case = Case("ppm")
     case.source(0, 1000, const=1, ppm=100.0, timing=0.04, snr_db=30)
@@ -535,7 +617,15 @@ def case_ppm():
     case.configure(1, const=1, dhalf=2)
     case.source(2, 1002, const=1, ppm=6000.0, snr_db=30, transmit=False)
     case.configure(2, const=1, dhalf=2, gains=(3, 2, 6, 8))
+    case.source(3, 1003, const=1, cfo=SWEEP_OFFSET, snr_db=30, echo=0.1)
+    case.configure(3, const=1, dhalf=2, train_len=40, cloop=False)
+    case.sources[4] = Constant((1200, -700))
+    case.sources[5] = Constant((-900, 1100))
+    for channel in (4, 5):
+        case.configure(channel, const=1, dhalf=2, tloop=False, gains=(15, 0, 0, 0))
     case.control(retrain=False, idle_ticks=0x40)
+    opening = case.bursts({3: 1, 4: 1, 5: 1})
+    case.play([case.events(c, opening[c])[0] for c in (3, 4, 5)], 30)
     traffic = case.bursts({0: 500, 1: 500, 2: 300})
     events = case.interleave(case.events(2, traffic[2]), case.events(0, traffic[0]), case.events(1, traffic[1]))
     ctrl = case.ctrl_word(True, 1, 2, 32, False, True, True)
@@ -545,9 +635,22 @@ def case_ppm():
             force_two_outputs(case, 2, ctrl)
     case.play(events[900:], 30)
     case.settle()
-    case.status_reads((0, 1, 2))
-    case.coefficients(0, 1, 2)
-    case.contexts(2)
+
+    # FREQUENCY SWEEP AND LIMITS
+    # Channel 3 runs with the loop frozen at one table step per entry, through more than one quadrant,
+    # and past 256 transmit symbols. Channels 4 and 5 start 256 from either end of the f range with
+    # CKI 0. A constant input against the training symbols gives phase errors of thousands and of
+    # either sign, so f runs into both limits.
+    preset_frequencies(case, ((3, case.ctrl_word(True, 1, 2, 40, False, False, True), SWEEP_FREQUENCY),
+                              (4, case.ctrl_word(True, 1, 2, 32, False, True, False), FREQUENCY_TOP),
+                              (5, case.ctrl_word(True, 1, 2, 32, False, True, False), FREQUENCY_BOTTOM)))
+    sweep = case.bursts({3: 540, 4: 40, 5: 40})
+    events = case.interleave(case.events(3, sweep[3]), case.events(4, sweep[4]), case.events(5, sweep[5]))
+    case.play(events, lambda position: 30 if position < 120 else FULL_LOAD_GAP)
+    case.settle()
+    case.status_reads(range(6))
+    case.coefficients(0, 1, 2, 3)
+    case.contexts(2, 4, 5)
     return case
 
 
@@ -558,6 +661,8 @@ def case_echo():
     case.source(1, 1101, const=0, amplitude=180.0, echo=1.0, tx_const=2, tx_offset=12, snr_db=30)
     case.configure(1, const=0, dhalf=3, mu_echo=6, tx_offset=12, ff_init=ff_init_for(180.0))
     case.control(retrain=False, idle_ticks=0x40)
+    case.window_write(2, (5 << 6) | 7, 0x5AA5C33C)
+    case.window_done()
     traffic = case.bursts({0: 500, 1: 500})
     events = case.interleave(case.events(0, traffic[0]), case.events(1, traffic[1]))
     case.play(events[:300], 30)
@@ -570,7 +675,21 @@ def case_echo():
     case.lead(0, 12)
     case.window_done()
     case.window_read(MEM_TXHIST, (5 << 6) | 63)
-    case.play(events[300:], 30)
+
+    # BANK AND EMPTY WINDOWS
+    # The read of bank 2 is made while two back-to-back passes read the bank in 64 of every 72 cycles,
+    # so it waits for a free cycle. Memory 7 holds nothing: a write there is lost and a read returns 0.
+    case.play(events[300:310], 30)
+    case.write(REG_MEM_ADDR, (2 << 12) | (5 << 6) | 7)
+    case.play(events[310:312], 1)
+    case.wait(40)
+    case.write(REG_MEM_CMD, 1)
+    case.window_done()
+    case.read(REG_MEM_RDATA)
+    case.window_write(7, 0x1A5, 0xFFFFFFFF)
+    case.window_done()
+    case.window_read(7, 0x1A5)
+    case.play(events[312:], 30)
     case.settle()
     case.status_reads((0, 1))
     case.coefficients(0, 1)

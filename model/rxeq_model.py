@@ -79,8 +79,18 @@ MEM_CAPTURE = 5
 MEM_CONTEXT = 6
 
 
+GLOBAL_REGISTERS = (REG_ID, REG_CONFIG, REG_CTRL, REG_IDLE_TIMEOUT, REG_STATUS, REG_SMP_DROPS, REG_DEC_DROPS,
+                    REG_PASS_MAX, REG_LIVE_PASSES, REG_RERUN_PASSES, REG_MEM_ADDR, REG_MEM_WDATA, REG_MEM_CMD,
+                    REG_MEM_RDATA)
+
+
 def channel_register(channel, offset):
     return CHANNEL_BASE + CHANNEL_STRIDE * channel + offset
+
+
+def mapped(address):
+    address &= 0xFFC
+    return address in GLOBAL_REGISTERS or CHANNEL_BASE <= address < CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE
 
 
 # ARITHMETIC
@@ -534,6 +544,7 @@ class Rxeq:
         self.rerun_passes = 0
         self.live_passes_known = True
         self.rerun_passes_known = True
+        self.pass_max_cleared = True                    # PASS_MAX reads 0 until the next pass
         self.output_counts = [[0, 0, 0] for _ in range(CHANNELS)]
         self.smp_drops = (0, 0)                         # least and most dropped samples
         self.smp_overflow = False                       # None while it may or may not be set
@@ -646,6 +657,7 @@ class Rxeq:
             self.first_queue_time = end_time
         state.retrain_pending = True
         state.retrain_end = end_time
+        self.pass_max_cleared = False
         self.retrain_queue.append(channel)
         if not state.predictable:
             self.rerun_passes_known = False
@@ -731,6 +743,7 @@ class Rxeq:
         self.last_live_time = start
         self.note_pass(channel)
         self.live_passes += 1
+        self.pass_max_cleared = False
         if state.predictable:
             return self.live_pass(channel, value, burst_start)
         state.context_valid = True
@@ -806,6 +819,7 @@ class Rxeq:
             self.rerun_passes = 0
             self.live_passes_known = True
             self.rerun_passes_known = True
+            self.pass_max_cleared = True
             self.recent = []
         else:
             if dirty:
@@ -1134,6 +1148,8 @@ class Rxeq:
             self.smp_drops = (0, 0)
         elif address == REG_DEC_DROPS:
             self.dec_drops = 0
+        elif address == REG_PASS_MAX:
+            self.pass_max_cleared = self.quiet()
 
     def read_register(self, address, mask):
         value, known = self.register_value(address)
@@ -1188,6 +1204,8 @@ class Rxeq:
         if address == REG_RERUN_PASSES:
             known = quiet and not pending and self.rerun_passes_known
             return self.rerun_passes, everything if known else 0
+        if address == REG_PASS_MAX:
+            return 0, everything if self.pass_max_cleared else 0
         if CHANNEL_BASE <= address < CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE:
             channel = (address - CHANNEL_BASE) // CHANNEL_STRIDE
             offset = (address - CHANNEL_BASE) % CHANNEL_STRIDE
@@ -1210,6 +1228,8 @@ class Rxeq:
             if offset == CH_COUNT:
                 value = state.count | (state.live_decisions << 16)
                 return value, everything if quiet and state.predictable else 0
+        if not mapped(address):
+            return 0, everything
         return 0, 0
 
     def burst_bits(self):

@@ -573,10 +573,11 @@ module rxeq_tb;
     tx_valid = 0;
   endtask
 
-  // The request to the memory window while rst_n is low must be dropped. rst_n is released after an aclk
-  // rising edge, so the core side leaves reset on an aclk rising edge and the STATUS read that follows
-  // is offered on the very next one.
+  // A window read is still open when rst_n falls, and a second request is made while rst_n is low. Both
+  // must be dropped. rst_n is released after an aclk rising edge, so the core side leaves reset on an
+  // aclk rising edge and the STATUS read that follows is offered on the very next one.
   task automatic core_reset();
+    axi.write(MEM_CMD, 32'h1);
     @(posedge clk);
     #(period_ns * 0.3) rst_n = 0;
     fork
@@ -584,7 +585,8 @@ module rxeq_tb;
       offer_ignored_symbol();
       offer_ignored_sample();
       begin
-        repeat (2) @(posedge clk);
+        repeat (2) @(posedge aclk);
+        check_read(MEM_CMD, 32'h2, 32'hFFFF_FFFF, "window read open when rst_n fell");
         axi.write(MEM_CMD, 32'h1);
         check_read(STATUS, 32'h80, 32'hFFFF_FFFF, "read during rst_n");
       end
