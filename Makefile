@@ -52,7 +52,7 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases
 
 ci-signoff:
-	$(SIGNOFF) run signoff/rxeq.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/rxeq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-equiv: $(FLOW_DIR)/2_gplace.odb
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_DIR)/2_gplace.v

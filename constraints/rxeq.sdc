@@ -101,11 +101,15 @@ set_output_delay {*}$outside -min 0.0 $decisions
 
 # SCAN
 if {$mode eq "scan"} {
-    set outside [at_mean_arrival clk]
-    set_input_delay {*}$outside -max 20.0 [get_ports scan_in*]
-    set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-    set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+    # Chains 0 to 13 run on clk, 14 on aclk and 15 on sclk, largest domain first.
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set chain_clock [expr {$chain == 14 ? "aclk" : ($chain == 15 ? "sclk" : "clk")}]
+        set outside [at_mean_arrival $chain_clock]
+        set_input_delay {*}$outside -max 20.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max 20.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
 } else {
     # The scan ports carry no data in functional mode, and each chain has its own clock,
     # so they are bounded like asynchronous ports instead of being timed against one clock.
@@ -119,23 +123,33 @@ if {$mode eq "scan"} {
 }
 
 # RESETS
-# rst_n, aresetn and srst_n are asserted asynchronously and released through synchronizers,
-# so they keep a bound of one core period in place of a port budget and get no hold check.
 set resets [get_ports {rst_n aresetn srst_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $resets
-# Asynchronous reset inputs, as above.
-set_false_path -hold -from $resets
-
-# CROSSINGS (func)
-# sclk is asynchronous to clk and aclk. Every crossing passes a synchronizer or the sample FIFO
-# behind its Gray pointers, so it is bounded to one core period with no hold check.
 if {$mode eq "func"} {
-    # Asynchronous crossing from the sample side, bounded as above.
+    # rst_n, aresetn and srst_n are asserted asynchronously and released through synchronizers,
+    # so they keep a bound of one core period in place of a port budget and get no hold check.
+    set_max_delay 12.5 -ignore_clock_latency -from $resets
+    # Asynchronous reset inputs, as above.
+    set_false_path -hold -from $resets
+} else {
+    # The tester holds every reset inactive while it shifts, as the scan shift simulation does.
+    set_case_analysis 1 $resets
+}
+
+# CROSSINGS
+if {$mode eq "func"} {
+    # sclk is asynchronous to clk and aclk. Every crossing passes a synchronizer or the sample
+    # FIFO behind its Gray pointers, so it is bounded to one core period with no hold check.
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks {clk aclk}]
     # Asynchronous crossing into the sample side, bounded as above.
     set_max_delay 12.5 -ignore_clock_latency -from [get_clocks {clk aclk}] -to [get_clocks sclk]
     # Asynchronous crossing from the sample side, no hold check as above.
     set_false_path -hold -from [get_clocks sclk] -to [get_clocks {clk aclk}]
     # Asynchronous crossing into the sample side, no hold check as above.
+    set_false_path -hold -from [get_clocks {clk aclk}] -to [get_clocks sclk]
+} else {
+    # In shift every flop takes its scan input, and each chain stays on one clock, so a path
+    # between sclk and the core clocks ends at a functional input that shifting never loads.
+    set_false_path -hold -from [get_clocks sclk] -to [get_clocks {clk aclk}]
+    # Functional inputs between the sample side and the core in shift, as above.
     set_false_path -hold -from [get_clocks {clk aclk}] -to [get_clocks sclk]
 }

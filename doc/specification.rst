@@ -583,7 +583,10 @@ asserted (``awready``, ``wready`` and ``arready`` low).
 
 Modes are *func* (``scan_en = 0``, ``test_mode = 0``) and *scan* (both 1).
 Full scan has 16 chains, each on one clock, none ending on a synchronizer's
-first stage. Clock gates (per lane, per register group) take ``scan_en`` on
+first stage. Chains 0 to 13 run on ``clk``, chain 14 on ``aclk`` and chain 15
+on ``sclk``. The tester holds every reset inactive while it shifts. The 14
+select flops of the SRAM wrappers are set by ``scan_en`` and stay out of the
+chains. Clock gates (per lane, per register group) take ``scan_en`` on
 their test enable.
 
 
