@@ -4,7 +4,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/synth/rxeq.v"
-def = "build/flow/3_place.def"
+def = "build/flow/4_cts.def"
 
 # MACROS
 [[macro]]
@@ -27,7 +27,7 @@ sdc = ["constraints/rxeq.sdc"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
@@ -49,3 +49,46 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "0.04 ns is the edge of the SRAM characterization table, which no cell meets at ss"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp.drop_toggle_q", "u_smp.read_gray_q", "u_smp.write_gray_q"]
+reason = "Gray pointers of the sample FIFO and its drop toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp.entry_q"]
+reason = "sample FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["srst_n"]
+to = ["u_smp.u_read_reset.meta_q", "u_smp.u_read_reset.sync_q", "u_smp.u_write_reset.meta_q", "u_smp.u_write_reset.sync_q"]
+modes = ["func"]
+reason = "either reset clears both sides of the sample FIFO, each released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta_q", "u_core_reset.sync_q", "u_smp.u_read_reset.meta_q", "u_smp.u_read_reset.sync_q", "u_smp.u_write_reset.meta_q", "u_smp.u_write_reset.sync_q"]
+modes = ["func"]
+reason = "the core reset and both sides of the sample FIFO, each released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_axi_reset.meta_q", "u_axi_reset.sync_q"]
+modes = ["func"]
+reason = "the AXI reset, released through its synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every AXI response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored"
