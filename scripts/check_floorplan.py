@@ -37,6 +37,7 @@ SUPPLY_LAYER = "met5"
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 GRID_LAYERS = ("met1", "met4", "met5")
 SCAN_CHAINS = 16
+HELD_BY_SCAN_EN = re.compile(r"\.(read|write)_select_n_q")
 SCAN_CLOCKS = ("clk", "aclk", "sclk")
 
 REPEATER = re.compile(r"__(buf|inv|clkbuf|clkinv|dlygate|clkdlybuf)")
@@ -546,6 +547,11 @@ def check_scan(design, masters, settings, report):
     unchained = [name for name in flops if name not in chained]
     if unchained:
         faults.append(f"{len(unchained)} scan registers in no chain, such as {unchained[0]}")
+    # The SRAM wrappers' two select flops are set by scan_en and stay plain, two for each macro.
+    held = [name for name in plain_flops if HELD_BY_SCAN_EN.search(name)]
+    plain_flops = [name for name in plain_flops if name not in held]
+    if len(held) != 2 * len(MACRO_ROW):
+        faults.append(f"{len(held)} plain SRAM select flops, expected {2 * len(MACRO_ROW)}")
     if plain_flops:
         faults.append(f"{len(plain_flops)} registers without scan, such as {plain_flops[0]}")
     if int(settings["scan_chains"]) != SCAN_CHAINS:
