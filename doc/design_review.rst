@@ -210,7 +210,19 @@ are kept in the same form.
      - run 1 (``runs/run1_trial_placement.rst``)
    * - L6
      - In 24,000-sample model runs at 100 ppm, symbol errors rise after
-       about symbol 7,000, with and without the L3 fix.
+       about symbol 7,000, with and without the L3 fix (172 errors). Seeded
+       from ``n mod 512``, each dither generator gives its slot 512 states,
+       which leave the low bits unbalanced for many echo taps at shifts 7 to
+       9 and for every tap from 10 on. The dithered rounding of those taps
+       is biased and they drift. The replica of a channel without echo
+       reaches -13 dB of the input, and -6 dB with 25,685 errors over 96,000
+       samples at 0 ppm.
      - medium
-     - Open, not yet diagnosed.
-     - none yet
+     - ``n`` is kept modulo 2^17 (``n[16:9]`` in the spare bits of context
+       word 30) and ``n[16:9]`` is XORed into the low byte of every live
+       pass's seeds, so each slot sees every state equally often over 2^17
+       passes. Reruns keep the entry index. The runs give 5 errors at +100
+       ppm and 338 over 96,000 samples, and what remains is L4.
+     - model study ``python3 model/cases.py --study dither``; model
+       self-check of the dither states (``model/test_model.py``); bench
+       ``ppm`` (channel 3 past 512 passes, taps and context word 30)

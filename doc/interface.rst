@@ -184,8 +184,9 @@ offset  name        access  fields                                            re
                             [3] CONVERGED, [4] LIMIT, [5] ABORTED,
                             [6] SKIPPED, [13:8] ITERATIONS
 0x18    CH_MSE      RO      MSE of the last completed iteration               0
-0x1C    CH_COUNT    RO      [8:0] n, [31:16] decisions of live passes,        0
-                            those dropped at the decision FIFO included
+0x1C    CH_COUNT    RO      [8:0] n modulo 512 (the count has 17 bits),       0
+                            [31:16] decisions of live passes, those
+                            dropped at the decision FIFO included
 ======  ==========  ======  ================================================  ======
 
 A pass samples its channel's registers when it is issued. A change made

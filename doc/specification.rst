@@ -25,7 +25,8 @@ The engine runs one *pass* for each received sample of one channel. A pass
 applies every tap of that channel once and writes every tap back updated.
 
 We number the samples of channel ``c`` from 0. ``n`` is the number of samples
-of the channel received before the current one, kept modulo 512.
+of the channel received before the current one, kept modulo 2^17. The echo
+canceller uses ``n[8:0]`` and the dither seeds all 17 bits.
 
 A live pass does the following, in this order.
 
@@ -288,19 +289,41 @@ Dither sequence
 Each lane has a 16-bit generator ``x^16 + x^15 + x^13 + x^4 + 1``: the next
 state is ``(L << 1 | fb) mod 2^16`` with ``fb = L[15] xor L[14] xor L[12]
 xor L[3]``. At slot 0 of a pass it holds the state that 16 steps give from
-the seed ``{p[8:0], lane[2:0], 4'b1011}`` (a fixed XOR network on the seed),
-and it steps once after every slot. ``p`` is ``n`` for a live pass and the
-entry index for a rerun. The tap of slot ``s`` uses the state after ``s``
-further steps. The feedback filter has its own generator, which starts from
-the state 16 steps after ``{p[8:0], 3'b111, 4'b1011}`` and serves ``b[1]`` to
-``b[6]`` in order, stepping after each.
+the seed ``{p[8:0], lane[2:0], 4'b1011} xor p[16:9]``, with ``p[16:9]`` in
+the low byte (a fixed XOR network on ``p``), and it steps once after every
+slot. ``p`` is ``n`` for a live pass and the entry index for a rerun. The tap
+of slot ``s`` uses the state after ``s`` further steps. The feedback filter
+has its own generator, which starts from the state 16 steps after
+``{p[8:0], 3'b111, 4'b1011} xor p[16:9]`` and serves ``b[1]`` to ``b[6]`` in
+order, stepping after each.
 
 The 16 steps are needed because the seed's constant bits would otherwise
 stay in the low bits of the first slots: with the seed itself, the rounding
 of taps 0 to 7 is biased by up to half a coefficient step on every pass, and
-the echo canceller drifts away from the echo. After 16 steps every bit of the
-state depends on ``p``, so over the 512 values of ``p`` each bit is one half
-of the time and the mean rounding error is zero for every slot and shift.
+the echo canceller drifts away from the echo.
+
+A dithered rounding at shift ``k`` is unbiased only when the low ``k`` bits
+of the state take all ``2^k`` values equally often. The 512 values of
+``p[8:0]`` cannot give that from shift 10 on, and at shifts 7 to 9 they miss
+it for 24, 44 and 100 of the 240 echo taps in ``L`` alone. The regressor of an
+echo tap is a level of at most 7, far below one step at these shifts, so such
+a tap moves by a fixed fraction of a step on every pass, and over tens of
+thousands of passes the canceller builds a replica where there is no echo.
+With ``p[16:9]`` in the low byte, the seeds of 2^17 consecutive live passes
+take every 16-bit value exactly twice. The generator's steps are one to one,
+so every slot also sees each state exactly twice and the rounding is unbiased
+at every shift. Over shorter spans the bias of one block of 512 passes
+changes with the next and averages out. For its first 512 passes a channel
+gets the same states as from ``p[8:0]`` alone.
+
+A rerun's ``p`` is the entry index, below 64, so nothing is XORed into its
+seeds and they are those of the first 64 live passes. The same limit applies
+to reruns, but it does no harm there. A retraining makes at most 63
+iterations and updates only the feedforward and feedback taps, whose
+regressors are history entries in the hundreds or levels at increments of a
+step or more, and these spread the rounding fraction. Retrainings with these
+seeds end in the same range of MSE as with a uniform random dither (see
+*rxeq reference model*, section *L6*).
 
 Lagged regressors
 ~~~~~~~~~~~~~~~~~
@@ -507,7 +530,7 @@ interpolator, 7 decisions, phase, frequency, timing, two lagged words and the
 counts). The map below packs the decisions and the oldest history entry into
 the spare bits of history words, keeps the MSE and iteration count of the
 retraining channel in the sequencer, recomputes the energies in the pass and
-packs the lagged words, which leaves 68 spare bits and no spare word.
+packs the lagged words, which leaves 60 spare bits and no spare word.
 
 ======  =====================================================================
 word    contents
@@ -520,7 +543,7 @@ word    contents
 27      ``{next_centre, entries[6:0], theta[23:0]}``
 28      ``{m[5:0], 2'b0, f[23:0]}``
 29      ``{ti[13:0], c[17:0]}``
-30      ``{n[8:0], 8'b0, echo lag[14:0]}``
+30      ``{n[8:0], n[16:9], echo lag[14:0]}``
 31      ``{S[1:0], fb lag[14:0], ff lag[14:0]}``
 ======  =====================================================================
 
@@ -529,7 +552,9 @@ coded 00 zero, 01 plus, 11 minus, and all zeros when not valid. ``H[18]`` is
 held as the 26-bit value ``{q[12:0], i[12:0]}``, whose bits ``6j`` to
 ``6j + 5`` are the aux of ``H[7 + j]``, so the top four aux bits of
 ``H[11]`` are 0. ``S`` is the shift of the pass. ``n`` is the channel's
-sample count including the pass, that is the ``n`` of its next pass.
+sample count including the pass, that is the ``n`` of its next pass. Its
+high byte sits below ``n[8:0]`` and is 0 for the first 512 passes of a
+channel.
 ``entries`` counts the entries pushed since the burst start and stops at 127;
 ``m`` counts the pushed centres and stops at 63.
 
@@ -671,7 +696,7 @@ rounding keeps the expected increment exact.
 
 The model study ``python3 model/cases.py --study echo`` (16-QAM far end, an
 echo of the same power, 40 dB SNR) gives the floor. With the dither the
-canceller settles at about 16 dB of echo reduction at ``MU_ECHO = 6`` (15.8 dB
+canceller settles at about 16 dB of echo reduction at ``MU_ECHO = 6`` (16.1 dB
 in the last quarter of 160,000 samples), while without it the taps do not
 move at all (0.1 dB). The floor is set by the NLMS misadjustment on an error
 that holds the whole far-end signal and by the dither's own rounding noise on
@@ -684,7 +709,7 @@ Decision delay
 The model study ``python3 model/cases.py --study precursor`` (64-QAM, a
 symbol-spaced precursor of 0.25, 40 dB SNR) shows why ``D`` exists. At
 ``D = 8`` there are no errors in 1,896 decisions after training; at ``D = 0``
-1,591 of 1,900 decisions are wrong, because the precursor cannot be
+1,521 of 1,900 decisions are wrong, because the precursor cannot be
 cancelled when the decided symbol is the newest entry.
 
 

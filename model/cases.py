@@ -648,9 +648,15 @@ def case_ppm():
     events = case.interleave(case.events(3, sweep[3]), case.events(4, sweep[4]), case.events(5, sweep[5]))
     case.play(events, lambda position: 30 if position < 120 else FULL_LOAD_GAP)
     case.settle()
+
+    # Channel 3 ends with n = 541, so its context word 30 holds n[16:9] = 1. One more pass on
+    # channel 1 moves it out of the working registers, so that its context can be read.
+    last = case.bursts({1: 1})
+    case.play(case.events(1, last[1]), 30)
+    case.settle()
     case.status_reads(range(6))
     case.coefficients(0, 1, 2, 3)
-    case.contexts(2, 4, 5)
+    case.contexts(2, 3, 4, 5)
     return case
 
 
@@ -748,7 +754,7 @@ def case_fullscale():
 
 # STUDIES
 
-def drive(model, channel, source, count, train_len=32, gap=30):
+def drive(model, channel, source, count, train_len=32, gap=30, after_first=None):
     stream = source.burst(count, train_len)
     case = Case("study")
     case.sources[channel] = source
@@ -759,6 +765,8 @@ def drive(model, channel, source, count, train_len=32, gap=30):
         model.apply(step)
         if step[0] == "S":
             records.append(model.last_record)
+            if after_first is not None and len(records) == 1:
+                after_first(model.channels[channel])
     return stream, model.decisions[channel][first:], records
 
 
@@ -780,22 +788,93 @@ def precursor_errors(dhalf, symbols=2000, seed=900):
     return dhalf, iterations, sum(wrong[:100]), len(wrong) - 100, sum(wrong[100:])
 
 
-def echo_reduction(mu_echo, rounding, count, seed=1100):
+def echo_reduction(mu_echo, rounding, count, seed=1100, echo_shift=5):
     source = Link(seed, const=1, amplitude=160.0, echo=1.0, tx_const=1, snr_db=40)
     case = Case("study")
     case.configure(0, const=1, dhalf=2, mu_echo=mu_echo, ff_init=ff_init_for(160.0))
     case.control(retrain=False, idle_ticks=0xFF)
-    model = Rxeq(rounding=rounding)
+    model = Rxeq(rounding=rounding, echo_shift=echo_shift)
     model.run(case.steps)
     stream, _, records = drive(model, 0, source, count)
     echo = stream.echo
-    replica = np.array([complex(record["E"][0] >> 5, record["E"][1] >> 5) for record in records])
+    replica = np.array([complex(record["E"][0] >> echo_shift, record["E"][1] >> echo_shift) for record in records])
     reductions = []
     for part in range(4):
         window = slice(part * count // 4, (part + 1) * count // 4)
         residual = np.mean(np.abs(echo[window] - replica[window]) ** 2)
         reductions.append(10 * np.log10(np.mean(np.abs(echo[window]) ** 2) / residual))
-    return mu_echo, rounding, count, reductions
+    largest = max(max(abs(r), abs(i)) for r, i in model.channels[0].echo)
+    return mu_echo, rounding, count, reductions, largest
+
+
+# Channel 0 of the ppm run alone, with no echo in the channel unless asked, so that the whole
+# replica is error. Each row runs with the seeds from n mod 512 and from the 17-bit count.
+DITHER_ROWS = (
+    ("+100 ppm", {}),
+    ("-100 ppm", dict(ppm=-100.0, timing=-0.03)),
+    ("0 ppm", dict(ppm=0.0, timing=0.0)),
+    ("0 ppm, timing loop frozen", dict(ppm=0.0, timing=0.0, tloop=False)),
+    ("+100 ppm, ti held at 105, loop frozen", dict(tloop=False, integrator=105)),
+    ("+100 ppm, no transmit symbols", dict(transmit=False)),
+    ("+100 ppm, MU_ECHO 6", dict(mu_echo=6)),
+    ("+100 ppm, MU_ECHO 6, uniform random dither", dict(mu_echo=6, rounding="random")),
+    ("+100 ppm, MU_ECHO 10", dict(mu_echo=10)),
+    ("+100 ppm, MU_ECHO 15", dict(mu_echo=15)),
+    ("+100 ppm, echo 0.1", dict(echo=0.1)),
+    ("+100 ppm, uniform random dither", dict(rounding="random")),
+    ("0 ppm, 96,000 samples", dict(ppm=0.0, timing=0.0, samples=96000)),
+    ("0 ppm, 96,000 samples, ECHO_SHIFT 8", dict(ppm=0.0, timing=0.0, samples=96000, echo_shift=8)),
+    ("0 ppm, 96,000 samples, uniform random dither", dict(ppm=0.0, timing=0.0, samples=96000, rounding="random")),
+)
+
+
+def dither_drift(count_bits, samples=24000, ppm=100.0, timing=0.04, tloop=True, transmit=True, mu_echo=None,
+                 echo=0.0, integrator=None, echo_shift=5, rounding="dither", seed=1000):
+    source = Link(seed, const=1, amplitude=AMPLITUDE[1], ppm=ppm, timing=timing, snr_db=30, transmit=transmit,
+                  echo=echo)
+    case = Case("study")
+    case.configure(0, const=1, dhalf=2, tloop=tloop, mu_echo=mu_echo)
+    case.control(retrain=False, idle_ticks=0xFF)
+    model = Rxeq(rounding=rounding, count_bits=count_bits, echo_shift=echo_shift, seed=seed)
+    model.run(case.steps)
+
+    def hold(state):
+        if integrator is not None:
+            state.integrator = integrator
+
+    stream, decisions, records = drive(model, 0, source, samples, after_first=hold)
+    errors = sum(port_levels(symbol) != tuple(stream.symbols[k]) for k, (symbol, _) in enumerate(decisions))
+    last = np.array(stream.samples[-4000:], dtype=float)
+    replica = np.array([[value >> echo_shift for value in record["E"]] for record in records[-4000:]], dtype=float)
+    replica_power = np.mean(np.sum(replica ** 2, axis=1))
+    level = 10 * np.log10(replica_power / np.mean(np.sum(last ** 2, axis=1))) if replica_power else None
+    rms = float(np.sqrt(np.mean(np.array(model.channels[0].echo, dtype=float) ** 2)))
+    return errors, len(decisions), level, rms
+
+
+def dither_job(job):
+    row, count_bits = job
+    label, options = DITHER_ROWS[row]
+    return row, count_bits, dither_drift(count_bits, **options)
+
+
+# Reruns seed from the entry index alone. The precursor channel of R3 is retrained (at most 63
+# iterations, threshold 3.125%) with the generators and with a uniform random dither.
+def retraining_dither(rounding, seed):
+    amplitude = 150.0
+    source = Link(seed, const=2, amplitude=amplitude, paths=((-1.0, 0.25), (0.0, 1.0)), snr_db=40, transmit=False)
+    case = Case("study")
+    case.configure(0, const=2, dhalf=4, retrain=True, ff_init=ff_init_for(amplitude))
+    case.control(retrain=True, thresh=2, iter_limit=63, idle_ticks=8)
+    model = Rxeq(rounding=rounding, seed=seed)
+    model.run(case.steps)
+    drive(model, 0, source, 64)
+    model.apply(("I", 4000))
+    model.apply(("F",))
+    state = model.channels[0]
+    stream, decisions, _ = drive(model, 0, source, 4000)
+    errors = sum(port_levels(symbol) != tuple(stream.symbols[k]) for k, (symbol, _) in enumerate(decisions[100:], 100))
+    return rounding, seed, state.iterations, state.mse, errors
 
 
 def study(name, workers):
@@ -805,13 +884,44 @@ def study(name, workers):
             print("DHALF  iterations  errors in first 100  later decisions  later errors")
             for dhalf, iterations, early, later, errors in pool.map(precursor_errors, (4, 0)):
                 print(f"{dhalf:5d}  {iterations:10d}  {early:19d}  {later:15d}  {errors:12d}")
-        else:
+        elif name == "echo":
             jobs = [(4, "dither", 40000), (4, "zero", 40000), (4, "floor", 40000),
                     (6, "dither", 160000), (6, "zero", 160000), (8, "zero", 40000)]
             print("MU_ECHO  rounding  samples  echo reduction in each quarter of the run (dB)")
-            for mu, rounding, count, reductions in pool.starmap(echo_reduction, jobs):
+            for mu, rounding, count, reductions, _ in pool.starmap(echo_reduction, jobs):
                 quarters = "  ".join(f"{value:6.1f}" for value in reductions)
                 print(f"{mu:7d}  {rounding:8s}  {count:7d}  {quarters}")
+        else:
+            dither_study(pool)
+
+
+def dither_study(pool):
+    jobs = [(row, bits) for row, (_, options) in enumerate(DITHER_ROWS) for bits in (9, 17)
+            if bits == 17 or options.get("rounding") != "random"]
+    jobs.sort(key=lambda job: -DITHER_ROWS[job[0]][1].get("samples", 24000))
+    results = {(row, bits): result for row, bits, result in pool.imap_unordered(dither_job, jobs)}
+    print(f"{'run':46s}  {'decisions':>9s}  {'errors':>13s}  {'replica (dB)':>13s}  {'echo tap rms':>13s}")
+    print(f"{'':46s}  {'':9s}  {'n mod 512':>9s} {'17-bit':>6s}  {'n mod 512':>9s} {'17-bit':>6s}"
+          f"  {'n mod 512':>9s} {'17-bit':>6s}")
+    for row, (label, _) in enumerate(DITHER_ROWS):
+        before, after = results.get((row, 9)), results[(row, 17)]
+        columns = []
+        for index, form in ((0, "{:d}"), (2, "{:.1f}"), (3, "{:.1f}")):
+            values = ["-" if result is None or result[index] is None else form.format(result[index])
+                      for result in (before, after)]
+            columns.append(f"{values[0]:>9s} {values[1]:>6s}")
+        print(f"{label:46s}  {after[1]:9d}  " + "  ".join(columns))
+    shifts = pool.starmap(echo_reduction, [(6, "dither", 40000, 1100, shift) for shift in (5, 8)])
+    print()
+    print("R5 conditions, MU_ECHO 6, 40,000 samples  echo reduction in the last quarter (dB)  largest echo tap")
+    for shift, (_, _, _, reductions, largest) in zip((5, 8), shifts):
+        print(f"ECHO_SHIFT {shift}  {reductions[-1]:6.1f}  {largest:6d}")
+    retrainings = pool.starmap(retraining_dither, [(rounding, seed) for seed in range(900, 906)
+                                                   for rounding in ("dither", "random")])
+    print()
+    print("retraining of the R3 channel  rounding  seed  iterations  MSE  errors in the 1,900 later decisions")
+    for rounding, seed, iterations, mse, errors in retrainings:
+        print(f"{rounding:8s}  {seed:4d}  {iterations:10d}  {mse:6d}  {errors:6d}")
 
 
 CASES = {
@@ -864,7 +974,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="runs to generate (all by default)")
     parser.add_argument("--trace", metavar="DIR", help="also write a per-pass trace of each run into DIR")
-    parser.add_argument("--study", choices=("precursor", "echo"), help="run a model study instead of the runs")
+    parser.add_argument("--study", choices=("precursor", "echo", "dither"),
+                        help="run a model study instead of the runs")
     parser.add_argument("--jobs", type=int, default=6, help="worker processes of a study")
     arguments = parser.parse_args()
     if arguments.study:

@@ -1,3 +1,5 @@
+import random
+
 from tables import TRAIN, SIN, train_rail_index
 
 
@@ -139,8 +141,11 @@ def byte_swap(value):
 # DITHER GENERATORS
 # Slot 0 takes the state 16 steps after the seed, so that every bit depends on p. With the
 # seed itself the constant low bits 1011 bias the first slots' rounding by up to half a step.
+# The generator is linear, so the state of a seed with p[16:9] XORed into its low byte is the
+# state of the 512-pass table XORed with the state that p[16:9] alone gives.
 
 DITHER_JUMP = 16
+COUNT_BITS = 17
 
 
 def dither_next(state):
@@ -168,6 +173,21 @@ TAP_DITHER = [tap_dither(p) for p in range(512)]
 TAP_DITHER_SWAPPED = [tuple(byte_swap(state) for state in states) for states in TAP_DITHER]
 FEEDBACK_DITHER = [dither_sequence((p << 7) | (0b111 << 4) | 0b1011, FB_TAPS) for p in range(512)]
 FEEDBACK_DITHER_SWAPPED = [tuple(byte_swap(state) for state in states) for states in FEEDBACK_DITHER]
+HIGH_DITHER = [dither_sequence(high, SLOTS) for high in range(256)]
+
+
+def pass_dither(p):
+    low, high = p & 511, p >> 9 & 255
+    tables = TAP_DITHER[low], TAP_DITHER_SWAPPED[low], FEEDBACK_DITHER[low], FEEDBACK_DITHER_SWAPPED[low]
+    if not high:
+        return tables
+    slots = HIGH_DITHER[high]
+    swapped = tuple(byte_swap(state) for state in slots)
+    taps, taps_swapped, feedback, feedback_swapped = tables
+    return (tuple(state ^ slots[tap // LANES] for tap, state in enumerate(taps)),
+            tuple(state ^ swapped[tap // LANES] for tap, state in enumerate(taps_swapped)),
+            tuple(state ^ slots[tap] for tap, state in enumerate(feedback)),
+            tuple(state ^ swapped[tap] for tap, state in enumerate(feedback_swapped)))
 
 
 # SYMBOLS
@@ -423,7 +443,7 @@ class Channel:
         words.append((self.next_centre << 31) | (self.entries << 24) | self.theta)
         words.append((self.centres << 26) | (self.frequency & MASK24))
         words.append(((self.integrator & 0x3FFF) << 18) | self.position)
-        words.append((self.count << 23) | pack_lag(self.echo_lag))
+        words.append(((self.count & 511) << 23) | ((self.count >> 9) << 15) | pack_lag(self.echo_lag))
         words.append((self.shift << 30) | (pack_lag(self.fb_lag) << 15) | pack_lag(self.ff_lag))
         return words
 
@@ -453,7 +473,7 @@ class Channel:
             self.integrator = signed(data >> 18, 14)
             self.position = data & 0x3FFFF
         elif word == 30:
-            self.count = data >> 23
+            self.count = (data >> 23) | ((data >> 15 & 255) << 9)
             self.echo_lag = unpack_lag(data & 0x7FFF)
         else:
             self.shift = data >> 30
@@ -521,10 +541,17 @@ SKIPPED = 1 << 6
 
 
 class Rxeq:
-    def __init__(self, rounding="dither", trace=None):
-        if rounding not in ("dither", "floor", "zero"):
+    # The options other than trace serve the model studies only. count_bits 9 gives the dither
+    # seeds from n mod 512 as before finding L6, rounding "random" a uniform state for every tap
+    # of every pass in place of the generators.
+    def __init__(self, rounding="dither", trace=None, count_bits=COUNT_BITS, echo_shift=ECHO_SHIFT, seed=0):
+        if rounding not in ("dither", "random", "floor", "zero"):
             raise ModelError(f"unknown rounding {rounding}")
         self.rounding = rounding
+        self.update_rounding = "dither" if rounding == "random" else rounding
+        self.random = random.Random(seed)
+        self.count_mask = (1 << count_bits) - 1
+        self.echo_shift = echo_shift
         self.trace = trace
         self.registers = Registers()
         self.channels = [Channel() for _ in range(CHANNELS)]
@@ -747,7 +774,7 @@ class Rxeq:
         if state.predictable:
             return self.live_pass(channel, value, burst_start)
         state.context_valid = True
-        state.count = (state.count + 1) & 511
+        state.count = (state.count + 1) & self.count_mask
         return None
 
     def lose_channel(self, channel):
@@ -894,8 +921,8 @@ class Rxeq:
                 echo_r += tap_r * tr - tap_i * ti
                 echo_i += tap_r * ti + tap_i * tr
                 echo_energy += tr * tr + ti * ti
-        residual = (saturate(sample[0] - (echo_r >> ECHO_SHIFT), 13),
-                    saturate(sample[1] - (echo_i >> ECHO_SHIFT), 13))
+        residual = (saturate(sample[0] - (echo_r >> self.echo_shift), 13),
+                    saturate(sample[1] - (echo_i >> self.echo_shift), 13))
 
         # FEEDFORWARD SUM
         offset = state.next_centre
@@ -928,15 +955,16 @@ class Rxeq:
                 state.frequency = saturate(state.frequency + (phase_error >> config.cki), 24)
 
         # LAGGED UPDATES
+        dither = self.dither(n)
         if state.echo_lag is not None:
-            state.echo = update_taps(state.echo, symbols[1:], state.echo_lag, TAP_DITHER[n],
-                                     TAP_DITHER_SWAPPED[n], self.rounding)
+            state.echo = update_taps(state.echo, symbols[1:], state.echo_lag, dither[0], dither[1],
+                                     self.update_rounding)
         if state.ff_lag is not None and state.shift == 3:
             self.oldest_updates[channel] += 1
-        self.lagged_updates(state, n)
+        self.lagged_updates(state, dither)
 
         # NEW LAGS
-        state.echo_lag = step_exponents(residual, ECHO_SHIFT, config.mu_echo, echo_energy)
+        state.echo_lag = step_exponents(residual, self.echo_shift, config.mu_echo, echo_energy)
         self.new_lags(state, config, error, history_energy, feedback_energy if decide else 0)
         if decide:
             state.decided = [symbol_index(target)] + state.decided[:DECISIONS - 1]
@@ -977,7 +1005,7 @@ class Rxeq:
             position = min(max(position - kick, 65536), 262143)
         state.position = position
         state.shift = offset + len(outputs)
-        state.count = (n + 1) & 511
+        state.count = (n + 1) & self.count_mask
         self.output_counts[channel][len(outputs)] += 1
 
         record.update(E=(echo_r, echo_i), r=residual, Y=(sum_r, sum_i), entries=pushed, g=detector)
@@ -1013,15 +1041,22 @@ class Rxeq:
         error = (saturate(target[0] * 256 - z[0], 16), saturate(target[1] * 256 - z[1], 16))
         return z, decision, target, error, energy
 
-    def lagged_updates(self, state, p):
+    def dither(self, p):
+        if self.rounding == "random":
+            sizes = (SLOTS * LANES, SLOTS * LANES, FB_TAPS, FB_TAPS)
+            return tuple(tuple(self.random.getrandbits(16) for _ in range(size)) for size in sizes)
+        return pass_dither(p)
+
+    def lagged_updates(self, state, dither):
+        taps, taps_swapped, feedback, feedback_swapped = dither
         if state.ff_lag is not None:
             regressors = state.history[state.shift:state.shift + FF_TAPS]
-            state.ff = update_taps(state.ff, regressors, state.ff_lag, TAP_DITHER[p][ECHO_TAPS:],
-                                   TAP_DITHER_SWAPPED[p][ECHO_TAPS:], self.rounding)
+            state.ff = update_taps(state.ff, regressors, state.ff_lag, taps[ECHO_TAPS:], taps_swapped[ECHO_TAPS:],
+                                   self.update_rounding)
         if state.fb_lag is not None:
             regressors = [symbol_levels(symbol) for symbol in state.decided[1:FB_TAPS + 1]]
-            state.fb = update_taps(state.fb, regressors, state.fb_lag, FEEDBACK_DITHER[p],
-                                   FEEDBACK_DITHER_SWAPPED[p], self.rounding)
+            state.fb = update_taps(state.fb, regressors, state.fb_lag, feedback, feedback_swapped,
+                                   self.update_rounding)
 
     def new_lags(self, state, config, error, history_energy, feedback_energy):
         if error is None:
@@ -1091,7 +1126,7 @@ class Rxeq:
             z, decision, target, error, feedback_energy = self.decide(state, config, (sum_r, sum_i), training)
             mse = min(mse + ((error[0] * error[0] + error[1] * error[1]) >> 8), MSE_MAX)
             record.update(z=z, decision=decision, target=target, error=error)
-        self.lagged_updates(state, entry)
+        self.lagged_updates(state, self.dither(entry))
         self.new_lags(state, config, error, history_energy, feedback_energy)
         if decide:
             state.decided = [symbol_index(target)] + state.decided[:DECISIONS - 1]
@@ -1226,7 +1261,7 @@ class Rxeq:
             if offset == CH_MSE:
                 return state.mse, everything if state.status_exact and not state.retrain_pending else 0
             if offset == CH_COUNT:
-                value = state.count | (state.live_decisions << 16)
+                value = (state.count & 511) | (state.live_decisions << 16)
                 return value, everything if quiet and state.predictable else 0
         if not mapped(address):
             return 0, everything

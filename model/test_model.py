@@ -1,10 +1,13 @@
 import os
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rxeq_model import (FB_TAPS, SLOTS, TAP_DITHER, FEEDBACK_DITHER, Channel, derotate, dither_next,
-                        interpolate, power_step, slice_rail, step_exponents, training_levels)
+from rxeq_model import (COUNT_BITS, FB_TAPS, HIGH_DITHER, LANES, SLOTS, TAP_DITHER, FEEDBACK_DITHER, Channel,
+                        derotate, dither_next, dither_sequence, interpolate, pass_dither, power_step, slice_rail,
+                        step_exponents, training_levels)
 from tables import SIN, TRAIN
 
 
@@ -38,6 +41,30 @@ def test_exponents():
 def test_dither_mean():
     assert worst_dither_bias(TAP_DITHER, SLOTS * 4) == 0.0
     assert worst_dither_bias(FEEDBACK_DITHER, FB_TAPS) == 0.0
+
+
+# Pass k of a channel seeds from p = k mod 2^COUNT_BITS. A rounding at shift s is unbiased only when
+# the low s bits take every value equally often, so over 2^17 passes every slot must see each 16-bit
+# state exactly twice. A mean over the low bits cannot show this.
+def test_dither_states():
+    passes = np.arange(1 << 17) & ((1 << COUNT_BITS) - 1)
+    low, high = passes & 511, passes >> 9
+    high_states = np.array(HIGH_DITHER)
+    for table, slot_of in ((np.array(TAP_DITHER), lambda tap: tap // LANES), (np.array(FEEDBACK_DITHER), int)):
+        for tap in range(table.shape[1]):
+            counts = np.bincount(table[low, tap] ^ high_states[high, slot_of(tap)], minlength=1 << 16)
+            assert counts.min() == counts.max() == 2, f"tap {tap}: states occur {counts.min()} to {counts.max()}"
+
+
+def test_dither_seed():
+    for p in (0, 1, 511, 512, 513, 70000, (1 << 17) - 1):
+        taps, swapped, feedback, feedback_swapped = pass_dither(p)
+        for lane in range(LANES):
+            seed = (((p & 511) << 7) | (lane << 4) | 0b1011) ^ (p >> 9)
+            assert taps[lane::LANES] == dither_sequence(seed, SLOTS)
+        assert feedback == dither_sequence((((p & 511) << 7) | 0b1111011) ^ (p >> 9), FB_TAPS)
+        assert swapped[5] == ((taps[5] & 0xFF) << 8) | (taps[5] >> 8)
+        assert feedback_swapped[2] == ((feedback[2] & 0xFF) << 8) | (feedback[2] >> 8)
 
 
 def test_dithered_increment():
@@ -87,7 +114,7 @@ def test_context_round_trip():
     state.next_centre, state.entries, state.theta = 0, 127, 0xABCDEF
     state.centres, state.frequency = 63, -12345
     state.integrator, state.position = -8192, 262143
-    state.count = 511
+    state.count = 0x1A5C3
     state.echo_lag, state.ff_lag, state.fb_lag, state.shift = (1, -16, -1, 3), (0, -1, 1, -7), None, 3
     words = state.context_words()
     copy = Channel()
@@ -96,6 +123,7 @@ def test_context_round_trip():
     assert copy.context_words() == words
     assert copy.history == state.history
     assert words[27] == 0x7FABCDEF and words[29] == (0x2000 << 18) | 262143
+    assert words[30] >> 15 == (0x1C3 << 8) | 0xD2
 
 
 if __name__ == "__main__":

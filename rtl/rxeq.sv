@@ -212,7 +212,7 @@ module rxeq #(
   logic [2:0]           lane_channel;
   logic                 lane_first;
   logic                 lane_rerun;
-  logic [8:0]           lane_position;
+  logic [16:0]          lane_position;
   logic [3:0]           lane_cursor;
   logic [15:0]          lane_ff_init;
   logic [LANES*26-1:0]  lane_regressor;
@@ -225,7 +225,7 @@ module rxeq #(
   logic                 tail_live;
   logic                 tail_burst_start;
   logic [2:0]           tail_channel;
-  logic [8:0]           tail_position;
+  logic [16:0]          tail_position;
   logic [23:0]          tail_sample;
   logic [25:0]          tail_rerun_entry;
   logic [5:0]           tail_rerun_target;
@@ -390,7 +390,7 @@ module rxeq #(
     logic [2:0]  channel_q;
     logic        first_q;
     logic        rerun_q;
-    logic [8:0]  position_q;
+    logic [16:0] position_q;
     logic [3:0]  cursor_q;
     logic [15:0] ff_init_q;
     logic [25:0] regressor_q;

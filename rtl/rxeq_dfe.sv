@@ -17,7 +17,7 @@ module rxeq_dfe #(
   input  logic                  live,             // 1 live pass, 0 rerun
   input  logic                  burst_start,      // burst start, or first rerun of an iteration
   input  logic [2:0]            channel,
-  input  logic [8:0]            position,         // n of a live pass, entry index of a rerun
+  input  logic [16:0]           position,         // n of a live pass, entry index of a rerun
   input  logic [23:0]           sample,           // {q[11:0], i[11:0]}
   input  logic [25:0]           rerun_entry,      // {q[12:0], i[12:0]} of capture entry position
   input  logic [5:0]            rerun_target,     // tsym of capture entry position - 1 - D
@@ -657,7 +657,7 @@ module rxeq_dfe #(
 
   always_ff @(posedge clk) begin
     if (step_q == 6'd1) begin
-      dither_q <= dither_jump({position, 3'b111, 4'b1011});
+      dither_q <= dither_jump({position[8:0], 3'b111, 4'b1011} ^ {8'd0, position[16:9]});
     end else if (active_q && step_q <= StepTapsLast) begin
       dither_q <= {dither_q[14:0], dither_q[15] ^ dither_q[14] ^ dither_q[12] ^ dither_q[3]};
     end
@@ -852,6 +852,9 @@ module rxeq_dfe #(
   logic        write_next;
   logic [4:0]  word_next;
   logic [31:0] data_next;
+  logic [16:0] position_after;
+
+  assign position_after = position + 17'd1;
 
   always_comb begin
     write_next = 1'b1;
@@ -875,7 +878,7 @@ module rxeq_dfe #(
     end else if (step_q == StepCountWord) begin
       write_next = live;
       word_next = 5'd30;
-      data_next = {position + 9'd1, 8'd0, echo_lag};
+      data_next = {position_after[8:0], position_after[16:9], echo_lag};
     end else if (step_q == StepFrequencyWord) begin
       word_next = 5'd28;
       data_next = {centres_next, 2'd0, frequency};

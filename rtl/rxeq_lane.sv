@@ -11,7 +11,7 @@ module rxeq_lane #(
   input  logic [2:0]  start_channel,
   input  logic        start_first,
   input  logic        start_rerun,
-  input  logic [8:0]  start_position,
+  input  logic [16:0] start_position,
   input  logic [3:0]  start_cursor,
   input  logic [15:0] start_ff_init,
 
@@ -50,7 +50,7 @@ module rxeq_lane #(
   logic [2:0]  channel_q;
   logic        first_q;
   logic        rerun_q;
-  logic [8:0]  position_q;
+  logic [16:0] position_q;
   logic [3:0]  cursor_q;
   logic [15:0] ff_init_q;
 
@@ -377,7 +377,9 @@ module rxeq_lane #(
 
   // DITHER
   // Slot 0 takes the state 16 steps after the seed. The 16 steps unroll into
-  // a fixed XOR network on the seed.
+  // a fixed XOR network on the seed. p[16:9] goes into the seed's low byte,
+  // because 512 seeds leave the rounding of many echo taps biased at shifts
+  // of 7 and more.
   function automatic logic [15:0] dither_step(input logic [15:0] state);
     dither_step = {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
   endfunction
@@ -394,7 +396,7 @@ module rxeq_lane #(
 
   always_ff @(posedge datapath_clk) begin
     if (read_active && read_cycle == UPDATE_START) begin
-      dither_q <= dither_jump({position_q, 3'(LANE), 4'b1011});
+      dither_q <= dither_jump({position_q[8:0], 3'(LANE), 4'b1011} ^ {8'd0, position_q[16:9]});
     end else begin
       dither_q <= dither_step(dither_q);
     end

@@ -33,7 +33,7 @@ module rxeq_seq #(
   output logic [2:0]           lane_channel,
   output logic                 lane_first,
   output logic                 lane_rerun,
-  output logic [8:0]           lane_position,
+  output logic [16:0]          lane_position,
   output logic [3:0]           lane_cursor,
   output logic [15:0]          lane_ff_init,
   output logic [LANES*26-1:0]  lane_regressor,
@@ -47,7 +47,7 @@ module rxeq_seq #(
   output logic                 tail_live,
   output logic                 tail_burst_start,
   output logic [2:0]           tail_channel,
-  output logic [8:0]           tail_position,
+  output logic [16:0]          tail_position,
   output logic [23:0]          tail_sample,
   output logic [25:0]          tail_rerun_entry,
   output logic [5:0]           tail_rerun_target,
@@ -185,8 +185,8 @@ module rxeq_seq #(
   logic [23:0] pass_sample_q;
   logic        pass_burst_start_q;
   logic        pass_first_q;
-  logic [8:0]  pass_position_q;
-  logic [8:0]  pass_context_n_q;
+  logic [16:0] pass_position_q;             // n of a live pass, entry index of a rerun
+  logic [16:0] pass_context_n_q;
   logic [25:0] pass_rerun_entry_q;
   logic [5:0]  pass_rerun_target_q;
   logic        pass_rerun_decide_q;
@@ -206,7 +206,7 @@ module rxeq_seq #(
   logic        rerun_due;
   logic [2:0]  retrain_channel_q;
   logic [5:0]  rerun_entry_q;
-  logic [8:0]  channel_n_q [8];
+  logic [16:0] channel_n_q [8];
   logic [3:0]  cursor;
 
   assign sample_channel = pop_data[26:24];
@@ -248,11 +248,11 @@ module rxeq_seq #(
       pass_sample_q      <= '0;
       pass_burst_start_q <= rerun_entry_q == 6'd0;
       pass_first_q       <= 1'b0;
-      pass_position_q    <= {3'd0, rerun_entry_q};
+      pass_position_q    <= {11'd0, rerun_entry_q};
     end else if (issue) begin
       if (pass_live_q) begin
         pass_position_q  <= channel_n_q[pass_channel_q];
-        pass_context_n_q <= channel_n_q[pass_channel_q] + 9'd1;
+        pass_context_n_q <= channel_n_q[pass_channel_q] + 17'd1;
       end else begin
         pass_context_n_q <= channel_n_q[pass_channel_q];
       end
@@ -305,8 +305,8 @@ module rxeq_seq #(
   logic        tail_live_q;
   logic        tail_burst_start_q;
   logic [2:0]  tail_channel_q;
-  logic [8:0]  tail_position_q;
-  logic [8:0]  tail_context_n_q;
+  logic [16:0] tail_position_q;
+  logic [16:0] tail_context_n_q;
   logic [23:0] tail_sample_q;
   logic [25:0] tail_rerun_entry_q;
   logic [5:0]  tail_rerun_target_q;
@@ -387,9 +387,10 @@ module rxeq_seq #(
   assign keep_work = work_valid_q && work_channel_q == pass_channel_q;
 
   // Word 30 carries the channel's sample count after the pass, which the
-  // sequencer keeps, in place of whatever the tail passed through.
+  // sequencer keeps, in place of whatever the tail passed through. n[16:9]
+  // takes bits 22:15 and stays 0 for a channel's first 512 passes.
   assign tail_word_data = context_word == 5'(WORD_ECHO)
-                          ? {tail_context_n_q, context_data[22:0]} : context_data;
+                          ? {tail_context_n_q[8:0], tail_context_n_q[16:9], context_data[14:0]} : context_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -590,7 +591,7 @@ module rxeq_seq #(
 
   assign tx_start = pass_live_q && pass_cycle_q == CYCLE_TX_START;
   assign tx_channel = pass_channel_q;
-  assign tx_position = pass_position_q;
+  assign tx_position = pass_position_q[8:0];
   assign tx_offset = pass_txoff_q;
 
 
@@ -607,7 +608,7 @@ module rxeq_seq #(
       ctx_valid_q <= '0;
     end else begin
       if (issue && pass_live_q) begin
-        channel_n_q[pass_channel_q] <= channel_n_q[pass_channel_q] + 9'd1;
+        channel_n_q[pass_channel_q] <= channel_n_q[pass_channel_q] + 17'd1;
       end
       if (dec_push) begin
         decisions_q[tail_channel_q] <= decisions_q[tail_channel_q] + 16'd1;
@@ -902,7 +903,7 @@ module rxeq_seq #(
                                  retrain_state_q != RETRAIN_IDLE && retrain_channel_q == 3'(c),
                                  queued_q[c], burst_active_q[c]};
       ch_mse[32 * c +: 32] = channel_mse_q[c];
-      ch_count[32 * c +: 32] = {decisions_q[c], 7'd0, channel_n_q[c]};
+      ch_count[32 * c +: 32] = {decisions_q[c], 7'd0, channel_n_q[c][8:0]};
     end
   end
 
