@@ -1,5 +1,5 @@
 rxeq design review
-=================
+==================
 
 The plan was read against the requirements by reviewers who had no part in
 it. They worked concrete cases through the plan and reported only faults

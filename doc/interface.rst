@@ -11,10 +11,10 @@ Ports
 ==================  ====  =====  ========  ==========================================
 port                dir   bits   clock     meaning
 ==================  ====  =====  ========  ==========================================
-clk                 in    1              core clock, 80 MHz
-rst_n               in    1              core reset, low active, asserted asynchronously
-aclk                in    1              AXI clock, clk divided by two, edges aligned
-aresetn             in    1              AXI reset, low active
+clk                 in    1      -         core clock, 80 MHz
+rst_n               in    1      -         core reset, low active, asserted asynchronously
+aclk                in    1      -         AXI clock, clk divided by two, edges aligned
+aresetn             in    1      -         AXI reset, low active
 s_axi_awaddr        in    12     aclk      write address (byte address, bits 1:0 ignored)
 s_axi_awvalid       in    1      aclk
 s_axi_awready       out   1      aclk
@@ -32,12 +32,12 @@ s_axi_rdata         out   32     aclk
 s_axi_rresp         out   2      aclk      always 00 (OKAY)
 s_axi_rvalid        out   1      aclk
 s_axi_rready        in    1      aclk
-scan_en             in    1              scan shift enable, 0 in func mode
-test_mode           in    1              reset synchronizer bypass, 0 in func mode
-scan_in             in    16             chain inputs
-scan_out            out   16             chain outputs (0 in func mode before stitching)
-sclk                in    1              sample clock, 24.576 MHz, asynchronous
-srst_n              in    1              sample-side reset, low active
+scan_en             in    1      -         scan shift enable, 0 in func mode
+test_mode           in    1      -         reset synchronizer bypass, 0 in func mode
+scan_in             in    16     -         chain inputs
+scan_out            out   16     -         chain outputs (0 in func mode before stitching)
+sclk                in    1      -         sample clock, 24.576 MHz, asynchronous
+srst_n              in    1      -         sample-side reset, low active
 smp_i, smp_q        in    12     sclk      sample rails, signed
 smp_tag             in    3      sclk      channel
 smp_valid           in    1      sclk      one sample per sclk edge while high

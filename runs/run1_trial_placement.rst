@@ -16,18 +16,18 @@ Synthesis gave 58,283 cells (13,050 registers, 68 clock gates, 641,533 um2
 of cells), against about 36,000 planned. By unit (synthesized alone or read
 from the hierarchy before flattening):
 
-==============================  =======  =======
-unit                            cells    plan
-==============================  =======  =======
-lanes, four with their update   22,800   20,000
-tail (adder, DFE, loops)        14,400   10,000
-sequencer and context sets      10,100    3,500
-register file                    3,900    3,000
-lane buses, two stages each way  3,100
-transmit ring                    1,500    1,000
-sample FIFO                      1,300    1,000
-decision FIFO                    1,000
-==============================  =======  =======
+===============================  =======  =======
+unit                             cells    plan
+===============================  =======  =======
+lanes, four with their update    22,800   20,000
+tail (adder, DFE, loops)         14,400   10,000
+sequencer and context sets       10,100    3,500
+register file                     3,900    3,000
+lane buses, two stages each way   3,100
+transmit ring                     1,500    1,000
+sample FIFO                       1,300    1,000
+decision FIFO                     1,000
+===============================  =======  =======
 
 The sequencer's two 1024-bit context sets and the feedforward regressor
 selection, and the tail's shared multiplier pair and lane-sum adder, make
