@@ -9,7 +9,7 @@ FLOW_DIR := $(BUILD)/flow
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts early check-floorplan picture ci-flow clean
+.PHONY: all synth floorplan place cts route final early check-floorplan picture ci-flow clean
 
 all: place
 
@@ -20,6 +20,10 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 
 cts: $(FLOW_DIR)/4_cts_clocks.passed
+
+route: $(FLOW_DIR)/5_route_clocks.passed
+
+final: $(FLOW_DIR)/6_final.gds
 
 early: $(FLOW_DIR)/early.passed
 

@@ -1,0 +1,137 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+# CORNERS AND PROPAGATED CLOCKS
+read_liberty [flow_env LIB_FAST]
+define_scene ss -liberty [list [flow_env LIB_SLOW] {*}$kit_macro_libs]
+define_scene ff -liberty [list [flow_env LIB_FAST] {*}$kit_macro_libs]
+set ::clock_tree_built 1
+read_sdc [flow_env SDC]
+
+# TIE CELL SPACING
+# A tie cell that abuts some cells breaks npc.2, so every tie cell keeps a site
+# free on each side from here on.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+# SRAM INPUT GATES
+# The SRAM LEFs give their input pins no gate area, so the antenna checker
+# would see nothing to protect on the nets into them. Each input pin gets
+# 0.06 um2, the gate of a small cell, so that antenna repair covers these nets.
+set sram_gate_area 0.06
+set protected 0
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {![$master isBlock]} {
+      continue
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && ![$mterm hasDefaultAntennaModel]} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_gate_area
+        incr protected
+      }
+    }
+  }
+}
+puts "report: $protected macro input pins given $sram_gate_area um2 of gate area"
+
+# GLOBAL ROUTE
+# met1 loses most of its tracks to the rails and to pin access. Every wire
+# between the north and south bands runs through the 40 um channels between
+# the macros on met2 and met4, so these two keep most of theirs.
+set layer_adjustments {met1 0.45 met2 0.3 met3 0.2 met4 0.1}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set global_options {}
+run_hook route_global
+set congestion_path [report_file 5_route_congestion.rpt]
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_path \
+              -verbose {*}$global_options} message]} {
+  flow_fail "global route: $message"
+}
+set overflow 0
+if {[file exists $congestion_path]} {
+  set stream [open $congestion_path]
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $stream]] {
+    incr overflow $tracks
+  }
+  close $stream
+}
+puts "report: global route overflow $overflow tracks"
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+set setup_global [sta::worst_slack -max]
+set hold_global [sta::worst_slack -min]
+puts [format "report: on global routes worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_global $hold_global]
+if {$setup_global < 0 || $hold_global < 0} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file 5_route_congestion_repair.rpt]
+  estimate_parasitics -global_routing
+}
+
+# ANTENNAS
+set antenna_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+check_placement
+
+# DETAILED ROUTE
+set route_start [clock seconds]
+set detail_options {}
+run_hook route_detail
+detailed_route -output_drc [report_file 5_route_drc_router.rpt] \
+  -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}$detail_options
+puts "report: detailed routing took [expr {([clock seconds] - $route_start) / 60}] min"
+
+# TIMING ON ROUTED WIRES
+set extract_options [list -ext_model_file [file join $platform rcx_patterns.rules]]
+run_hook route_timing
+
+# FILL AND SUPPLIES
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+set faults [check_supplies {VDD VSS}]
+if {[llength $faults] > 0} {
+  flow_fail "unconnected supply: [join [lrange $faults 0 9] {; }]"
+}
+save_stage 5_route
+
+# ROUTING REPORTS
+set drc_path [report_file 5_route_drc.rpt]
+drt::check_drc -output_file $drc_path
+set stream [open $drc_path]
+set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+set antennas [check_antennas -report_file [report_file 5_route_antenna.rpt]]
+report_wire_length -summary -detailed_route
+puts "report: $markers routing rule markers, $antennas antenna violations"
+
+# TIMING REPORTS
+# The database is saved first, because extraction can drop the router's patches.
+extract_parasitics {*}$extract_options
+write_spef [file join [flow_env FLOW_DIR] 5_route.spef]
+report_timing_summary 5_route
+set stream [open [report_file 5_route.rpt] a]
+foreach scene {ss ff} {
+  foreach side {max min} {
+    set line [format "%s %s worst slack %.3f ns, total negative slack %.3f ns" $scene \
+      [expr {$side eq "max" ? "setup" : "hold"}] [sta::worst_slack -$side -scene $scene] \
+      [sta::total_negative_slack -$side -scene $scene]]
+    puts $stream $line
+    puts "report: $line"
+  }
+}
+puts $stream "global route overflow: $overflow tracks"
+puts $stream [format "on global routes: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_global $hold_global]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts $stream "transition violations: $slews, capacitance violations: $loads"
+puts $stream "routing rule markers: $markers"
+puts $stream "antenna violations: $antennas"
+close $stream
+puts "report: $slews transition and $loads capacitance violations"
