@@ -4,9 +4,15 @@ LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff
 SRAM_LEF_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 MACRO_LEFS ?= $(SRAM_LEF_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(SRAM_LEF_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 KIT_FILES = $(KIT)/limits.tcl $(KIT)/*.lib
-# Hooks of the clock-tree stage stay out of the stamps of the stages before it.
+CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+MACRO_GDS ?= $(SRAM_GDS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.gds $(SRAM_GDS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+# Hooks of a stage stay out of the stamps of the stages before it.
 CLOCK_HOOKS = $(sort $(wildcard tools/hooks/clock_*.tcl))
-LAYOUT_COMMON = $(sort $(wildcard flow/lib/*.tcl)) flow/rxeq/setup.tcl $(sort $(filter-out $(CLOCK_HOOKS),$(wildcard tools/hooks/*.tcl))) $(SDC) $(MACRO_LEFS)
+ROUTE_HOOKS = $(sort $(wildcard tools/hooks/route_*.tcl))
+FINAL_HOOKS = $(sort $(wildcard tools/hooks/final_*.tcl))
+STAGE_HOOKS = $(CLOCK_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS)
+LAYOUT_COMMON = $(sort $(wildcard flow/lib/*.tcl)) flow/rxeq/setup.tcl $(sort $(filter-out $(STAGE_HOOKS),$(wildcard tools/hooks/*.tcl))) $(SDC) $(MACRO_LEFS)
 
 LAYOUT_ENV = THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) FLOW_HOOKS=tools/hooks \
   PLATFORM_DIR=$(PLATFORM_DIR) LIB_SLOW=$(LIB_SLOW) MACRO_LEFS="$(MACRO_LEFS)" \
@@ -67,13 +73,29 @@ $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.stamp
 	$(call layout_run,4_cts,flow/rxeq/clock.tcl,$(FLOW_DIR)/3_place.odb,LIB_FAST=$(LIB_FAST))
 
+# ROUTING
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(LAYOUT_COMMON) $(ROUTE_HOOKS) flow/rxeq/route.tcl $(KIT_FILES) $(LIB_FAST) $(FLOW_DIR)/4_cts.stamp,$(PLATFORM_DIR) $(LIB_SLOW) $(LIB_FAST))
+
+$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_route.stamp
+	$(call layout_run,5_route,flow/rxeq/route.tcl,$(FLOW_DIR)/4_cts.odb,LIB_FAST=$(LIB_FAST))
+
+# FINAL VIEWS AND STREAM
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call content_stamp,$@,$(LAYOUT_COMMON) $(FINAL_HOOKS) flow/rxeq/finish.tcl flow/rxeq/stream_pins.py $(KIT_FILES) $(CELL_GDS) $(MACRO_GDS) $(FLOW_DIR)/5_route.stamp,$(PLATFORM_DIR) $(LIB_SLOW))
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/6_final.stamp
+	$(call layout_run,6_final,flow/rxeq/finish.tcl,$(FLOW_DIR)/5_route.odb,CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)")
+	@$(PYTHON) flow/rxeq/stream_pins.py $(FLOW_DIR)/6_final.gds --top rxeq || { rm -f $(FLOW_DIR)/6_final.gds; exit 1; }
+
 # CLOCK REPORT
-# Insertion and skew of a stage's database. The marker is written only when
-# every clock meets its limits, so the next make measures a failing one again.
+# Insertion and skew of a stage's database, on extracted wires where the stage
+# wrote them. The marker is written only when every clock meets its limits, so
+# the next make measures a failing one again.
 $(FLOW_DIR)/%_clocks.passed: $(FLOW_DIR)/%.odb scripts/clock_report.tcl
 	@rm -f $@
 	@mkdir -p $(FLOW_DIR)/logs
-	@$(LAYOUT_ENV) FLOW_IN=$< CLOCK_REPORT=$(FLOW_DIR)/reports/$*_clocks.rpt \
+	@$(LAYOUT_ENV) FLOW_IN=$< CLOCK_REPORT=$(FLOW_DIR)/reports/$*_clocks.rpt CLOCK_SPEF=$(wildcard $(FLOW_DIR)/$*.spef) \
 	  $(LAYPNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/logs/$*_clocks.log 2>&1 \
 	  || { grep -h '^clocks:' $(FLOW_DIR)/logs/$*_clocks.log || tail -n 20 $(FLOW_DIR)/logs/$*_clocks.log; \
 	       echo "layout: clock report on $*.odb failed, see $(FLOW_DIR)/logs/$*_clocks.log"; exit 1; }
