@@ -12,4 +12,5 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                                                                             run
 2      3e023d4    clock tree       +0.522    0           +0.088   not run   not    845,946       ``run2_clock_tree.rst``
                                                                             run
+3      295bdf7    routed, GDS      +0.055    0           +0.076   13,221    0      890,040       ``run3_route.rst``
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================

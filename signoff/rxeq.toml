@@ -4,7 +4,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/synth/rxeq.v"
-def = "build/flow/4_cts.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # MACROS
 [[macro]]
