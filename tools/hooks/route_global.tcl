@@ -14,5 +14,6 @@ puts "report: [llength $trunk_names] trunk nets held to met3 and met4"
 # Global routing counts only the tracks, while the detailed router lays about
 # a third of the wire between them. At 13,000 tracks of overflow (2% of the die
 # over capacity) the route closed with no marker, so overflow is accepted
-# here and the detailed route is the judge. At 33,000 (7%) it did not close.
+# here and the detailed route is the judge. Another placement, at 44,000
+# tracks (8%), still had 6,000 markers after 45 minutes.
 lappend global_options -allow_congestion
