@@ -226,3 +226,15 @@ are kept in the same form.
      - model study ``python3 model/cases.py --study dither``; model
        self-check of the dither states (``model/test_model.py``); bench
        ``ppm`` (channel 3 past 512 passes, taps and context word 30)
+   * - L7
+     - Every wire between the north and south bands passes through the 40 um
+       channels between the macros. Global routing of the first routed
+       layout overflowed by 13,221 tracks, worst between u_txhist and
+       u_context; logic gathers in the centre and lanes 0 and 3 sit about
+       1 mm from their banks.
+     - high
+     - Open. Detailed routing closed with no marker (run 3). Moving the macro
+       row south (about 20% of the free rows south of it) cut the nets
+       crossing the row from 524 to 304 at global route; the floorplan
+       change and lane regions are the next step.
+     - run 3 (``runs/run3_route.rst``)
