@@ -22,11 +22,14 @@ if {$spef eq ""} {
 # SINKS
 # Walks the tree from the clock's port through buffers, inverters and clock
 # gates. Returns the sinks as {pin gates macro}, the loads that are neither a
-# clock pin nor a tree cell, and the number of tree cells.
+# clock pin nor a tree cell, the number of tree cells and the number of
+# antenna diodes. A diode from antenna repair only adds its capacitance, which
+# the arrivals already include, so it is counted apart and not as a fault.
 proc clock_sinks {port} {
   set sinks {}
   set others {}
   set cells 0
+  set diodes 0
   set pending [list [list [get_nets -of_objects [get_ports $port]] 0]]
   while {[llength $pending] > 0} {
     set pending [lassign $pending item]
@@ -46,12 +49,14 @@ proc clock_sinks {port} {
         lappend sinks [list $pin $gates 1]
       } elseif {[get_property $pin is_register_clock]} {
         lappend sinks [list $pin $gates 0]
+      } elseif {[string match *__diode_* [get_property $inst ref_name]]} {
+        incr diodes
       } else {
         lappend others [get_full_name $pin]
       }
     }
   }
-  return [list $sinks $others $cells]
+  return [list $sinks $others $cells $diodes]
 }
 
 # The latency of the edge that the sink acts on, late, at the loaded corner.
@@ -77,7 +82,7 @@ set details {}
 foreach clock [lsort [all_clocks]] {
   set name [get_full_name $clock]
   set port [get_full_name [lindex [get_property $clock sources] 0]]
-  lassign [clock_sinks $port] sinks others cells
+  lassign [clock_sinks $port] sinks others cells diodes
   if {[llength $sinks] == 0} {
     lappend faults "$name reaches no sink"
     continue
@@ -114,8 +119,8 @@ foreach clock [lsort [all_clocks]] {
   set skew [expr {$latest - $earliest}]
   puts $stream [format "%-6s %6d %6d %8d %6d %6d %6d %9.3f %9.3f %9.3f %7.3f" $name [llength $sinks] $gated \
     [expr {[llength $sinks] - $gated}] $macros $cells [llength $others] $earliest $latest $mean $skew]
-  puts [format "clocks: %s %d sinks (%d gated, %d not, %d macro pins), insertion %.3f ns, skew %.3f ns, mean %.3f ns" \
-    $name [llength $sinks] $gated [expr {[llength $sinks] - $gated}] $macros $latest $skew $mean]
+  puts [format "clocks: %s %d sinks (%d gated, %d not, %d macro pins), insertion %.3f ns, skew %.3f ns, mean %.3f ns, %d antenna diodes" \
+    $name [llength $sinks] $gated [expr {[llength $sinks] - $gated}] $macros $latest $skew $mean $diodes]
   if {$latest > $insertion_limit} {
     lappend faults [format "%s insertion %.3f ns over %.1f ns at %s" $name $latest $insertion_limit [lindex $timed end 1]]
   }

@@ -10,7 +10,13 @@ TRUNK_LAYERS = ("met3", "met4")
 TRUNK_FACTOR = 2.0
 TOLERANCE_UM = 1e-6
 
-TREE_CELL = re.compile(r"__(buf|bufbuf|inv|clkbuf|clkinv|clkinvlp|dlygate|clkdlybuf\w*|s?dlclkp)_\d+$")
+# A trunk ends in the pins of its tree cells. The router reaches a cell pin on
+# met1 through short jogs on met1 and met2 and narrows the wide wire next to
+# it, so wire inside a cell's outline or a port's shape, grown by this margin,
+# is counted as that pin's access and listed apart. Everything outside is judged.
+ACCESS_MARGIN_UM = 0.5
+
+TREE_CELL = re.compile(r"__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|dlygate|clkdlybuf\w*|s?dlclkp)_\d+$")
 TREE_OUTPUTS = ("X", "Y", "GCLK")
 
 
@@ -51,6 +57,16 @@ def layer_minimums(path, layers):
     return found
 
 
+def cell_sizes(path):
+    text = read_text(path)
+    sizes = {}
+    for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.S | re.M):
+        sizes[name] = (float(width), float(height))
+    if not sizes:
+        raise ReportError(f"{path}: no MACRO with a SIZE")
+    return sizes
+
+
 # DEF
 
 def section(text, name, path):
@@ -85,11 +101,25 @@ def read_def(path):
     scale = float(units.group(1))
 
     masters = {}
+    places = {}
     for item in section(text, "COMPONENTS", path):
         match = re.match(r"-\s+(\S+)\s+(\S+)", item)
         if not match:
             raise ReportError(f"{path}: unreadable component '{item[:60]}'")
         masters[plain(match.group(1))] = match.group(2)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
+        if place:
+            places[plain(match.group(1))] = (int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3))
+
+    for item in section(text, "PINS", path):
+        match = re.match(r"-\s+(\S+)", item)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        if match and shape and place:
+            x, y = int(place.group(1)), int(place.group(2))
+            x0, y0, x1, y1 = (int(value) for value in shape.groups())
+            places[("PIN", plain(match.group(1)))] = tuple(value / scale for value in
+                                                          (x + min(x0, -x1), y + min(y0, -y1), x + max(x1, -x0), y + max(y1, -y0)))
 
     nets = {}
     for item in section(text, "NETS", path):
@@ -109,7 +139,7 @@ def read_def(path):
             "rule": rule.group(1) if rule else None,
             "routing": routing.group(1) if routing else "",
         }
-    return scale, masters, nets, read_rules(text, scale)
+    return scale, masters, places, nets, read_rules(text, scale)
 
 
 # TRUNKS
@@ -173,7 +203,7 @@ def segments(routing, scale):
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
             length = (abs(x1 - x0) + abs(y1 - y0)) / scale
             if length > 0:
-                found.append((layer, length, taper, (x0 / scale, y0 / scale)))
+                found.append((layer, length, taper, (x0 / scale, y0 / scale), (x1 / scale, y1 / scale)))
     return found
 
 
@@ -183,9 +213,12 @@ def main():
     parser.add_argument("--design", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json"))
     parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd",
                                                            "lef", "sky130_fd_sc_hd.tlef"))
+    parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd",
+                                                           "lef", "sky130_fd_sc_hd_merged.lef"))
     options = parser.parse_args()
 
-    scale, masters, nets, rules = read_def(options.def_file)
+    scale, masters, places, nets, rules = read_def(options.def_file)
+    sizes = cell_sizes(options.cell_lef)
     minimums = layer_minimums(options.tech_lef, sorted(set(TRUNK_LAYERS) | {"met1", "met2", "met5"}))
     ports = clock_ports(options.design)
     roots, trunks = trunk_nets(masters, nets, ports)
@@ -196,13 +229,31 @@ def main():
     faults = []
     unrouted = []
     count = 0
+    access_count = 0
+    access_length = 0.0
     for name in trunks:
         net = nets[name]
         wires = segments(net["routing"], scale)
         if not wires:
             unrouted.append(name)
             continue
-        for layer, length, taper, start in wires:
+        outlines = []
+        for component, pin in net["terms"]:
+            if component == "PIN":
+                if ("PIN", pin) not in places:
+                    raise ReportError(f"{name}: no placed shape for port {pin}")
+                x0, y0, x1, y1 = places[("PIN", pin)]
+                outlines.append((x0 - ACCESS_MARGIN_UM, y0 - ACCESS_MARGIN_UM, x1 + ACCESS_MARGIN_UM, y1 + ACCESS_MARGIN_UM))
+                continue
+            if component not in places or masters.get(component) not in sizes:
+                raise ReportError(f"{name}: no placement or size for {component}")
+            x, y, orient = places[component]
+            width, height = sizes[masters[component]]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            outlines.append((x - ACCESS_MARGIN_UM, y - ACCESS_MARGIN_UM,
+                             x + width + ACCESS_MARGIN_UM, y + height + ACCESS_MARGIN_UM))
+        for layer, length, taper, start, end in wires:
             rule = net["rule"] if taper is None else (None if taper == "default" else taper)
             layers = rules.get(rule, {}) if rule else {}
             if rule and rule not in rules:
@@ -210,6 +261,16 @@ def main():
             least_width, least_spacing = minimums.get(layer, (0.0, 0.0))
             width, spacing = layers.get(layer, (least_width, None))
             spacing = least_spacing if spacing is None else spacing
+            on_rule = (layer in TRUNK_LAYERS and width >= TRUNK_FACTOR * least_width - TOLERANCE_UM
+                       and spacing >= TRUNK_FACTOR * least_spacing - TOLERANCE_UM)
+            inside = any(x0 <= min(start[0], end[0]) and max(start[0], end[0]) <= x1
+                         and y0 <= min(start[1], end[1]) and max(start[1], end[1]) <= y1
+                         for x0, y0, x1, y1 in outlines)
+            if not on_rule and inside:
+                access_count += 1
+                access_length += length
+                print(f"{name:<40} {layer:<5} {length:10.2f} {width:9.3f} {spacing:10.3f}  {rule or 'default'} pin access")
+                continue
             count += 1
             print(f"{name:<40} {layer:<5} {length:10.2f} {width:9.3f} {spacing:10.3f}  {rule or 'default'}")
             where = f"{name} at ({start[0]:.2f}, {start[1]:.2f})"
@@ -221,7 +282,8 @@ def main():
             if spacing < TRUNK_FACTOR * least_spacing - TOLERANCE_UM:
                 faults.append(f"{where}: spacing {spacing:.3f} um on {layer}, under {TRUNK_FACTOR * least_spacing:.3f}")
 
-    print(f"trunk_report: {len(trunks)} trunk nets from {', '.join(roots)}, {count} wire segments")
+    print(f"trunk_report: {len(trunks)} trunk nets from {', '.join(roots)}, {count} wire segments, "
+          f"{access_count} segments of pin access inside cell outlines ({access_length:.1f} um)")
     if count == 0:
         print(f"FAIL trunk_report: no routed clock wires in {options.def_file}")
         return 1
