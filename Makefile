@@ -55,7 +55,7 @@ ci-model:
 	$(PYTHON) model/cases.py
 	git diff --exit-code --stat -- tests/cases
 
-ci-signoff:
+ci-signoff: kit
 	$(SIGNOFF) run signoff/rxeq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-equiv: $(FLOW_DIR)/2_gplace.odb

@@ -21,6 +21,7 @@ TRUNK_FACTOR = 2.0
 CELL_CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 MACRO_SLEW_BUSES = ("addr", "wmask")  # characterization edge, not a usable limit
+MACRO_GATE_AREA_UM2 = 0.06  # the gate of a small cell, for antenna repair and checks
 
 
 class KitError(Exception):
@@ -238,6 +239,37 @@ def strip_macro_slew(source, target, macro):
 
 # LEF
 
+# The SRAM LEFs give their inputs no gate area, so antenna repair and checks
+# see nothing to protect on the nets into them. The copy gives each signal
+# input the gate of a small cell.
+def antenna_lef(source, target):
+    try:
+        with open(source, encoding="utf-8") as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise KitError(f"{source}: {error}") from error
+    copy = []
+    pin = None
+    inputs = 0
+    for line in lines:
+        start = re.match(r"\s*PIN\s+(\S+)", line)
+        if start:
+            pin = start.group(1)
+        if re.match(r"\s*ANTENNA", line) and pin is not None:
+            raise KitError(f"{source}: {pin} already has antenna values")
+        copy.append(line)
+        if pin is not None and re.match(r"\s*DIRECTION\s+INPUT\s*;", line):
+            indent = re.match(r"\s*", line).group(0)
+            copy.append(f"{indent}ANTENNAGATEAREA {MACRO_GATE_AREA_UM2} ;")
+            inputs += 1
+        if re.match(r"\s*END\s+(\S+)", line) and pin is not None and line.split()[1] == pin:
+            pin = None
+    if inputs == 0:
+        raise KitError(f"{source}: no input pin")
+    write_atomic(target, "\n".join(copy))
+    return inputs
+
+
 def layer_rules(path, layers):
     try:
         with open(path, encoding="utf-8") as handle:
@@ -385,6 +417,9 @@ def main():
         macro_libs.append(os.path.abspath(target))
         macro_pins.extend(f"{macro}/{pin}" for pin in pins)
         print(f"kit_limits: {macro}: dropped the slew limit of {' '.join(pins)}")
+        lef = os.path.join(kit, "sky130_sram_macros", "lef", f"{macro}.lef")
+        inputs = antenna_lef(lef, os.path.join(options.out, f"{macro}.lef"))
+        print(f"kit_limits: {macro}: {inputs} input pins given {MACRO_GATE_AREA_UM2} um2 of gate area")
 
     lines = [
         "# DERATES",

@@ -11,13 +11,16 @@ def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 # MACROS
+# The LEFs are the kit step's run-time copies, with gate area on every input.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # MODES
 [[mode]]

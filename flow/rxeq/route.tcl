@@ -15,11 +15,10 @@ detailed_placement
 check_placement
 
 # SRAM INPUT GATES
-# The SRAM LEFs give their input pins no gate area, so the antenna checker
-# would see nothing to protect on the nets into them. Each input pin gets
-# 0.06 um2, the gate of a small cell, so that antenna repair covers these nets.
-set sram_gate_area 0.06
-set protected 0
+# Antenna repair protects a macro input only where its LEF gives gate area.
+# The run-time SRAM LEFs of the kit step do, and a kit LEF read by mistake
+# would leave the nets into the SRAMs unprotected.
+set unprotected {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
     if {![$master isBlock]} {
@@ -27,13 +26,14 @@ foreach library [[ord::get_db] getLibs] {
     }
     foreach mterm [$master getMTerms] {
       if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && ![$mterm hasDefaultAntennaModel]} {
-        [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_gate_area
-        incr protected
+        lappend unprotected "[$master getName]/[$mterm getName]"
       }
     }
   }
 }
-puts "report: $protected macro input pins given $sram_gate_area um2 of gate area"
+if {[llength $unprotected] > 0} {
+  flow_fail "[llength $unprotected] macro inputs have no gate area, first [lindex $unprotected 0]"
+}
 
 # GLOBAL ROUTE
 # met1 loses most of its tracks to the rails and to pin access. Every wire
