@@ -1,9 +1,9 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 LIB_SLOW ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-SRAM_LEF_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
-MACRO_LEFS ?= $(SRAM_LEF_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(SRAM_LEF_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-KIT_FILES = $(KIT)/limits.tcl $(KIT)/*.lib
+# Run-time copies of the SRAM LEFs, with gate area on their inputs.
+MACRO_LEFS ?= $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+KIT_FILES = $(KIT)/limits.tcl $(KIT)/*.lib $(KIT)/*.lef
 CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 MACRO_GDS ?= $(SRAM_GDS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.gds $(SRAM_GDS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.gds

@@ -27,7 +27,9 @@ FORCE:
 KIT_INPUTS := scripts/kit_limits.py $(SLOW_LIB) $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
 	$(SRAM_LIBS)/sky130_sram_2kbyte_1rw1r_32x512_8_*.lib \
-	$(SRAM_LIBS)/sky130_sram_1kbyte_1rw1r_32x256_8_*.lib
+	$(SRAM_LIBS)/sky130_sram_1kbyte_1rw1r_32x256_8_*.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 $(KIT)/inputs.md5: FORCE
 	$(call stamp,$(KIT_INPUTS),$(PYTHON) --version;)
