@@ -64,6 +64,20 @@ stopped, an even number leaves no trace. The port has no ready, so the FIFO must
 eight channels at 28 kbaud (448,000 samples per second against one pass per
 72 cycles, 1.11 M per second).
 
+A channel's samples must go on after the last symbol of a burst, because a
+symbol is decided only once the centre ``D/2`` symbols later has been pushed
+(see the specification, section *Retraining*). After the sample at the
+centre of a burst's last symbol, the front end must deliver at least
+``D + 5`` further samples of the channel at its usual rate, 13 at ``D = 8``.
+With nominal timing ``D + 3`` samples are enough. One more allows for the
+timing loop, which may take that centre from the next sample, and one for a
+far end at -100 ppm. Its symbols are longer than the two samples that the
+front end counts for each, and over a burst of 5,000 symbols the last centre
+moves by one sample. A longer burst needs one more sample for every further
+5,000 symbols. The decisions that these samples give beyond the burst's last
+symbol are output and counted like any other, and the deframer, which knows
+its frame length, discards them.
+
 While ``srst_n`` or ``rst_n`` is asserted, and until both are released and
 the sample side's synchronizer has let go, samples are ignored and not
 counted. The sample side leaves reset on the second ``sclk`` edge after the
@@ -101,6 +115,32 @@ full (``dec_ready`` held low), a new decision is dropped, ``DEC_DROPS``
 counts it and ``STATUS.DEC_DROP`` is set. The engine never stalls on the
 decision port. Decisions of one channel leave in the order of its symbols.
 Decisions of different channels leave in the order the passes ran.
+
+At the rated load each channel decides once per symbol period of 35.7 us,
+224,000 decisions per second in all, so the 16 entries hold two decisions of
+every channel, and a stall of ``dec_ready`` loses nothing while it meets no
+more than two decisions of any channel. Two effects bring a channel's
+decisions closer together than its symbols:
+
+- A sample may wait up to 7.6 us for the passes ahead of it (the rest of a
+  running pass, a rerun and the passes of the seven other channels, whose
+  samples may arrive with it), while the channel's next sample starts at
+  once.
+- A strobe slip gives a channel two decisions half a symbol apart, about
+  once every 10,000 samples at 100 ppm.
+
+Three decisions of one channel can therefore fall within
+1.5 x 35.7 - 7.6 = 46.0 us, and ``dec_ready`` may be held low for at most
+45 us (3,600 ``clk`` cycles) at the rated load. It must have been high for
+at least 16 ``clk`` cycles before the stall, so that the FIFO holds no more
+than the decision just queued when the stall starts. Without slips the
+limit would be 2 x 35.7 - 7.6 = 63.8 us.
+
+``DEC_DROPS`` and ``STATUS.DEC_DROP`` do not say which channel lost a
+decision. A deframer finds a loss on a channel by counting the decisions it
+takes with that ``dec_tag`` and comparing its count with
+``CH_COUNT[31:16]`` modulo 2^16, once the channel's burst has ended and its
+decisions have left the FIFO.
 
 
 AXI4-Lite port

@@ -150,7 +150,8 @@ pass pushed it last, and ``H[1]`` when it pushed the centre and then a
 midpoint. A pass that follows a pass without output finds the same newest
 centre and does not decide again. From the centre of symbol ``D/2`` on,
 every centre therefore leads to exactly one decision, made in the next pass
-of its channel. A centre pushed by the last pass of a burst leads to none.
+of its channel. How a burst's last symbols are decided is given in
+*Retraining*.
 
 Clearing the fed-back symbols sets their level indices to 0, so until six
 decisions have been pushed the feedback filter sees level -7 on both rails
@@ -451,6 +452,16 @@ start. Training symbol ``s`` is therefore labelled on the entry of sample
 ``2s - 2``, and the far end's symbols line up with the labels when the
 centre of ``TRAIN[1]`` is the first sample of the burst. ``TRAIN[0]`` then
 falls on a cleared entry, and its decision is meaningless.
+
+A symbol is decided by the pass after the one that pushes the centre
+``D/2`` symbols later. A centre pushed by the last pass of a burst therefore
+leads to no decision, and the symbols of the last ``D/2`` centres that a
+burst pushes are not decided. With one output per pass, the symbol centred
+on sample ``j`` of a burst is decided in the pass of sample ``j + D + 3``
+(symbol ``s`` in the pass of sample ``2s + D + 1``), so the last symbols of a
+burst are decided only by samples that follow it. The sample port requires
+the front end to deliver them (see *rxeq interface*, section *Sample port*).
+They belong to the burst, which ends ``IDLE_TIMEOUT`` after the last of them.
 
 When a burst ends and retraining is enabled for the channel, the channel
 joins the retraining queue (order of burst end). One channel retrains at a

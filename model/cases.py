@@ -942,10 +942,31 @@ CASES = {
 
 # OUTPUT
 
+# A pass that pushes a centre and then a midpoint leaves that centre at H[1], and the next pass of the
+# channel must decide on it. Pairs at a burst start are followed by no decision, since too few entries
+# have been pushed.
+def run_counting_pairs(model, steps):
+    pairs = decided = 0
+    waiting = set()
+    for step in steps:
+        model.apply(step)
+        record = model.last_record if step[0] == "S" else None
+        if record is None:
+            continue
+        channel = record["channel"]
+        if channel in waiting:
+            waiting.discard(channel)
+            decided += "z" in record
+        if len(record["entries"]) == 2 and model.channels[channel].next_centre:
+            waiting.add(channel)
+            pairs += 1
+    return pairs, decided
+
+
 def generate(case, trace_dir=None):
     trace = [] if trace_dir else None
     model = Rxeq(trace=trace)
-    model.run(case.steps)
+    pairs = run_counting_pairs(model, case.steps)
     expect = model.expect_lines(case.memory)
     folder = os.path.join(CASE_DIR, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -957,16 +978,17 @@ def generate(case, trace_dir=None):
         os.makedirs(trace_dir, exist_ok=True)
         with open(os.path.join(trace_dir, case.name + ".trace"), "w") as handle:
             handle.write("\n".join(trace) + "\n")
-    return model, expect
+    return model, expect, pairs
 
 
-def summary(case, model):
+def summary(case, model, pairs):
     samples = sum(1 for step in case.steps if step[0] == "S")
     decisions = sum(len(items) for items in model.decisions)
     outputs = [sum(counts[k] for counts in model.output_counts) for k in range(3)]
     return (f"{case.name:13s} samples {samples:5d}  decisions {decisions:5d}  reruns {model.rerun_passes:5d}  "
             f"passes with 0/2 outputs {outputs[0]:2d}/{outputs[2]:2d}  decisions with o = 1 "
             f"{sum(model.offset_decisions):2d}  updates with S = 3 {sum(model.oldest_updates):2d}  "
+            f"centre-first pairs {pairs[0]:2d}, decided after {pairs[1]:2d}  "
             f"engine time {model.time / 1e3:7.1f} k cycles")
 
 
@@ -988,9 +1010,11 @@ def main():
     expects = {}
     for name in names:
         case = CASES[name]()
-        model, expect = generate(case, arguments.trace)
+        model, expect, pairs = generate(case, arguments.trace)
         expects[name] = expect
-        print(summary(case, model))
+        print(summary(case, model, pairs))
+        if name == "ppm" and not pairs[1]:
+            sys.exit("ppm has no decision after a centre-first pair")
     if "load_low" in expects and "load_full" in expects and expects["load_low"] != expects["load_full"]:
         sys.exit("load_low and load_full expect different results")
 

@@ -5,9 +5,12 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rxeq_model import (COUNT_BITS, FB_TAPS, HIGH_DITHER, LANES, SLOTS, TAP_DITHER, FEEDBACK_DITHER, Channel,
-                        derotate, dither_next, dither_sequence, interpolate, pass_dither, power_step, slice_rail,
-                        step_exponents, training_levels)
+from cases import Case, ff_init_for
+from channel import Link, quantize, random_symbols
+from rxeq_model import (COUNT_BITS, ECHO_TAPS, FB_TAPS, FF_TAPS, HIGH_DITHER, LANES, SLOTS, TAP_DITHER,
+                        FEEDBACK_DITHER, Channel, Rxeq, derotate, dither_next, dither_sequence, interpolate,
+                        pass_dither, port_levels, power_step, slice_rail, step_exponents, training_levels,
+                        update_taps)
 from tables import SIN, TRAIN
 
 
@@ -22,6 +25,32 @@ def worst_dither_bias(table, length):
             mean = sum(state & mask for state in states) / len(states)
             worst = max(worst, abs(mean - mask / 2) / (1 << bits))
     return worst
+
+
+def receiver(**settings):
+    case = Case("check")
+    case.configure(0, **settings)
+    case.control(retrain=False, idle_ticks=0xFF)
+    model = Rxeq()
+    model.run(case.steps)
+    return model
+
+
+def feedforward_sum(taps, window):
+    return (sum(w[0] * h[0] - w[1] * h[1] for w, h in zip(taps, window)),
+            sum(w[0] * h[1] + w[1] * h[0] for w, h in zip(taps, window)))
+
+
+# The burst's first symbol is centred on its first sample. Entry 0, cleared at the burst start, gives
+# one extra decision ahead of it, so symbol k is decision k + 1.
+def burst_with_tail(symbols, trailing, dhalf):
+    link = Link(1301, const=2, amplitude=200.0, transmit=False)
+    sent = random_symbols(link.rng, 2, symbols)
+    samples = quantize(link.far_signal(sent, np.arange(2 * symbols + trailing) / 2.0)).tolist()
+    model = receiver(const=2, dhalf=dhalf, train_len=0, ff_init=ff_init_for(200.0))
+    for sample_i, sample_q in samples:
+        model.apply(("S", 0, sample_i, sample_q, 30))
+    return sent, [port_levels(symbol) for symbol, _ in model.decisions[0][1:]]
 
 
 # CHECKS
@@ -124,6 +153,71 @@ def test_context_round_trip():
     assert copy.history == state.history
     assert words[27] == 0x7FABCDEF and words[29] == (0x2000 << 18) | 262143
     assert words[30] >> 15 == (0x1C3 << 8) | 0xD2
+
+
+# At 6,000 ppm about one pass in 170 pushes two entries, and about half of those push the centre first.
+# The 64-QAM integrator gain would take longer than the run to pull in that rate, so ti starts at it, as
+# after an earlier burst. The next pass must decide on H[1] with the window H[1..16], and the pass after
+# that must update with the same window, found at H[S..S+15].
+def test_centre_first_pairs():
+    ppm = 6000.0
+    link = Link(1300, const=2, amplitude=200.0, ppm=ppm, snr_db=40, transmit=False)
+    stream = link.burst(3000)
+    model = receiver(const=2, dhalf=4, ff_init=ff_init_for(200.0))
+    state = model.channels[0]
+    pair = window = None
+    checked = 0
+    for number, (sample_i, sample_q) in enumerate(stream.samples):
+        history, taps, lag, shift = list(state.history), list(state.ff), state.ff_lag, state.shift
+        index = len(model.decisions[0])
+        model.apply(("S", 0, sample_i, sample_q, 30))
+        record = model.last_record
+        if number == 0:
+            state.integrator = round(16 * 65536 * (1 - 1 / (1 + ppm * 1e-6)))
+
+        if window is not None:
+            assert history[shift:shift + FF_TAPS] == window, f"sample {number}: lagged regressors moved"
+            dither = pass_dither(record["n"])
+            assert state.ff == update_taps(taps, window, lag, dither[0][ECHO_TAPS:], dither[1][ECHO_TAPS:]), \
+                f"sample {number}: lagged update not on the decision's window"
+            window = None
+
+        if pair is not None:
+            assert "z" in record, f"sample {number}: no decision after a centre-first pair"
+            assert history[1] == pair[0] and history[0] == pair[1]
+            window = history[1:1 + FF_TAPS]
+            assert record["Y"] == feedforward_sum(taps, window), f"sample {number}: window not at H[1]"
+            decided = port_levels(model.decisions[0][index][0])
+            assert decided == tuple(stream.symbols[index]), f"sample {number}: symbol {index} decided wrong"
+            checked += 1
+        pair = record["entries"] if len(record["entries"]) == 2 and state.next_centre else None
+
+    assert checked >= 6, f"only {checked} centre-first pairs"
+    wrong = [k for k, (symbol, _) in enumerate(model.decisions[0])
+             if k >= 32 and port_levels(symbol) != tuple(stream.symbols[k])]
+    assert not wrong, f"symbols {wrong[:8]} decided wrong after training"
+
+
+# The symbol centred on sample j is decided in the pass of sample j + D + 3, and the sample port asks for
+# D + 5 samples after the last centre. Without them the last D/2 + 1 symbols of the burst are lost.
+def test_burst_tail():
+    symbols, dhalf = 100, 4
+    delay = 2 * dhalf
+    last_centre = 2 * (symbols - 1)
+    required = last_centre + 1 + delay + 5 - 2 * symbols
+
+    sent, decided = burst_with_tail(symbols, required, dhalf)
+    assert decided[:symbols] == sent, f"{len(decided)} decisions with {required} trailing samples"
+    assert len(decided) == symbols + 1
+
+    sent, decided = burst_with_tail(symbols, delay + 2, dhalf)
+    assert decided == sent, f"{len(decided)} decisions with D + 2 trailing samples"
+    sent, decided = burst_with_tail(symbols, delay + 1, dhalf)
+    assert decided == sent[:-1], f"{len(decided)} decisions with D + 1 trailing samples"
+
+    sent, decided = burst_with_tail(symbols, 0, dhalf)
+    lost = symbols - len(decided)
+    assert decided == sent[:len(decided)] and lost == dhalf + 1, f"{lost} symbols lost"
 
 
 if __name__ == "__main__":
