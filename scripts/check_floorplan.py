@@ -11,9 +11,9 @@ UTILIZATION = 0.45
 UTILIZATION_BAND = 0.02  # two points, about 18 rows of core height at this length
 ASPECT = 4.0
 ASPECT_BAND = 0.5  # about 4:1; a single macro row allows 4.0 to 4.5 at 45%
-CHANNEL_UM = 40.0
+CHANNELS_UM = (40.0, 40.0, 80.0, 80.0, 40.0, 40.0)  # west to east
 END_UM = 30.0
-NORTH_SHARE = 0.60
+NORTH_SHARE = 0.90
 NORTH_SHARE_BAND = 0.05
 MACRO_TOP_GRID_UM = 6.9
 MACRO_TOP_OFFSET_UM = 0.8
@@ -194,7 +194,7 @@ def read_settings(folder):
             raise CheckError(f"{path}: {error}") from error
         for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
             settings[match.group(1)] = match.group(2).strip("{}").split("#")[0].strip()
-    for name in ("die_area", "core_area", "channel", "end_space", "north_share", "signal_layers", "scan_chains"):
+    for name in ("die_area", "core_area", "channels", "end_space", "north_share", "signal_layers", "scan_chains"):
         if name not in settings:
             raise CheckError(f"{folder}: the flow sets no {name}")
     return settings
@@ -289,9 +289,11 @@ def check_macros(design, masters, settings, report, row):
 
     gaps = [boxes[index + 1][0] - boxes[index][2] for index in range(len(boxes) - 1)]
     ends = [boxes[0][0] - llx, urx - boxes[-1][2]]
-    report.line(all(abs(gap - CHANNEL_UM) <= 0.5 for gap in gaps) and
-                abs(float(settings["channel"]) - CHANNEL_UM) < 0.01, "channels",
-                "widths " + " ".join(f"{gap:.2f}" for gap in gaps) + f" um (plan {CHANNEL_UM})")
+    planned_channels = [float(value) for value in settings["channels"].split()]
+    report.line(len(gaps) == len(CHANNELS_UM) and all(abs(gap - plan) <= 0.5 for gap, plan in zip(gaps, CHANNELS_UM)) and
+                planned_channels == list(CHANNELS_UM), "channels",
+                "widths " + " ".join(f"{gap:.2f}" for gap in gaps) +
+                " um (plan " + " ".join(f"{plan:g}" for plan in CHANNELS_UM) + ")")
     report.line(all(end >= END_UM - 0.01 for end in ends) and
                 abs(float(settings["end_space"]) - END_UM) < 0.01, "ends",
                 f"west {ends[0]:.2f} um, east {ends[1]:.2f} um (plan {END_UM} or more)")

@@ -4,8 +4,9 @@ record_synthesized [report_file synthesized.txt]
 
 # DIE AND CORE
 # 447 rows give 45% utilization with the trial netlist's cell area (run 1).
-set die_area {0 0 4900 1237.6}
-set core_area {9.66 10.88 4889.34 1226.72}
+# The die is 80 um wider than that for the two wider channels at the centre.
+set die_area {0 0 4980 1237.6}
+set core_area {9.66 10.88 4969.34 1226.72}
 initialize_floorplan -site unithd -die_area $die_area -core_area $core_area
 source [file join $platform make_tracks.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,8 +29,13 @@ set macro_row {
   sky130_sram_2kbyte_1rw1r_32x512_8 {lane\[3\]\..*u_coef|u_coef\[3\]}
 }
 set end_space 30.0
-set channel 40.0
-set north_share 0.6
+# Every wire between the bands north and south of the row passes a channel or
+# an end of the row. With 90% of the free rows north of it, the south band
+# holds little more than the write ports' registers, and the nets that cross
+# fell from 524 to 304. The channels beside u_txhist and u_context carried the
+# most of them (run 3) and are twice as wide.
+set channels {40.0 40.0 80.0 80.0 40.0 40.0}   ;# west to east, between neighbours
+set north_share 0.9
 set top_grid 6.9             ;# top edges 0.8 um above this grid routed cleanly
 set top_offset 0.8
 
@@ -41,6 +47,7 @@ set row_bottom [expr {$core_lly + (1.0 - $north_share) * ($core_ury - $core_lly 
 
 set macros {}
 set x [expr {$core_llx + ceil($end_space / $site_width) * $site_width}]
+set gap 0
 foreach {master pattern} $macro_row {
   set inst [macro_inst $master $pattern]
   set width [to_um [[$inst getMaster] getWidth]]
@@ -51,9 +58,13 @@ foreach {master pattern} $macro_row {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-32s %9.3f %9.3f  %s" [plain_name $inst] $x [expr {$top - $height}] $master]
   lappend macros $inst
-  set x [expr {$x + $width + ceil($channel / $site_width) * $site_width}]
+  set x [expr {$x + $width}]
+  if {$gap < [llength $channels]} {
+    set x [expr {$x + ceil([lindex $channels $gap] / $site_width) * $site_width}]
+  }
+  incr gap
 }
-set east_space [expr {$core_urx - ($x - ceil($channel / $site_width) * $site_width)}]
+set east_space [expr {$core_urx - $x}]
 if {$east_space < $end_space - $site_width} {
   flow_fail "macro row leaves [format %.2f $east_space] um at the east end"
 }

@@ -36,10 +36,12 @@ if {[llength $unprotected] > 0} {
 }
 
 # GLOBAL ROUTE
-# met1 loses most of its tracks to the rails and to pin access. Every wire
-# between the north and south bands runs through the 40 um channels between
-# the macros on met2 and met4, so these two keep most of theirs.
-set layer_adjustments {met1 0.45 met2 0.3 met3 0.2 met4 0.1}
+# Light adjustments: on run 3's floorplan the detailed route closed with no
+# marker from 13,000 tracks of overflow at 0.45, 0.3, 0.2 and 0.1, so the
+# global router's count of tracks is pessimistic here. On the floorplan with
+# the row in the south, these left 3 tracks of overflow where 0.45, 0.3, 0.2
+# and 0.1 left 3,286 (run 4).
+set layer_adjustments {met1 0.2 met2 0.1 met3 0.05 met4 0.0}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
