@@ -634,10 +634,10 @@ transmitter and deframer (south), with the clock, reset, AXI and scan pins on
 the west edge.
 
 The macros fix the length. Six 683.1 x 416.5 um macros and one
-479.8 x 397.5 um macro in one row, with 40 um channels between them and 30 um
-at each end, take::
+479.8 x 397.5 um macro in one row, with 80 um channels on both sides of
+u_context, 40 um channels elsewhere and 30 um at each end, take::
 
-    6 x 683.1 + 479.8 + 6 x 40 + 2 x 30 = 4878.4 um
+    6 x 683.1 + 479.8 + 4 x 40 + 2 x 80 + 2 x 30 = 4958.4 um
 
 Utilization is counted as (cells + taps + macros) / core. The plan assumed
 about 0.5 mm^2 of cells, which with 1.90 mm^2 of macros gives a 5.3 mm^2 core
@@ -646,14 +646,18 @@ degrees would put their met4 pins on side edges, so the length stays fixed
 and the height follows from the cell area.
 
 The trial netlist measured 0.64 mm^2 of cells and 0.06 mm^2 of taps (run 1 in
-``runs/``), so 45% needs a 5.93 mm^2 core: 447 rows of 2.72 um, a core of
-4879.7 x 1215.8 um and a die of 4900 x 1237.6 um, an aspect ratio of 4.01:1.
-The outline is recomputed from the measured cell area at RTL freeze.
+``runs/``), so 45% needs a 5.93 mm^2 core: 447 rows of 2.72 um. With the
+wider centre channels (run 4) the core is 4959.7 x 1215.8 um and the die
+4980 x 1237.6 um, an aspect ratio of 4.02:1. The outline is recomputed from
+the measured cell area at RTL freeze.
 
 - Macro row, west to east: u_coef[0], u_coef[1], u_txhist, u_context,
-  u_capture, u_coef[2], u_coef[3], all R0, a little south of centre so that
-  the north band gets about 60% of the free rows. Each port-0 corner faces
-  the channel to its west, which carries that macro's write signals.
+  u_capture, u_coef[2], u_coef[3], all R0, near the south edge so that the
+  north band gets about 90% of the free rows. Each port-0 corner faces the
+  channel to its west, which carries that macro's write signals. With the
+  row at 40% from the south, 524 nets crossed it and global routing
+  overflowed in the channels (run 3). At 10%, 304 cross, and the two
+  channels that carried the most are twice as wide.
 - North band: the lanes over their banks, and in the centre the sample FIFO
   under the sample pins, timing and carrier recovery, the history, the lane
   adder, feedback and slicer, and the sequencer. South band: the write-back
