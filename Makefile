@@ -69,3 +69,37 @@ ci-scan: $(FLOW_DIR)/2_gplace.odb
 
 ci-floorplan: $(FLOW_DIR)/2_gplace.odb
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/2_gplace.def CHECK_OPTIONS=
+
+# HAND-OFF
+views: $(VIEWS)
+
+trunk-report: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON) scripts/trunk_report.py $< > $(FLOW_DIR)/reports/trunk_report.txt \
+	  || { grep '^FAIL\|^trunk_report' $(FLOW_DIR)/reports/trunk_report.txt | head -n 12; exit 1; }
+	@grep '^PASS\|^trunk_report' $(FLOW_DIR)/reports/trunk_report.txt
+
+# SIGN-OFF
+# Rebuilds every result from the checkout to GDS, then runs the sign-off
+# command and the project's own checks on the routed layout. Every check runs
+# even after another has failed, and the target fails if any did.
+SIGNOFF_CHECKS = route trunk-report routed-scan-shift reset-xcheck routed-floorplan views
+SIGNOFF_OUT ?= $(BUILD)/signoff/rxeq
+
+routed-scan-shift: $(FLOW_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+
+routed-floorplan: $(FLOW_DIR)/6_final.def
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_OPTIONS=--placed
+
+signoff: kit
+	$(MAKE) final
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run signoff/rxeq.toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
+.PHONY: views trunk-report routed-scan-shift routed-floorplan signoff

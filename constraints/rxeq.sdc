@@ -57,7 +57,10 @@ set_case_analysis [expr {$mode eq "scan"}] [get_ports scan_en]
 set_case_analysis [expr {$mode eq "scan"}] [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# A timing view for the integration is written without port drivers.
+if {![info exists ::rxeq_port_drivers] || $::rxeq_port_drivers} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.01 [all_outputs]
 
 source /opt/signoff/sdc.tcl
