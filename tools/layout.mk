@@ -117,3 +117,38 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_place.def scripts/layout_picture.tcl
 	  PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# HAND-OFF VIEWS
+# One session a corner for the timing views; the slow one also writes the
+# abstract, the netlist and the functional constraints, a third session the
+# scan constraints.
+VIEW_DIR := $(BUILD)/views
+VIEW_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_route.spef flow/rxeq/views.tcl $(SDC) $(KIT)/limits.tcl
+VIEW_ENV = THREADS=$(THREADS) KIT_LIMITS=$(KIT)/limits.tcl SDC=$(SDC) FLOW_IN=$(FLOW_DIR)/6_final.odb \
+  VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(FLOW_DIR)/5_route.spef
+
+$(VIEW_DIR)/rxeq_ss.lib $(VIEW_DIR)/rxeq.lef $(VIEW_DIR)/rxeq.v $(VIEW_DIR)/rxeq_func.sdc &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(VIEW_ENV) VIEW_CORNER=ss VIEW_LIB=$(LIB_SLOW) SIGNOFF_MODE=func $(LAYPNR) -exit flow/rxeq/views.tcl > $(VIEW_DIR)/views_ss.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/views_ss.log; exit 1; }
+
+$(VIEW_DIR)/rxeq_ff.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(VIEW_ENV) VIEW_CORNER=ff VIEW_LIB=$(LIB_FAST) SIGNOFF_MODE=func $(LAYPNR) -exit flow/rxeq/views.tcl > $(VIEW_DIR)/views_ff.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/views_ff.log; exit 1; }
+
+$(VIEW_DIR)/rxeq_scan.sdc: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	$(VIEW_ENV) VIEW_CORNER=ss VIEW_LIB=$(LIB_SLOW) SIGNOFF_MODE=scan $(LAYPNR) -exit flow/rxeq/views.tcl > $(VIEW_DIR)/views_scan.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/views_scan.log; exit 1; }
+
+$(VIEW_DIR)/rxeq.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/rxeq.spef: $(FLOW_DIR)/5_route.spef
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+VIEWS = $(VIEW_DIR)/rxeq.gds $(VIEW_DIR)/rxeq.lef $(VIEW_DIR)/rxeq_ss.lib $(VIEW_DIR)/rxeq_ff.lib $(VIEW_DIR)/rxeq.v \
+  $(VIEW_DIR)/rxeq.spef $(VIEW_DIR)/rxeq_func.sdc $(VIEW_DIR)/rxeq_scan.sdc
