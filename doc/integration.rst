@@ -35,12 +35,20 @@ symbols on one time base.
   so that each channel delivers exactly two samples per local transmit
   symbol. The echo is then fixed on the sample grid and only the far end's
   timing drifts, which the timing loop follows (at least 100 ppm).
-- ``TX_OFFSET[c]`` is set once per channel so that transmit symbol
-  ``n/2 - TX_OFFSET`` lines up with received sample ``n``. It allows for the
-  latency of the transmit path and the channelizer.
-- The transmit copy on ``tx_*`` must lead the received samples that need it,
-  and by at most 135 symbols, since the ring holds 256 symbols per channel
-  and the echo canceller spans 120.
+- The transmit copy on ``tx_*`` runs on the local symbol timing. It writes
+  symbol ``k`` of a channel before the channel's first sample of period
+  ``k`` and after its second sample of period ``k - 1``, and it keeps
+  running, with zero symbols while the transmitter is silent, whenever the
+  channel may receive. The echo canceller takes its alignment from this
+  order, so a copy that pauses or skips symbols misaligns the echo.
+- ``TX_OFFSET[c]`` is the delay in symbols from the copy's symbol timing to
+  the echo in the received samples, through the transmit path, the line
+  coupling and the channelizer, and at most 128. It is found once for each
+  front end and transmit path. With ``TX_OFFSET`` at 0 and the far end
+  silent, one channel's echo canceller is left to converge and its echo taps
+  are read through the memory window. ``TX_OFFSET`` is then half the index of
+  the first tap that carries echo, less one or two symbols for the leading
+  edge of the echo path.
 - The sample port has no ready. The front end may send samples of any
   channel in any order, up to the rated load of eight channels at 28 kbaud.
   A channel whose samples stop for ``IDLE_TIMEOUT`` ends its burst, and its

@@ -70,8 +70,12 @@ counted. The sample side leaves reset on the second ``sclk`` edge after the
 later of the two releases, and a sample on any later edge (from the third
 edge on) is taken.
 
+Every sample that reaches the core side of the FIFO takes a stamp, its echo
+position, from the transmit symbols of its channel (see *Transmit port*).
 A sample of a channel whose ``CH_CTRL.EN`` is 0 at the time it leaves the
-FIFO is dropped without a pass and does not count in ``n``.
+FIFO is dropped without a pass and does not count in ``n``, but it has been
+stamped. A sample dropped at a full FIFO, or ignored during a reset, takes no
+stamp.
 
 
 Transmit port
@@ -83,11 +87,24 @@ ring slot ``k mod 256``. The port has no ready and takes one symbol per
 cycle. While ``rst_n`` is asserted, or before the core side's reset has been
 released, symbols are ignored.
 
-The transmit copy must lead the receive path: the symbol that the echo
-canceller needs for sample ``n`` of a channel, ``n/2 - TX_OFFSET`` (rounded
-down), must be written before that sample reaches the sample port, and at
-most 135 symbols ahead of it, since the ring holds 256 symbols and the echo
-span is 120.
+The symbols also set the echo position of the channel's samples (see the
+specification, section *Echo canceller*). A symbol counts for every sample
+of its channel whose ``sclk`` edge comes after the symbol's ``clk`` edge, and
+for none whose ``sclk`` edge comes at least four ``clk`` cycles (50 ns)
+before it. Nearer than that the order is free.
+
+The transmit copy and the front end share the local symbol timing. In normal
+operation the copy writes symbol ``k`` of a channel between the channel's two
+samples of period ``k - 1`` and its first sample of period ``k``.
+``TX_OFFSET`` is the delay of the echo path in symbols against that timing,
+from 0 to 128 (the specification derives this limit from the ring size).
+
+The copy must keep running while the channel receives, with zero symbols (0
+on both rails) while the transmitter is silent. If it stops, every later
+sample of the channel takes the same stamp, so the canceller subtracts a
+replica of the last symbols sent from each of them and adapts its taps to
+it. When the copy resumes, the echo stays off by the symbols it missed until
+the next ``rst_n``.
 
 
 Decision port
@@ -227,6 +244,11 @@ window write against the engine                order free; the engine's next
 transmit write against echo reads of the ring  different cycles on different
                                                ports; a read sees the symbol if it
                                                was written before the pass began
+transmit write against a sample of the same    the write counts for the sample if
+channel                                        the sample's ``sclk`` edge comes
+                                               after the write's ``clk`` edge, not
+                                               if it comes four ``clk`` cycles or
+                                               more before; order free in between
 transmit write against a window write of       the transmit write goes first, the
 u_txhist                                       window write waits
 sample FIFO full                               new sample dropped and counted

@@ -25,8 +25,9 @@ The engine runs one *pass* for each received sample of one channel. A pass
 applies every tap of that channel once and writes every tap back updated.
 
 We number the samples of channel ``c`` from 0. ``n`` is the number of samples
-of the channel received before the current one, kept modulo 2^17. The echo
-canceller uses ``n[8:0]`` and the dither seeds all 17 bits.
+of the channel received before the current one, kept modulo 2^17. The dither
+seeds use all 17 bits of it. The echo canceller does not use ``n``, but the
+stamp that each sample takes from the transmit count (see *Echo canceller*).
 
 A live pass does the following, in this order.
 
@@ -94,21 +95,61 @@ Echo canceller
 
 The echo taps are spaced T/2 over the channel's local transmit symbols, each
 symbol held for two sample periods. Tap ``j`` sees the symbol of position
-``p = (n - j) mod 512``::
+``p = (stamp - j) mod 512``, where ``stamp`` is the 9-bit echo position of
+the sample::
 
     u    = p >> 1                      symbol index modulo 256
     slot = (u - TX_OFFSET[c]) mod 256  place in the channel's ring
     t[j] = ring[c][slot], or 0 if that slot was never written since reset
 
-Symbol ``k`` of a channel is written at ring slot ``k mod 256``. The
-alignment therefore depends on ``n`` only and never on how long a sample
-waited. The replica and residual are::
+Symbol ``k`` of a channel is written at ring slot ``k mod 256``. The replica
+and residual are::
 
     E = sum over j < 240 of h[j] * t[j]
     r = sat13(x - (E >> 5))            each rail apart
 
 A ring slot counts as written once the channel's transmit count since reset
 has passed it (count >= 256, or slot < count).
+
+Each channel keeps its transmit count ``K`` (symbols written since
+``rst_n``) and a half flag ``h``. A transmit symbol of the channel increments
+``K`` and clears ``h``. A sample takes its stamp once it has reached the core
+side of the sample FIFO, where the synchronized write pointer passes its
+entry two to three ``clk`` edges after its ``sclk`` edge. The stamp is
+registered two edges later, from ``K`` and ``h`` of the sample's channel as
+they stand before that edge::
+
+    stamp = (2*K + h - 2) mod 512
+
+and the same edge sets ``h`` of the channel, unless a symbol of the channel
+clears it in that cycle. Every sample that reaches the core side is stamped,
+also one that is dropped later because its channel's ``EN`` is 0. Samples
+dropped at a full FIFO, or ignored during a reset, never reach it.
+
+In normal operation the transmit copy writes symbol ``k`` of a channel
+between the channel's two samples of period ``k - 1`` and its first sample of
+period ``k``, so the two samples of period ``k`` take stamps ``2k`` and
+``2k + 1``. ``TX_OFFSET`` is the delay of the echo path in symbols against
+that timing. The alignment follows the local symbol timing and does not
+depend on how long a sample waited, how long the channel was idle or how many
+of its samples were lost.
+
+The ring must still hold what a pass reads. With ``u0`` the symbol index
+of the stamp (``stamp >> 1``), a pass reads the slots of symbols
+``u0 - TX_OFFSET - 120`` to ``u0 - TX_OFFSET``, and the oldest of them is
+overwritten by symbol ``u0 - TX_OFFSET + 136``. When the copy has written
+``A`` symbols after the stamp by the end of the pass's ring reads, the newest
+symbol written is ``u0 + A``, so the ring holds the span while::
+
+    TX_OFFSET + A <= 135
+
+A stamped sample waits behind at most 15 others and the pass in flight, 16
+passes of 72 cycles, and its own pass ends its ring reads within 70 cycles
+of its issue, about 1,250 cycles or 15.6 us in all. At 28 kbaud a symbol
+lasts 35.7 us, so a copy on the symbol timing writes at most one symbol in
+that time and ``TX_OFFSET`` may reach 134. We keep ``TX_OFFSET`` at 128 or
+less, which also covers a transmit path that hands over up to seven symbols
+at once.
 
 Feedforward filter
 ~~~~~~~~~~~~~~~~~~
@@ -328,8 +369,9 @@ seeds end in the same range of MSE as with a uniform random dither (see
 Lagged regressors
 ~~~~~~~~~~~~~~~~~
 
-- Echo tap ``j``: the symbol of position ``(n - 1 - j) mod 512``, that is the
-  previous pass's position of the same tap.
+- Echo tap ``j``: the symbol of position ``(stamp - 1 - j) mod 512``, which
+  is the previous pass's position of the same tap while the channel's
+  samples are continuous.
 - Feedforward tap ``k``: ``H[k + S]``, the entry that was ``H[k + o]`` in
   the previous pass. That pass's shift is ``S = o + A``, its own offset plus
   the number ``A`` of entries it pushed (0 to 2, 1 for a rerun), so ``S`` is
@@ -337,8 +379,14 @@ Lagged regressors
 - Feedback tap ``i``: ``d[i + 1]`` (the previous pass pushed one decision).
 
 A lagged feedforward and feedback update exists only after a pass that
-decided. The echo update exists after every live pass. A rerun pass neither
-applies nor replaces the lagged echo update.
+decided. The echo update exists after every live pass of the burst, and a
+burst start clears it, so no echo update spans the gap before a burst. A
+rerun pass neither applies nor replaces the lagged echo update.
+
+A sample lost at a full FIFO within a burst remains a known weakness. The
+stamps skip one position there, and the next lagged echo update applies the
+lag of the pass before the loss to regressors one position later. The rated
+load never fills the FIFO.
 
 
 Channel sequencer
@@ -434,9 +482,9 @@ Retraining
 A burst starts with a channel's first sample after it has been idle (and at
 its first sample after reset). It ends when no sample of that channel has come
 for ``IDLE_TIMEOUT`` ticks of 256 engine cycles. At a burst start the history,
-the fed-back symbols, the interpolator inputs and the lagged feedforward and
-feedback updates are cleared, ``c`` is set to 65536 and the next entry is a
-centre. Taps, ``theta``, ``f`` and ``ti`` are kept.
+the fed-back symbols, the interpolator inputs and the lagged echo,
+feedforward and feedback updates are cleared, ``c`` is set to 65536 and the
+next entry is a centre. Taps, ``theta``, ``f`` and ``ti`` are kept.
 
 The first ``N = TRAIN_LEN[c]`` symbols of a burst (at most 32) are the
 preamble. Entry ``i`` of the burst (``i < min(2N, 64)``) is written to the
@@ -452,22 +500,22 @@ start. Training symbol ``s`` is therefore labelled on the entry of sample
 centre of ``TRAIN[1]`` is the first sample of the burst. ``TRAIN[0]`` then
 falls on a cleared entry, and its decision is meaningless.
 
-When a burst ends and retraining is enabled for the channel, the channel
-joins the retraining queue (order of burst end). One channel retrains at a
-time. An *iteration* reruns the ``E = min(entries of the burst, 2N, 64)``
-captured entries, one rerun pass per entry. Its start clears what a burst
-start clears except the interpolator inputs and ``c``: the history, the
-fed-back symbols, the lagged feedforward and feedback updates, ``entries``
-and ``m``, and the next entry is a centre. The rerun pass of entry ``e``
-decides when ``e - 1 >= D`` and ``e - 1`` is even (the live rule gives the
-same), with the training symbol of capture entry ``e - 1 - D`` as target,
-mapped to the constellation as for a live pass. It updates the feedforward
-and feedback taps as a live pass does, adds ``(e.r^2 + e.i^2) >> 8`` to the
-iteration's MSE (saturating at 2^32 - 1), and then pushes entry ``e``,
-counting it in ``entries``, ``m`` and ``next_centre`` as a live push. Reruns
-apply only the feedforward and feedback taps. The echo taps and the echo lag,
-both loops (``theta``, ``f``, ``ti``, ``c``), the interpolator inputs, ``n``
-and the decision output are frozen.
+When a burst ends and retraining is enabled for the channel, the channel joins
+the retraining queue (order of burst end). One channel retrains at a time. An
+*iteration* reruns the ``E = min(entries of the burst, 2N, 64)`` captured
+entries, one rerun pass per entry. Its start clears what a burst start clears
+except the interpolator inputs, the echo lag and ``c``: the history, the
+fed-back symbols, the lagged feedforward and feedback updates, ``entries`` and
+``m``, and the next entry is a centre. The rerun pass of entry ``e`` decides
+when ``e - 1 >= D`` and ``e - 1`` is even (the live rule gives the same), with
+the training symbol of capture entry ``e - 1 - D`` as target, mapped to the
+constellation as for a live pass. It updates the feedforward and feedback taps
+as a live pass does, adds ``(e.r^2 + e.i^2) >> 8`` to the iteration's MSE
+(saturating at 2^32 - 1), and then pushes entry ``e``, counting it in
+``entries``, ``m`` and ``next_centre`` as a live push. Reruns apply only the
+feedforward and feedback taps. The echo taps and the echo lag, both loops
+(``theta``, ``f``, ``ti``, ``c``), the interpolator inputs, ``n`` and the
+decision output are frozen.
 
 After each iteration ``i >= 2`` the MSE is compared with the previous one,
 as in section 2.3 of the same paper. Retraining stops as converged when
@@ -508,7 +556,7 @@ needs no read-modify-write.
 Transmit window
 ~~~~~~~~~~~~~~~
 
-A slot needs the symbols of positions ``n - 4s - 4`` to ``n - 4s``
+A slot needs the symbols of positions ``stamp - 4s - 4`` to ``stamp - 4s``
 (current and lagged), that is the three ring slots ``r - 2s`` to
 ``r - 2s - 2``, where ``r`` holds the newest. The reader fetches the word
 holding ``r`` in cycle -6 and the words below it every other cycle after
@@ -719,9 +767,17 @@ Verification
 The reference model (``model/``) runs the processing above per channel, pass
 by pass, and writes the testbench's vectors into ``tests/cases/``. It does not
 model cycles: per channel the decisions, taps and contexts depend only on the
-channel's samples, transmit symbols and registers, and on retraining only
-once it has finished. The testbench in ``tb/`` drives the ports from these
-files, checks every decision against them and prints ``BENCH PASS``.
+channel's samples, transmit symbols and registers, on the order of its
+samples and symbols, which sets the stamps, and on retraining only once it
+has finished. The testbench in ``tb/`` drives the ports from these files,
+checks every decision against them and prints ``BENCH PASS``.
+
+The model stamps a sample at its ``S`` line, with the ``T`` lines of its
+channel that come before it. A ``T`` line after an ``S`` line of the same
+channel must therefore keep the margin that the transmit port gives between
+a sample and a later symbol (see *rxeq interface*, section *Transmit port*).
+The generator checks every case for this and lengthens the sample's gap
+where a symbol follows it too closely.
 
 A case is a folder with two files, read in order. Numbers in both are
 hexadecimal without a prefix unless marked. ``stim.txt`` holds one action a
@@ -790,7 +846,9 @@ load_low        the load_full streams at low load: identical replicas and
 load_full       two channels at full load with retraining
 precursor       a 0.25 precursor at 64-QAM with ``D = 8``
 ppm             far end at +100 ppm on one channel and -100 ppm on another
-echo            echo as strong as the far-end signal
+echo            echo as strong as the far-end signal on three channels, then
+                a gap of 96 symbol periods with the transmit copies running
+                and a second burst
 init            reset, one sample per channel, scan shift, functional reset,
                 traffic
 fullscale       full-scale input at 45 degrees through the live path and a

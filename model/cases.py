@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import sys
 
 import numpy as np
 
-from channel import Link, TX_LEAD
+from channel import Link
 from rxeq_model import (CHANNELS, CH_COUNT, CH_CTRL, CH_FFINIT, CH_LOOP, CH_MSE, CH_STATUS, CH_STEP, CH_TXOFF,
                         MEM_TXHIST, REG_CONFIG, REG_CTRL, REG_DEC_DROPS, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES,
                         REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_RDATA, REG_MEM_WDATA, REG_PASS_MAX, REG_RERUN_PASSES,
@@ -19,6 +20,15 @@ CASE_DIR = os.path.join(REPOSITORY, "tests", "cases")
 
 FULL_LOAD_GAP = 23       # sclk cycles, just above one pass of 72 engine cycles
 RATED_GAP = 55           # eight channels at 28 kbaud
+
+# BENCH TIMING (ns)
+# A transmit symbol must come at least four clk cycles after the sclk edge of every earlier
+# sample of its channel, or the order of the two is free. These are the shortest times the
+# bench takes: a sample's edge lies half an sclk cycle into its step, a symbol's edge half a
+# clk cycle into its own, and AXI accesses and bench steps count as nothing.
+CLK_NS = 12.5
+SCLK_NS = 40.690
+SYMBOL_AFTER_SAMPLE_NS = 4 * CLK_NS
 
 # loop gains per constellation: (CKP, CKI, TKP, TKI)
 LOOP_GAINS = {0: (1, 0, 6, 10), 1: (3, 2, 8, 12), 2: (5, 4, 10, 14)}
@@ -36,9 +46,8 @@ def ff_init_for(amplitude):
 # SOURCES
 
 class FullScale:
-    def __init__(self, seed, tx_offset=4):
+    def __init__(self, seed):
         self.rng = np.random.default_rng(seed)
-        self.tx_offset = tx_offset
         self.sent = 0
         self.tx = []
         self.n = 0
@@ -49,7 +58,7 @@ class FullScale:
         return self.tx[k]
 
     def needed(self, n):
-        return n // 2 - self.tx_offset + TX_LEAD
+        return n // 2
 
     def burst(self, count, train_len=32):
         rails = self.rng.choice([-2048, 2047], size=(count, 2)).tolist()
@@ -92,6 +101,8 @@ class Case:
         self.memory = []
         self.sources = {}
         self.idle_ticks = 0x40
+        self.last_sample = {}
+        self.gap_bursts = None
 
     def write(self, address, data):
         self.steps.append(("W", address, data))
@@ -152,17 +163,39 @@ class Case:
     def play(self, events, gap):
         for position, (channel, n, value) in enumerate(events):
             source = self.sources[channel]
+            if source.sent <= source.needed(n):
+                self.make_room_for_symbol(channel)
             while source.sent <= source.needed(n):
                 self.steps.append(("T", channel, source.tx_symbol(source.sent)))
                 source.sent += 1
             step_gap = gap(position) if callable(gap) else gap
+            self.last_sample[channel] = len(self.steps)
             self.steps.append(("S", channel, value[0], value[1], step_gap))
+
+    # A symbol right behind a sample of its channel lengthens that sample's gap.
+    def make_room_for_symbol(self, channel):
+        index = self.last_sample.get(channel)
+        if index is None:
+            return
+        kind, _, sample_i, sample_q, gap = self.steps[index]
+        short = SYMBOL_AFTER_SAMPLE_NS - symbol_distance(self.steps, index, len(self.steps))
+        if short > 0:
+            self.steps[index] = (kind, channel, sample_i, sample_q, gap + math.ceil(short / SCLK_NS))
 
     def lead(self, channel, count):
         source = self.sources[channel]
         for _ in range(count):
             self.steps.append(("T", channel, source.tx_symbol(source.sent)))
             source.sent += 1
+
+    # The channels receive nothing for this many symbol periods while their transmit copy goes on.
+    def copy_through_idle(self, channels, symbols, period):
+        for _ in range(symbols):
+            for channel in channels:
+                self.lead(channel, 1)
+            self.wait(period)
+        for channel in channels:
+            self.sources[channel].idle(symbols)
 
     @staticmethod
     def events(channel, stream):
@@ -219,6 +252,37 @@ class Case:
     def window_done(self):
         self.wait(WINDOW_CYCLES)
         self.read(REG_MEM_CMD, 3)
+
+
+# SYMBOL ORDER
+
+def least_ns(step):
+    if step[0] == "S":
+        return step[4] * SCLK_NS
+    if step[0] == "T":
+        return CLK_NS
+    if step[0] == "I":
+        return max(step[1] - 1, 0) * CLK_NS
+    return 0.0
+
+
+# Shortest time from the sclk edge of the sample at index first to the clk edge of a symbol
+# placed at index last.
+def symbol_distance(steps, first, last):
+    between = sum(least_ns(step) for step in steps[first + 1:last])
+    return (steps[first][4] - 0.5) * SCLK_NS + between + CLK_NS / 2
+
+
+def check_symbol_order(steps):
+    last_sample = {}
+    for index, step in enumerate(steps):
+        if step[0] == "S":
+            last_sample[step[1]] = index
+        elif step[0] == "T" and step[1] in last_sample:
+            distance = symbol_distance(steps, last_sample[step[1]], index)
+            if distance < SYMBOL_AFTER_SAMPLE_NS:
+                raise AssertionError(f"step {index}: symbol of channel {step[1]} only {distance:.1f} ns after "
+                                     f"the edge of the channel's last sample")
 
 
 # RUNS
@@ -666,28 +730,32 @@ def case_echo():
     case.configure(0, const=1, dhalf=2, mu_echo=4, ff_init=ff_init_for(160.0))
     case.source(1, 1101, const=0, amplitude=180.0, echo=1.0, tx_const=2, tx_offset=12, snr_db=30)
     case.configure(1, const=0, dhalf=3, mu_echo=6, tx_offset=12, ff_init=ff_init_for(180.0))
+    case.source(2, 1102, const=0, amplitude=180.0, echo=1.0, tx_const=1, tx_offset=5, snr_db=30)
+    case.configure(2, const=0, dhalf=2, mu_echo=3, tx_offset=5, ff_init=ff_init_for(180.0))
     case.control(retrain=False, idle_ticks=0x40)
     case.window_write(2, (5 << 6) | 7, 0x5AA5C33C)
     case.window_done()
-    traffic = case.bursts({0: 500, 1: 500})
-    events = case.interleave(case.events(0, traffic[0]), case.events(1, traffic[1]))
-    case.play(events[:300], 30)
+    traffic = case.bursts({0: 500, 1: 500, 2: 500})
+    events = case.interleave(*[case.events(c, traffic[c]) for c in range(3)])
+    case.play(events[:450], 30)
 
     # RING WINDOW
-    # Channel 5 has no traffic. The second write is held back while channel 0's symbols stream.
+    # Channel 5 has no traffic. The second write is held back while 12 symbols of channel 7 stream.
+    # Channel 7 receives nothing, so its copy may run ahead.
+    case.source(7, 1107, const=1)
     case.window_write(MEM_TXHIST, (5 << 6) | 9, 0x7193F1DD)
     case.window_done()
     case.window_write(MEM_TXHIST, (5 << 6) | 63, 0x11335577)
-    case.lead(0, 12)
+    case.lead(7, 12)
     case.window_done()
     case.window_read(MEM_TXHIST, (5 << 6) | 63)
 
     # BANK AND EMPTY WINDOWS
     # The read of bank 2 is made while two back-to-back passes read the bank in 64 of every 72 cycles,
     # so it waits for a free cycle. Memory 7 holds nothing: a write there is lost and a read returns 0.
-    case.play(events[300:310], 30)
+    case.play(events[450:465], 30)
     case.write(REG_MEM_ADDR, (2 << 12) | (5 << 6) | 7)
-    case.play(events[310:312], 1)
+    case.play(events[465:467], 1)
     case.wait(40)
     case.write(REG_MEM_CMD, 1)
     case.window_done()
@@ -695,10 +763,20 @@ def case_echo():
     case.window_write(7, 0x1A5, 0xFFFFFFFF)
     case.window_done()
     case.window_read(7, 0x1A5)
-    case.play(events[312:], 30)
+    case.play(events[467:], 30)
+
+    # GAP WITH THE COPY RUNNING
+    # The three channels end their burst and stay idle for 96 symbol periods of the first burst,
+    # over three times IDLE_TIMEOUT, while their transmit copies go on. The echo positions of the
+    # next burst are 192 past the sample counts, so only the stamps keep the taps aligned.
+    case.copy_through_idle((0, 1, 2), 96, 2 * 3 * 30 * SCLK_NS / CLK_NS)
+    case.flush()
+    after = case.bursts({0: 200, 1: 200, 2: 200})
+    case.gap_bursts = traffic, after
+    case.play(case.interleave(*[case.events(c, after[c]) for c in range(3)]), 30)
     case.settle()
-    case.status_reads((0, 1))
-    case.coefficients(0, 1)
+    case.status_reads((0, 1, 2))
+    case.coefficients(0, 1, 2)
     case.memory.append(("txhist", 5, 9, 63))
     return case
 
@@ -943,6 +1021,7 @@ CASES = {
 # OUTPUT
 
 def generate(case, trace_dir=None):
+    check_symbol_order(case.steps)
     trace = [] if trace_dir else None
     model = Rxeq(trace=trace)
     model.run(case.steps)

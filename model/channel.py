@@ -9,7 +9,6 @@ RAIL_VALUES = {0: np.array([-1, 1]), 1: np.array([-3, -1, 1, 3]), 2: np.arange(-
 
 PULSE_SPAN = 6           # symbols each side
 ECHO_LENGTH = 40         # T/2 taps
-TX_LEAD = 3              # symbols sent ahead of the sample that needs them
 
 
 def raised_cosine(t, rolloff):
@@ -69,10 +68,14 @@ class Link:
         symbol = self.tx_symbol(k)
         return complex(symbol[0], symbol[1])
 
+    # The transmit copy runs on the local symbol timing: symbol k is written before sample 2k.
     def needed(self, n):
         if not self.transmit:
             return -1
-        return n // 2 - self.tx_offset + TX_LEAD
+        return n // 2
+
+    def idle(self, symbols):
+        self.n += 2 * symbols
 
     def echo_path(self, level, delay):
         if level == 0.0:

@@ -39,6 +39,7 @@ STEP_CYCLES = {"W": 12, "R": 12, "T": 1}
 RESET_CYCLES = {"core_reset": 40, "axi_reset": 60, "smp_reset": 90, "scan_shift": 420, "test_reset": 120}
 BENCH_STEP_CYCLES = {"clk_stop": 0, "clk_start": 10, "dec_hold": 100, "dec_release": 10, "axi_overlap": 400}
 WINDOW_CYCLES = 200        # a window access is done by then, also while passes run
+STAMP_CYCLES = 40          # the core side stamps sixteen held samples by then after clk restarts
 
 
 # REGISTER MAP
@@ -365,6 +366,7 @@ class Channel:
     def power_on(self):
         self.leaves_fifo = 0
         self.tx_count = 0
+        self.tx_half = 0
         self.context_valid = False
         self.burst_active = False
         self.last_pass = None
@@ -407,6 +409,7 @@ class Channel:
         self.history = [(0, 0)] * HISTORY_ENTRIES
         self.decided = [0] * DECISIONS
         self.inputs = [(0, 0)] * 3
+        self.echo_lag = None
         self.ff_lag = None
         self.fb_lag = None
         self.position = 65536
@@ -422,6 +425,14 @@ class Channel:
         self.next_centre = 1
         self.entries = 0
         self.centres = 0
+
+    # The echo position of a sample: the transmit count and half flag of its channel when the
+    # sample reaches the core side. Symbol k written between the samples of period k - 1 and
+    # the first of period k gives that sample 2k and the second 2k + 1.
+    def take_stamp(self):
+        stamp = (2 * self.tx_count + self.tx_half - 2) & 511
+        self.tx_half = 1
+        return stamp
 
     def ring_symbol(self, slot):
         if self.tx_count >= RING_SLOTS or slot < self.tx_count:
@@ -578,6 +589,7 @@ class Rxeq:
         self.dec_drops = 0
         self.dec_drop = False
         self.clock_stopped = False
+        self.clock_started = None
         self.held_samples = 0
         self.held_drops = 0
         self.overflow_channel = None
@@ -626,9 +638,12 @@ class Rxeq:
             self.time += STEP_CYCLES["R"]
         elif kind == "T":
             channel, levels = step[1], step[2]
+            if self.clock_started is not None and self.time < self.clock_started + STAMP_CYCLES:
+                raise ModelError("transmit symbol while samples held during the clk stop may still be unstamped")
             state = self.channels[channel]
             state.ring[state.tx_count % RING_SLOTS] = port_symbol(levels)
             state.tx_count += 1
+            state.tx_half = 0
             self.stim.append(f"T {channel:x} {port_symbol(levels):02x}")
             self.time += STEP_CYCLES["T"]
         elif kind == "S":
@@ -701,6 +716,7 @@ class Rxeq:
         if not (self.registers.enable and config.enabled):
             if self.clock_stopped or self.overflow_channel is not None:
                 raise ModelError(f"sample for disabled channel {channel} while the FIFO may fill")
+            state.take_stamp()
             state.leaves_fifo = max(self.time + FIFO_LATENCY, self.engine_free)
             return None
         if self.prefix[channel] is not None and self.channels[channel].predictable:
@@ -731,6 +747,7 @@ class Rxeq:
             raise ModelError(f"sample FIFO may overflow at t={arrival:.0f}")
         if self.decisions_held is not None and not state.predictable:
             raise ModelError(f"channel {channel} is unknown while decisions are held")
+        stamp = state.take_stamp()
 
         # PASS TIME
         start = max(arrival + FIFO_LATENCY, self.engine_free)
@@ -772,7 +789,7 @@ class Rxeq:
         self.live_passes += 1
         self.pass_max_cleared = False
         if state.predictable:
-            return self.live_pass(channel, value, burst_start)
+            return self.live_pass(channel, value, burst_start, stamp)
         state.context_valid = True
         state.count = (state.count + 1) & self.count_mask
         return None
@@ -881,6 +898,7 @@ class Rxeq:
             if not self.clock_stopped:
                 raise ModelError("clk_start without clk_stop")
             self.clock_stopped = False
+            self.clock_started = self.time
         elif name == "dec_hold":
             if not self.quiet() or self.decisions_held is not None:
                 raise ModelError("dec_ready may be held only with the engine idle")
@@ -898,7 +916,7 @@ class Rxeq:
 
     # LIVE PASS
 
-    def live_pass(self, channel, sample, burst_start):
+    def live_pass(self, channel, sample, burst_start, stamp):
         state = self.channels[channel]
         config = self.registers.config(channel)
         if not state.context_valid:
@@ -908,12 +926,12 @@ class Rxeq:
         elif burst_start:
             state.start_burst()
         n = state.count
-        record = {"kind": "live", "channel": channel, "n": n, "p": n, "burst_start": int(burst_start)}
+        record = {"kind": "live", "channel": channel, "n": n, "p": n, "stamp": stamp, "burst_start": int(burst_start)}
 
         # ECHO REPLICA
-        newest = n >> 1
+        newest = stamp >> 1
         ring = [state.ring_symbol((newest - back - config.tx_offset) & 255) for back in range(ECHO_TAPS // 2 + 2)]
-        symbols = [ring[newest - ((n - offset) >> 1)] for offset in range(ECHO_TAPS + 1)]
+        symbols = [ring[newest - ((stamp - offset) >> 1)] for offset in range(ECHO_TAPS + 1)]
         echo_r = echo_i = 0
         echo_energy = 0
         for (tap_r, tap_i), (tr, ti) in zip(state.echo, symbols):
@@ -1381,6 +1399,8 @@ class Rxeq:
 
     def trace_pass(self, state, record):
         fields = [f"{record['kind']:5s}", f"ch={record['channel']}", f"n={record['n']}", f"p={record['p']}"]
+        if "stamp" in record:
+            fields.append(f"stamp={record['stamp']}")
         if "E" in record:
             fields.append("E=({},{})".format(*record["E"]))
             fields.append("r=({},{})".format(*record["r"]))

@@ -5,9 +5,10 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rxeq_model import (COUNT_BITS, FB_TAPS, HIGH_DITHER, LANES, SLOTS, TAP_DITHER, FEEDBACK_DITHER, Channel,
-                        derotate, dither_next, dither_sequence, interpolate, pass_dither, power_step, slice_rail,
-                        step_exponents, training_levels)
+from cases import case_echo, check_symbol_order
+from rxeq_model import (COUNT_BITS, ECHO_SHIFT, FB_TAPS, HIGH_DITHER, LANES, SLOTS, TAP_DITHER, FEEDBACK_DITHER,
+                        Channel, Rxeq, derotate, dither_next, dither_sequence, interpolate, pass_dither, power_step,
+                        slice_rail, step_exponents, training_levels)
 from tables import SIN, TRAIN
 
 
@@ -22,6 +23,11 @@ def worst_dither_bias(table, length):
             mean = sum(state & mask for state in states) / len(states)
             worst = max(worst, abs(mean - mask / 2) / (1 << bits))
     return worst
+
+
+def echo_reduction(echo, records):
+    replica = np.array([complex(record["E"][0] >> ECHO_SHIFT, record["E"][1] >> ECHO_SHIFT) for record in records])
+    return 10 * np.log10(np.mean(np.abs(echo) ** 2) / np.mean(np.abs(echo - replica) ** 2))
 
 
 # CHECKS
@@ -103,6 +109,40 @@ def test_training_symbols():
     for raw in TRAIN:
         assert all(level in (-1, 1) for level in training_levels(0, raw))
         assert all(level in (-3, -1, 1, 3) for level in training_levels(1, raw))
+
+
+# The channels of the echo run stay idle for 96 symbol periods while their transmit copies go on.
+# With the echo position taken from the sample count the ring is read 96 symbols off after the gap,
+# and the trained taps add an unrelated replica.
+def test_echo_after_gap():
+    case = case_echo()
+    model = Rxeq()
+    records = {channel: [] for channel in range(3)}
+    for step in case.steps:
+        model.apply(step)
+        if step[0] == "S" and step[1] in records:
+            records[step[1]].append(model.last_record)
+    before, after = case.gap_bursts
+    for channel, passes in records.items():
+        first, second = passes[:len(before[channel])], passes[len(before[channel]):]
+        assert len(second) == len(after[channel])
+        settled = echo_reduction(before[channel].echo[-250:], first[-250:])
+        resumed = echo_reduction(after[channel].echo, second)
+        assert resumed > settled - 0.5, f"channel {channel}: echo reduction {settled:.1f} dB before the gap, " \
+                                        f"{resumed:.1f} dB after it"
+    decided = [record["decision"] for record in records[2][len(before[2]):] if "decision" in record]
+    wrong = sum(tuple(decision) != tuple(after[2].symbols[k]) for k, decision in enumerate(decided) if k >= 32)
+    assert wrong == 0, f"channel 2: {wrong} wrong decisions after the preamble"
+
+
+def test_symbol_order():
+    check_symbol_order([("S", 0, 5, -5, 2), ("T", 0, (1, -1)), ("S", 1, 0, 0, 2), ("T", 1, (3, 3))])
+    check_symbol_order([("S", 0, 5, -5, 1), ("S", 1, 0, 0, 1), ("T", 0, (1, -1))])
+    try:
+        check_symbol_order([("S", 0, 5, -5, 1), ("T", 1, (1, 1)), ("T", 0, (1, -1))])
+    except AssertionError:
+        return
+    raise AssertionError("a symbol 39 ns after the sample edge of its channel was accepted")
 
 
 def test_context_round_trip():

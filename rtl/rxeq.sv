@@ -152,7 +152,12 @@ module rxeq #(
   // SAMPLE FIFO
   logic        pop_valid;
   logic [26:0] pop_data;
+  logic [8:0]  pop_stamp;
   logic        pop;
+  logic        stamp_valid;
+  logic [2:0]  stamp_channel;
+  logic [63:0] symbol_counts;
+  logic [7:0]  half_flags;
 
   rxeq_smp_if u_smp (
     .sclk           (sclk),
@@ -166,8 +171,13 @@ module rxeq #(
     .test_mode      (test_mode),
     .pop_valid      (pop_valid),
     .pop_data       (pop_data),
+    .pop_stamp      (pop_stamp),
     .pop            (pop),
-    .overflow_event (smp_overflow_event)
+    .overflow_event (smp_overflow_event),
+    .stamp_valid    (stamp_valid),
+    .stamp_channel  (stamp_channel),
+    .symbol_counts  (symbol_counts),
+    .half_flags     (half_flags)
   );
 
   // TRANSMIT RING
@@ -193,6 +203,10 @@ module rxeq #(
     .tx_sym            (tx_sym),
     .tx_tag            (tx_tag),
     .tx_valid          (tx_valid),
+    .stamp_valid       (stamp_valid),
+    .stamp_channel     (stamp_channel),
+    .symbol_counts     (symbol_counts),
+    .half_flags        (half_flags),
     .start             (tx_start),
     .start_channel     (tx_channel),
     .start_position    (tx_position),
@@ -280,6 +294,7 @@ module rxeq #(
     .ch_ffinit               (ch_ffinit),
     .pop_valid               (pop_valid),
     .pop_data                (pop_data),
+    .pop_stamp               (pop_stamp),
     .pop                     (pop),
     .tx_start                (tx_start),
     .tx_channel              (tx_channel),

@@ -18,6 +18,7 @@ module rxeq_seq #(
   // SAMPLE FIFO
   input  logic                 pop_valid,
   input  logic [26:0]          pop_data,
+  input  logic [8:0]           pop_stamp,
   output logic                 pop,
 
   // TRANSMIT READER
@@ -186,6 +187,7 @@ module rxeq_seq #(
   logic        pass_burst_start_q;
   logic        pass_first_q;
   logic [16:0] pass_position_q;             // n of a live pass, entry index of a rerun
+  logic [8:0]  pass_stamp_q;                // echo position of a live pass
   logic [16:0] pass_context_n_q;
   logic [25:0] pass_rerun_entry_q;
   logic [5:0]  pass_rerun_target_q;
@@ -240,6 +242,7 @@ module rxeq_seq #(
       pass_live_q        <= 1'b1;
       pass_channel_q     <= sample_channel;
       pass_sample_q      <= pop_data[23:0];
+      pass_stamp_q       <= pop_stamp;
       pass_burst_start_q <= !burst_active[sample_channel] || first_of_channel;
       pass_first_q       <= first_of_channel;
     end else if (choose_rerun) begin
@@ -500,7 +503,8 @@ module rxeq_seq #(
   // LANE BUSES
   // The feedforward regressors come from work after the swap. A burst
   // start, or the first rerun of an iteration, sees a cleared history and
-  // no feedforward lag.
+  // no feedforward lag. A burst start also gets no echo lag, since the
+  // transmit copy has moved on while the channel was idle.
   logic        echo_lag_seen_q;
   logic [14:0] echo_lag_seen_value_q;
   logic        ff_slot;
@@ -586,12 +590,12 @@ module rxeq_seq #(
   assign lane_ff_init = pass_ffinit_q;
   assign lane_echo_lag_load = pass_cycle_q == CYCLE_ECHO_LAG;
   assign lane_ff_lag_load = late_cycle_q == CYCLE_FF_LAG;
-  assign lane_lag = lane_echo_lag_load ? echo_lag_for_pass
+  assign lane_lag = lane_echo_lag_load ? (pass_burst_start_q ? 15'd0 : echo_lag_for_pass)
                     : (history_cleared ? 15'd0 : work_q[WORD_LAGS][14:0]);
 
   assign tx_start = pass_live_q && pass_cycle_q == CYCLE_TX_START;
   assign tx_channel = pass_channel_q;
-  assign tx_position = pass_position_q[8:0];
+  assign tx_position = pass_stamp_q;
   assign tx_offset = pass_txoff_q;
 
 

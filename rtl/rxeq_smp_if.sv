@@ -14,8 +14,15 @@ module rxeq_smp_if (
   input  logic        test_mode,
   output logic        pop_valid,
   output logic [26:0] pop_data,           // {tag[2:0], q[11:0], i[11:0]}
+  output logic [8:0]  pop_stamp,          // echo position of the same entry
   input  logic        pop,
-  output logic        overflow_event      // one clk cycle per dropped sample
+  output logic        overflow_event,     // one clk cycle per dropped sample
+
+  // stamps
+  output logic        stamp_valid,
+  output logic [2:0]  stamp_channel,
+  input  logic [63:0] symbol_counts,      // {count[7:0]} of channels 7 to 0
+  input  logic [7:0]  half_flags
 );
 
   // RESETS
@@ -88,9 +95,57 @@ module rxeq_smp_if (
     end
   end
 
+  // STAMPS
+  // Each entry that the synchronized write pointer has passed is stamped
+  // with {count - 1, half} of its channel, and only then offered to the
+  // engine. A stamp takes two cycles, the tag and then the position. The
+  // pointer moves by one entry per sclk cycle at most, more than three clk
+  // cycles apart, so one stamp in two cycles keeps up. After a clk stop it
+  // can jump by several entries, which are then stamped one by one.
+  logic [4:0]  stamped_binary_q;           // entries stamped
+  logic [4:0]  stamped_gray;
+  logic        stamp_due;
+  logic        stamp_valid_q;
+  logic [2:0]  stamp_channel_q;
+  logic [7:0]  stamp_count;
+  logic [15:0][8:0] stamp_q;
+
+  assign stamped_gray = stamped_binary_q ^ (stamped_binary_q >> 1);
+  assign stamp_due = !stamp_valid_q && stamped_gray != write_gray_synced;
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      stamp_valid_q    <= 1'b0;
+      stamped_binary_q <= '0;
+    end else begin
+      stamp_valid_q <= stamp_due;
+      if (stamp_valid_q) begin
+        stamped_binary_q <= stamped_binary_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stamp_due) begin
+      stamp_channel_q <= entry_q[stamped_binary_q[3:0]][26:24];
+    end
+  end
+
+  assign stamp_count = symbol_counts[8 * stamp_channel_q +: 8];
+
+  always_ff @(posedge clk) begin
+    if (stamp_valid_q) begin
+      stamp_q[stamped_binary_q[3:0]] <= {stamp_count - 8'd1, half_flags[stamp_channel_q]};
+    end
+  end
+
+  assign stamp_valid = stamp_valid_q;
+  assign stamp_channel = stamp_channel_q;
+
   // READ SIDE
   // The word is read straight from the storage. The synchronized write
-  // pointer only moves past an entry after it has settled.
+  // pointer only moves past an entry after it has settled, and the reader
+  // sees it once it is stamped.
   logic [4:0] read_binary_next;
   logic       empty;
 
@@ -102,7 +157,7 @@ module rxeq_smp_if (
   );
 
   assign read_binary_next = read_binary_q + 5'd1;
-  assign empty = read_gray_q == write_gray_synced;
+  assign empty = read_binary_q == stamped_binary_q;
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -116,6 +171,7 @@ module rxeq_smp_if (
 
   assign pop_valid = ~empty;
   assign pop_data  = entry_q[read_binary_q[3:0]];
+  assign pop_stamp = stamp_q[read_binary_q[3:0]];
 
   // OVERFLOW
   // A drop flips a toggle on the sample side. The core clock is more than

@@ -11,10 +11,16 @@ module rxeq_tx_if #(
   input  logic [2:0]         tx_tag,
   input  logic               tx_valid,
 
+  // SAMPLE STAMPS
+  input  logic               stamp_valid,
+  input  logic [2:0]         stamp_channel,
+  output logic [63:0]        symbol_counts,
+  output logic [7:0]         half_flags,
+
   // WINDOW READER
   input  logic               start,
   input  logic [2:0]         start_channel,
-  input  logic [8:0]         start_position,
+  input  logic [8:0]         start_position,     // stamp of the pass's sample
   input  logic [7:0]         start_offset,
   output logic [LANES*8-1:0] symbol,
   output logic [LANES*8-1:0] lagged_symbol,
@@ -54,7 +60,8 @@ module rxeq_tx_if #(
 
   // SYMBOL COUNTS
   // Symbol k of a channel goes to ring slot k mod 256. A slot counts as
-  // written once the count has passed it.
+  // written once the count has passed it. The count also stamps the
+  // channel's samples.
   logic [7:0] write_pointer_q [8];
   logic [7:0] wrapped_q;
   logic [7:0] port_pointer;
@@ -74,6 +81,34 @@ module rxeq_tx_if #(
       end
     end
   end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      symbol_counts[8 * c +: 8] = write_pointer_q[c];
+    end
+  end
+
+  // HALF FLAGS
+  // A stamped sample sets its channel's flag and a symbol clears it. A
+  // stamp reads the count and flag as they stood before the edge, so a
+  // symbol of the same cycle comes after it and its clear wins.
+  logic [7:0] half_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_q <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (port_valid_q && port_channel_q == 3'(c)) begin
+          half_q[c] <= 1'b0;
+        end else if (stamp_valid && stamp_channel == 3'(c)) begin
+          half_q[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign half_flags = half_q;
 
   // WRITE QUEUE
   // A ring write waits while the reader fetches the same word, so that a
@@ -256,9 +291,9 @@ module rxeq_tx_if #(
   end
 
   // LANE SYMBOLS
-  // Tap 4s + k sits at position n - 4s - k and its lagged regressor one
-  // position earlier, so lane k takes selected symbol (k + 1 - n[0]) / 2 and
-  // (k + 2 - n[0]) / 2.
+  // Tap 4s + k sits at position p - 4s - k, p the stamp, and its lagged
+  // regressor one position earlier, so lane k takes selected symbol
+  // (k + 1 - p[0]) / 2 and (k + 2 - p[0]) / 2.
   logic [LANES*8-1:0] symbol_q;
   logic [LANES*8-1:0] lag_pipe_q [LAG_DELAY];
 
