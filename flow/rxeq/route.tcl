@@ -19,15 +19,16 @@ check_placement
 # The run-time SRAM LEFs of the kit step do, and a kit LEF read by mistake
 # would leave the nets into the SRAMs unprotected.
 set unprotected {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {![$master isBlock]} {
-      continue
-    }
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && ![$mterm hasDefaultAntennaModel]} {
-        lappend unprotected "[$master getName]/[$mterm getName]"
-      }
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} {
+    dict set macro_masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+}
+dict for {name master} $macro_masters {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && ![$mterm hasDefaultAntennaModel]} {
+      lappend unprotected "$name/[$mterm getName]"
     }
   }
 }
