@@ -65,10 +65,13 @@ eight channels at 28 kbaud (448,000 samples per second against one pass per
 72 cycles, 1.11 M per second).
 
 While ``srst_n`` or ``rst_n`` is asserted, and until both are released and
-the sample side's synchronizer has let go, samples are ignored and not
-counted. The sample side leaves reset on the second ``sclk`` edge after the
-later of the two releases, and a sample on any later edge (from the third
-edge on) is taken.
+the sample side has let go, samples are ignored and not counted. After
+pulses of at least ten ``sclk`` periods with both clocks running, the sample
+side leaves reset on the second ``sclk`` edge after the later of the two
+releases, and a sample on any later edge (from the third edge on) is taken.
+After a shorter pulse the sample side can stay in reset for up to twelve
+``sclk`` periods after the release, and after ``srst_n`` it stays in reset
+while ``clk`` is stopped.
 
 A sample of a channel whose ``CH_CTRL.EN`` is 0 at the time it leaves the
 FIFO is dropped without a pass and does not count in ``n``.
@@ -250,9 +253,12 @@ resets and modes*. At the ports:
 
 - ``rst_n``: ``dec_valid`` falls at once; samples and transmit symbols are
   ignored; the AXI port keeps working and core-side registers read their
-  reset values.
+  reset values. ``CORE_RESET`` rises, and window requests start to be
+  dropped, two to three ``clk`` cycles after ``rst_n`` falls.
 - ``aresetn``: the AXI port takes nothing; read-write registers return to
   their reset values, while status flags and counters (core side) are kept;
-  the decision port keeps its queued decisions.
+  the decision port keeps its queued decisions. After a pulse shorter than
+  one ``aclk`` period the AXI side can leave reset one edge later than the
+  AXI4-Lite port section gives.
 - ``srst_n``: the sample port takes nothing; queued samples are lost without
   being counted.

@@ -583,7 +583,11 @@ sclk     sclk    40.690 ns   asynchronous (24.576 MHz)
 
 Scan shift drives every clock port at 20 MHz. Each domain has its own reset
 (``rst_n``, ``aresetn``, ``srst_n``), asserted asynchronously and released
-through a two-flop synchronizer, which ``test_mode`` bypasses.
+through a two-flop synchronizer, which ``test_mode`` bypasses. In the
+sample FIFO and in the registers that the engine reads, no reset acts
+asynchronously on a flip-flop that another domain reads. The other domain
+takes the reset as a request through a plain two-flop synchronizer, which
+``test_mode`` leaves in place, and acts on edges of its own clock.
 
 =========  ================================================================
 reset      what it does alone
@@ -594,17 +598,40 @@ rst_n      clears the engine, the context-valid flags, the retraining queue,
            and the memory window drops a request made during it
 aresetn    returns the AXI interface and every read-write register to its
            reset value; the engine goes on with the reset values (all
-           channels disabled, so samples are dropped without a pass); status
-           flags and counters belong to the core side and are kept
+           channels disabled, so samples are dropped without a pass) and
+           sees them change on a clk edge; status flags and counters belong
+           to the core side and are kept; an open window request is
+           withdrawn
 srst_n     clears both sides of the sample FIFO; the engine finishes the pass
            it has and then sees an empty FIFO
 =========  ================================================================
 
-The sample FIFO's two sides are reset together. Either ``rst_n`` or
-``srst_n`` clears both pointers asynchronously, and each side is released on
-its own clock only when both resets are released. The sample port takes
-nothing until then. The AXI port takes no transfer while ``aresetn`` is
-asserted (``awready``, ``wready`` and ``arready`` low).
+The sample FIFO's pointers have no reset. ``srst_n`` holds the sample side
+at once and ``rst_n`` the core side, and each raises a restart flag that the
+other side sees through a synchronizer. A side clears its pointer only while
+the other side is known to be held, and then signals back. The release rule
+is that neither side runs again until both have cleared their pointers while
+the other was held, after the later of the resets. A reset pulse too short
+for the other side to see, or one while the other side's clock is stopped,
+still clears both sides before either runs again. A stopped clock holds the
+other side until it runs again.
+
+The sample side also follows the ``rst_n`` level through a synchronizer.
+After pulses of at least ten sclk periods with both clocks running, it
+leaves reset on the second sclk edge after the later release. After a
+shorter pulse it waits for the handshake, at most twelve sclk periods once
+both clocks run. The sample port takes nothing until then.
+
+The registers that clk logic reads are cleared on aclk edges while the AXI
+reset, synchronized to clk, is seen. That ends two clk cycles after the AXI
+side's own release, and a write in that last aclk cycle wins over the clear.
+The AXI port takes no transfer while ``aresetn`` is asserted (``awready``,
+``wready`` and ``arready`` low), nor before the first clear. The AXI side
+sees ``rst_n`` through a synchronizer on its assertion, so ``CORE_RESET``
+rises two to three clk cycles after ``rst_n`` falls and falls when the core
+side leaves reset. A pulse of two clk cycles or less may not show there at
+all, and then an open window request runs again after it instead of being
+dropped.
 
 Modes are *func* (``scan_en = 0``, ``test_mode = 0``) and *scan* (both 1).
 Full scan has 16 chains, each on one clock, none ending on a synchronizer's

@@ -1,4 +1,5 @@
 rtl/rxeq_sync.sv
+rtl/rxeq_plain_sync.sv
 rtl/rxeq_reset_sync.sv
 rtl/rxeq_clock_gate.sv
 rtl/rxeq_sram_512x32.sv

@@ -90,6 +90,45 @@ module rxeq_regs #(
   localparam logic [31:0] ID_VALUE     = 32'h5258_4551;
   localparam logic [31:0] CONFIG_VALUE = {20'd0, 4'd7, 4'd0, 4'(LANES)};
 
+  // RESETS
+  // The registers that clk logic reads have no asynchronous reset. They are
+  // cleared on aclk edges while the AXI reset, synchronized to clk, is seen.
+  // That lasts two clk cycles past the release of aresetn_sync, so a write in
+  // the last cycle wins over the clear.
+  logic axi_running_synced;
+  logic core_running_synced;
+  logic config_clear;
+  logic config_cleared_q;
+  logic config_ready;
+  logic core_reset;
+
+  rxeq_plain_sync u_config_reset_sync (
+    .clk (clk),
+    .d   (aresetn_sync),
+    .q   (axi_running_synced)
+  );
+
+  assign config_clear = ~axi_running_synced;
+
+  // A pulse shorter than an aclk cycle can end before the first clear, so
+  // the ready outputs also wait for one.
+  always_ff @(posedge aclk) begin
+    config_cleared_q <= config_clear;
+  end
+
+  assign config_ready = axi_running_synced | config_cleared_q;
+
+  // The AXI side sees the core reset two to three clk cycles late on its
+  // assertion, through a synchronizer. The release comes from rst_n_sync
+  // itself, which changes on a clk edge, so STATUS shows it at once.
+  rxeq_plain_sync u_core_reset_sync (
+    .clk (clk),
+    .d   (rst_n_sync),
+    .q   (core_running_synced)
+  );
+
+  assign core_reset = ~(rst_n_sync | core_running_synced);
+
   // WRITE CHANNEL
   // The ready outputs rise straight out of reset, so a transfer offered on
   // the third edge after the release is taken.
@@ -114,8 +153,8 @@ module rxeq_regs #(
   logic [31:0] write_data;
   logic [3:0]  write_strobes;
 
-  assign s_axi_awready = aresetn_sync & ~address_blocked_q;
-  assign s_axi_wready  = aresetn_sync & ~data_blocked_q;
+  assign s_axi_awready = aresetn_sync & config_ready & ~address_blocked_q;
+  assign s_axi_wready  = aresetn_sync & config_ready & ~data_blocked_q;
 
   assign address_handshake = s_axi_awvalid & s_axi_awready;
   assign data_handshake    = s_axi_wvalid & s_axi_wready;
@@ -175,7 +214,7 @@ module rxeq_regs #(
   logic [9:0]  read_address;
   logic [31:0] read_value;
 
-  assign s_axi_arready  = aresetn_sync & ~read_blocked_q;
+  assign s_axi_arready  = aresetn_sync & config_ready & ~read_blocked_q;
   assign read_handshake = s_axi_arvalid & s_axi_arready;
   assign have_read      = read_held_q | read_handshake;
   assign read_fire      = have_read & ~write_fire;
@@ -223,24 +262,38 @@ module rxeq_regs #(
   logic [31:0] write_bits;
   logic [9:0]  ctrl_q;
   logic [7:0]  idle_timeout_q;
+  logic [9:0]  ctrl_now;
+  logic [7:0]  idle_timeout_now;
   logic [11:0] mem_addr_q;                 // {memory, word}
   logic [31:0] mem_wdata_q;
 
   assign write_bits = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
 
+  assign ctrl_now         = config_clear ? 10'h100 : ctrl_q;
+  assign idle_timeout_now = config_clear ? 8'h40 : idle_timeout_q;
+
+  always_ff @(posedge aclk) begin
+    ctrl_q         <= ctrl_now;
+    idle_timeout_q <= idle_timeout_now;
+    if (write_global) begin
+      case (write_address)
+        ADDR_CTRL:         ctrl_q         <= (ctrl_now & ~write_bits[9:0]) | (write_data[9:0] & write_bits[9:0]);
+        ADDR_IDLE_TIMEOUT: idle_timeout_q <= (idle_timeout_now & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
+        default:           ;
+      endcase
+    end
+  end
+
+  // The window address and data are read on aclk only.
   always_ff @(posedge aclk or negedge aresetn_sync) begin
     if (!aresetn_sync) begin
-      ctrl_q         <= 10'h100;
-      idle_timeout_q <= 8'h40;
-      mem_addr_q     <= '0;
-      mem_wdata_q    <= '0;
+      mem_addr_q  <= '0;
+      mem_wdata_q <= '0;
     end else if (write_global) begin
       case (write_address)
-        ADDR_CTRL:         ctrl_q         <= (ctrl_q & ~write_bits[9:0]) | (write_data[9:0] & write_bits[9:0]);
-        ADDR_IDLE_TIMEOUT: idle_timeout_q <= (idle_timeout_q & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
-        ADDR_MEM_ADDR:     mem_addr_q     <= (mem_addr_q & ~{write_bits[14:12], write_bits[8:0]}) | ({write_data[14:12], write_data[8:0]} & {write_bits[14:12], write_bits[8:0]});
-        ADDR_MEM_WDATA:    mem_wdata_q    <= (mem_wdata_q & ~write_bits) | (write_data & write_bits);
-        default:           ;
+        ADDR_MEM_ADDR:  mem_addr_q  <= (mem_addr_q & ~{write_bits[14:12], write_bits[8:0]}) | ({write_data[14:12], write_data[8:0]} & {write_bits[14:12], write_bits[8:0]});
+        ADDR_MEM_WDATA: mem_wdata_q <= (mem_wdata_q & ~write_bits) | (write_data & write_bits);
+        default:        ;
       endcase
     end
   end
@@ -254,23 +307,35 @@ module rxeq_regs #(
   logic [7:0][17:0] channel_loop_q;
   logic [7:0][7:0]  channel_txoff_q;
   logic [7:0][15:0] channel_ffinit_q;
+  logic [7:0][14:0] channel_ctrl_now;
+  logic [7:0][11:0] channel_step_now;
+  logic [7:0][17:0] channel_loop_now;
+  logic [7:0][7:0]  channel_txoff_now;
+  logic [7:0][15:0] channel_ffinit_now;
 
-  always_ff @(posedge aclk or negedge aresetn_sync) begin
-    if (!aresetn_sync) begin
-      for (int channel = 0; channel < 8; channel++) begin
-        channel_ctrl_q[channel]   <= '0;
-        channel_step_q[channel]   <= 12'h448;
-        channel_loop_q[channel]   <= '0;
-        channel_txoff_q[channel]  <= '0;
-        channel_ffinit_q[channel] <= 16'h4000;
-      end
-    end else if (write_channel_block) begin
+  always_comb begin
+    for (int channel = 0; channel < 8; channel++) begin
+      channel_ctrl_now[channel]   = config_clear ? 15'd0 : channel_ctrl_q[channel];
+      channel_step_now[channel]   = config_clear ? 12'h448 : channel_step_q[channel];
+      channel_loop_now[channel]   = config_clear ? 18'd0 : channel_loop_q[channel];
+      channel_txoff_now[channel]  = config_clear ? 8'd0 : channel_txoff_q[channel];
+      channel_ffinit_now[channel] = config_clear ? 16'h4000 : channel_ffinit_q[channel];
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    channel_ctrl_q   <= channel_ctrl_now;
+    channel_step_q   <= channel_step_now;
+    channel_loop_q   <= channel_loop_now;
+    channel_txoff_q  <= channel_txoff_now;
+    channel_ffinit_q <= channel_ffinit_now;
+    if (write_channel_block) begin
       case (write_offset)
-        OFFSET_CTRL:   channel_ctrl_q[write_channel]   <= (channel_ctrl_q[write_channel] & ~write_bits[14:0]) | (write_data[14:0] & write_bits[14:0]);
-        OFFSET_STEP:   channel_step_q[write_channel]   <= (channel_step_q[write_channel] & ~write_bits[11:0]) | (write_data[11:0] & write_bits[11:0]);
-        OFFSET_LOOP:   channel_loop_q[write_channel]   <= (channel_loop_q[write_channel] & ~write_bits[17:0]) | (write_data[17:0] & write_bits[17:0]);
-        OFFSET_TXOFF:  channel_txoff_q[write_channel]  <= (channel_txoff_q[write_channel] & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
-        OFFSET_FFINIT: channel_ffinit_q[write_channel] <= (channel_ffinit_q[write_channel] & ~write_bits[15:0]) | (write_data[15:0] & write_bits[15:0]);
+        OFFSET_CTRL:   channel_ctrl_q[write_channel]   <= (channel_ctrl_now[write_channel] & ~write_bits[14:0]) | (write_data[14:0] & write_bits[14:0]);
+        OFFSET_STEP:   channel_step_q[write_channel]   <= (channel_step_now[write_channel] & ~write_bits[11:0]) | (write_data[11:0] & write_bits[11:0]);
+        OFFSET_LOOP:   channel_loop_q[write_channel]   <= (channel_loop_now[write_channel] & ~write_bits[17:0]) | (write_data[17:0] & write_bits[17:0]);
+        OFFSET_TXOFF:  channel_txoff_q[write_channel]  <= (channel_txoff_now[write_channel] & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
+        OFFSET_FFINIT: channel_ffinit_q[write_channel] <= (channel_ffinit_now[write_channel] & ~write_bits[15:0]) | (write_data[15:0] & write_bits[15:0]);
         default:       ;
       endcase
     end
@@ -288,7 +353,8 @@ module rxeq_regs #(
 
   // CLEAR REQUESTS
   // Each W1C or write-clear leaves a one-cycle aclk pulse, which the clk side
-  // turns into a one-cycle clear.
+  // turns into a one-cycle clear. No write is taken in reset, so the pulses
+  // need no reset of their own.
   localparam int CLEAR_SMP_FLAG  = 0;
   localparam int CLEAR_DEC_FLAG  = 1;
   localparam int CLEAR_SMP_DROPS = 2;
@@ -297,16 +363,12 @@ module rxeq_regs #(
 
   logic [4:0] clear_request_q;
 
-  always_ff @(posedge aclk or negedge aresetn_sync) begin
-    if (!aresetn_sync) begin
-      clear_request_q <= '0;
-    end else begin
-      clear_request_q[CLEAR_SMP_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[0];
-      clear_request_q[CLEAR_DEC_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[1];
-      clear_request_q[CLEAR_SMP_DROPS] <= write_global & (write_address == ADDR_SMP_DROPS);
-      clear_request_q[CLEAR_DEC_DROPS] <= write_global & (write_address == ADDR_DEC_DROPS);
-      clear_request_q[CLEAR_PASS_MAX]  <= write_global & (write_address == ADDR_PASS_MAX);
-    end
+  always_ff @(posedge aclk) begin
+    clear_request_q[CLEAR_SMP_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[0];
+    clear_request_q[CLEAR_DEC_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[1];
+    clear_request_q[CLEAR_SMP_DROPS] <= write_global & (write_address == ADDR_SMP_DROPS);
+    clear_request_q[CLEAR_DEC_DROPS] <= write_global & (write_address == ADDR_DEC_DROPS);
+    clear_request_q[CLEAR_PASS_MAX]  <= write_global & (write_address == ADDR_PASS_MAX);
   end
 
   // CORE-SIDE COUNTERS
@@ -368,8 +430,9 @@ module rxeq_regs #(
 
   // MEMORY WINDOW
   // mem_req stays high until mem_ack is seen, and the core drops mem_ack
-  // once mem_req is low. The request copies are cleared by the core reset,
-  // not by the AXI reset, so an AXI reset never moves an access in flight.
+  // once mem_req is low. An AXI reset drops mem_req with the configuration.
+  // The request copies have no reset and change only when a request is
+  // issued, so no reset moves an access in flight.
   logic        request_q;
   logic        dropped_q;
   logic [31:0] window_rdata_q;
@@ -377,7 +440,6 @@ module rxeq_regs #(
   logic [11:0] request_addr_q;
   logic [31:0] request_wdata_q;
 
-  logic        core_reset;
   logic        window_busy;
   logic        command_go;
   logic        go_accepted;
@@ -385,7 +447,6 @@ module rxeq_regs #(
   logic        go_issue;
   logic        request_done;
 
-  assign core_reset   = ~rst_n_sync;
   assign window_busy  = request_q | mem_ack;
   assign command_go   = write_global & (write_address == ADDR_MEM_CMD) & write_strobes[0] & write_data[0];
   assign go_accepted  = command_go & ~window_busy;
@@ -393,18 +454,19 @@ module rxeq_regs #(
   assign go_issue     = go_accepted & ~core_reset;
   assign request_done = request_q & mem_ack;
 
+  always_ff @(posedge aclk) begin
+    if (go_issue) begin
+      request_q <= 1'b1;
+    end else if (config_clear || request_done || (request_q && core_reset)) begin
+      request_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge aclk or negedge aresetn_sync) begin
     if (!aresetn_sync) begin
-      request_q      <= 1'b0;
       dropped_q      <= 1'b0;
       window_rdata_q <= '0;
     end else begin
-      if (go_issue) begin
-        request_q <= 1'b1;
-      end else if (request_done || (request_q && core_reset)) begin
-        request_q <= 1'b0;
-      end
-
       if (go_accepted) begin
         dropped_q <= go_dropped;
       end else if (request_q && !mem_ack && core_reset) begin
@@ -417,12 +479,8 @@ module rxeq_regs #(
     end
   end
 
-  always_ff @(posedge aclk or negedge rst_n_sync) begin
-    if (!rst_n_sync) begin
-      request_write_q <= 1'b0;
-      request_addr_q  <= '0;
-      request_wdata_q <= '0;
-    end else if (go_issue) begin
+  always_ff @(posedge aclk) begin
+    if (go_issue) begin
       request_write_q <= write_data[1];
       request_addr_q  <= mem_addr_q;
       request_wdata_q <= mem_wdata_q;

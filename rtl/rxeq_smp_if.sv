@@ -19,30 +19,132 @@ module rxeq_smp_if (
 );
 
   // RESETS
-  // Either pin clears both sides at once. Each side leaves reset on its own
-  // clock, after both pins are released.
-  logic fifo_rst_n;
+  // Each pin resets its own side only. The other side learns of it through a
+  // request and acknowledge in both directions. The pointers and the drop
+  // toggle have no reset: each side clears them only while the other side is
+  // known to be held, and runs again once both sides are clear.
   logic write_rst_n;
   logic read_rst_n;
 
-  assign fifo_rst_n = srst_n & rst_n;
-
   rxeq_reset_sync u_write_reset (
     .clk       (sclk),
-    .rst_n_in  (fifo_rst_n),
+    .rst_n_in  (srst_n),
     .test_mode (test_mode),
     .rst_n_out (write_rst_n)
   );
 
   rxeq_reset_sync u_read_reset (
     .clk       (clk),
-    .rst_n_in  (fifo_rst_n),
+    .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (read_rst_n)
   );
 
+  logic write_restart_q;                  // sample side reset and not yet cleared
+  logic write_cleared_q;
+  logic write_ack_q;                      // held and cleared for a core-side request
+  logic write_done_q;
+  logic write_seen_q;                     // a core-side request or clean flag is still seen
+  logic write_hold;
+  logic write_clear;
+  logic core_pin_synced;
+  logic read_restart_synced;
+  logic read_clean_synced;
+
+  logic read_restart_q;                   // core side reset and not yet cleared
+  logic [2:0] read_cleared_q;
+  logic read_clean_q;                     // held and cleared while the sample side was held
+  logic read_hold;
+  logic read_clear;
+  logic write_restart_synced;
+  logic write_ack_synced;
+  logic write_seen_synced;
+
+  // Sample side handshake
+  // The rst_n level only times the release. A pulse too short for it is
+  // still caught by the core side's restart flag.
+  rxeq_plain_sync u_core_pin_sync (
+    .clk (sclk),
+    .d   (rst_n),
+    .q   (core_pin_synced)
+  );
+
+  rxeq_plain_sync u_read_restart_sync (
+    .clk (sclk),
+    .d   (read_restart_q),
+    .q   (read_restart_synced)
+  );
+
+  rxeq_plain_sync u_read_clean_sync (
+    .clk (sclk),
+    .d   (read_clean_q),
+    .q   (read_clean_synced)
+  );
+
+  assign write_hold  = ~write_rst_n | ~core_pin_synced | (write_restart_q & ~write_done_q)
+                     | (read_restart_synced & ~read_clean_synced);
+  assign write_clear = write_hold & (read_restart_synced | read_clean_synced);
+
+  always_ff @(posedge sclk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_restart_q <= 1'b1;
+    end else if (write_done_q) begin
+      write_restart_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge sclk) begin
+    write_cleared_q <= write_clear & read_restart_synced;
+    write_ack_q     <= write_clear & read_restart_synced & write_cleared_q;
+    write_done_q    <= write_clear & write_restart_q & read_clean_synced;
+    write_seen_q    <= read_restart_synced | read_clean_synced;
+  end
+
+  // Core side handshake
+  // The restart flag waits for the sample side's own acknowledge, so that the
+  // sample side is cleared after every rst_n. The core side runs again only
+  // when the sample side no longer sees its request or clean flag, so neither
+  // can be taken later for a fresh one.
+  rxeq_plain_sync u_write_restart_sync (
+    .clk (clk),
+    .d   (write_restart_q),
+    .q   (write_restart_synced)
+  );
+
+  rxeq_plain_sync u_write_ack_sync (
+    .clk (clk),
+    .d   (write_ack_q),
+    .q   (write_ack_synced)
+  );
+
+  rxeq_plain_sync u_write_seen_sync (
+    .clk (clk),
+    .d   (write_seen_q),
+    .q   (write_seen_synced)
+  );
+
+  assign read_hold  = ~read_rst_n | read_restart_q | write_restart_synced | write_ack_synced
+                    | write_seen_synced;
+  assign read_clear = read_hold & (write_restart_synced | write_ack_synced);
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_restart_q <= 1'b1;
+    end else if (read_clean_q && write_ack_synced) begin
+      read_restart_q <= 1'b0;
+    end
+  end
+
+  // The clean flag trails the cleared pointer by three clk cycles, more than
+  // the 12.5 ns that bounds each crossing path, so the sample side never sees
+  // the flag before the new pointer.
+  always_ff @(posedge clk) begin
+    read_cleared_q <= {read_cleared_q[1:0], read_clear};
+    read_clean_q   <= read_clear & (&read_cleared_q);
+  end
+
   // POINTERS
-  logic [4:0] write_binary_q;
+  logic [4:0] write_binary;
   logic [4:0] write_gray_q;
   logic [4:0] read_binary_q;
   logic [4:0] read_gray_q;
@@ -53,38 +155,47 @@ module rxeq_smp_if (
   logic [15:0][26:0] entry_q;
 
   // WRITE SIDE
+  // The binary pointer is decoded from the Gray one, in which a push changes
+  // one bit. A push that meets the assertion of srst_n then leaves a valid
+  // pointer, and its entry was written whether or not the pointer moved.
   logic [4:0] write_binary_next;
   logic       full;
   logic       drop_toggle_q;
 
-  rxeq_sync #(.WIDTH(5)) u_read_pointer_sync (
-    .clk   (sclk),
-    .rst_n (write_rst_n),
-    .d     (read_gray_q),
-    .q     (read_gray_synced)
+  rxeq_plain_sync #(.WIDTH(5)) u_read_pointer_sync (
+    .clk (sclk),
+    .d   (read_gray_q),
+    .q   (read_gray_synced)
   );
 
-  assign write_binary_next = write_binary_q + 5'd1;
+  always_comb begin
+    write_binary[4] = write_gray_q[4];
+    for (int index = 3; index >= 0; index--) begin
+      write_binary[index] = write_binary[index + 1] ^ write_gray_q[index];
+    end
+  end
+
+  assign write_binary_next = write_binary + 5'd1;
   assign full = write_gray_q == {~read_gray_synced[4:3], read_gray_synced[2:0]};
 
-  always_ff @(posedge sclk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_binary_q <= '0;
-      write_gray_q   <= '0;
-      drop_toggle_q  <= 1'b0;
-    end else if (smp_valid) begin
+  always_ff @(posedge sclk) begin
+    if (write_clear) begin
+      write_gray_q  <= '0;
+      drop_toggle_q <= 1'b0;
+    end else if (smp_valid && !write_hold) begin
       if (full) begin
         drop_toggle_q <= ~drop_toggle_q;
       end else begin
-        write_binary_q <= write_binary_next;
-        write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);
+        write_gray_q <= write_binary_next ^ (write_binary_next >> 1);
       end
     end
   end
 
+  // The entry at the pointer is free, so its write needs no hold. Gating it
+  // with write_hold would let srst_n split a push from its entry.
   always_ff @(posedge sclk) begin
     if (smp_valid && !full) begin
-      entry_q[write_binary_q[3:0]] <= {smp_tag, smp_q, smp_i};
+      entry_q[write_binary[3:0]] <= {smp_tag, smp_q, smp_i};
     end
   end
 
@@ -104,17 +215,17 @@ module rxeq_smp_if (
   assign read_binary_next = read_binary_q + 5'd1;
   assign empty = read_gray_q == write_gray_synced;
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (read_clear) begin
       read_binary_q <= '0;
       read_gray_q   <= '0;
-    end else if (pop && !empty) begin
+    end else if (pop && pop_valid) begin
       read_binary_q <= read_binary_next;
       read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
     end
   end
 
-  assign pop_valid = ~empty;
+  assign pop_valid = ~empty & ~read_hold;
   assign pop_data  = entry_q[read_binary_q[3:0]];
 
   // OVERFLOW
@@ -138,6 +249,7 @@ module rxeq_smp_if (
     end
   end
 
-  assign overflow_event = drop_toggle_synced ^ drop_toggle_seen_q;
+  // The toggle is cleared only while this side is held, so a clear is never counted.
+  assign overflow_event = (drop_toggle_synced ^ drop_toggle_seen_q) & ~read_hold;
 
 endmodule
