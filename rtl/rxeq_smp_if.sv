@@ -222,10 +222,12 @@ module rxeq_smp_if (
   logic [15:0][8:0] stamp_q;
 
   assign stamped_gray = stamped_binary_q ^ (stamped_binary_q >> 1);
-  assign stamp_due = !stamp_valid_q && stamped_gray != write_gray_synced;
+  assign stamp_due = !read_hold && !stamp_valid_q && stamped_gray != write_gray_synced;
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  // The stamp pointer is cleared with the read pointer, while the other side
+  // is held, and stamps nothing until the hold ends.
+  always_ff @(posedge clk) begin
+    if (read_clear) begin
       stamp_valid_q    <= 1'b0;
       stamped_binary_q <= '0;
     end else begin
