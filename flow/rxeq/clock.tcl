@@ -145,6 +145,22 @@ foreach net $trunks {
 }
 puts "report: [llength $trunks] clock trunk nets on rule clock_trunk (width $trunk_width, spacing $trunk_spacing)"
 
+# The router narrows a trunk where it cannot keep the wide spacing to the
+# pins beside the one it enters (run 4: 283 um on 25 nets, up to 12 um from
+# the cell). Free sites on both sides of every cell on a trunk give the wide
+# wire room to come down.
+set trunk_cells {}
+foreach net $trunks {
+  foreach iterm [$net getITerms] {
+    dict set trunk_cells [[$iterm getInst] getName] 1
+  }
+}
+set trunk_padding 2
+set_placement_padding -instances [dict keys $trunk_cells] -left $trunk_padding -right $trunk_padding
+detailed_placement
+check_placement
+puts "report: [dict size $trunk_cells] cells on trunks keep $trunk_padding free sites on each side"
+
 # REPORTS
 estimate_parasitics -placement
 report_timing_summary 4_cts

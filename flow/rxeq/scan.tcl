@@ -89,12 +89,20 @@ proc scan_swap {} {
 # STITCH
 
 # A first stage of a synchronizer takes its D from a register of another clock,
-# or from a constant while a reset holds it. No chain may end on one, because
-# its output would then reach a port with nothing to resolve it.
+# from a port, or from a constant while a reset holds it. The synchronizer
+# wrappers name it meta_q, which also covers one fed by a register that a
+# reset pin clears. No chain may end on one, because its output would then
+# reach a port with nothing to resolve it.
 proc scan_first_stage {inst root} {
+  if {[string match *meta_q* [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
