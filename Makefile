@@ -41,14 +41,14 @@ picture: $(FLOW_DIR)/placed.png
 ci-flow: $(FLOW_DIR)/2_gplace.odb
 
 clean:
-	rm -rf $(BUILD)/synth $(KIT) $(FLOW_DIR) $(EQ_DIR) $(BUILD)/reset_xcheck $(BUILD)/scan_shift
+	rm -rf $(BUILD)/synth $(KIT) $(FLOW_DIR) $(EQ_DIR) $(BUILD)/reset_xcheck $(BUILD)/reset_isolation $(BUILD)/scan_shift
 
 # CI
 # The bench with its mutants, the flow through global placement, equivalence of
 # that netlist, early sign-off on its DEF and the floorplan and reset checks.
 .PHONY: ci ci-model ci-signoff ci-equiv ci-early ci-floorplan ci-scan
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-scan reset-xcheck
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-scan reset-xcheck reset-isolation
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -83,7 +83,7 @@ trunk-report: $(FLOW_DIR)/6_final.def
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own checks on the routed layout. Every check runs
 # even after another has failed, and the target fails if any did.
-SIGNOFF_CHECKS = route trunk-report routed-scan-shift reset-xcheck routed-floorplan views
+SIGNOFF_CHECKS = route trunk-report routed-scan-shift reset-xcheck reset-isolation routed-floorplan views
 SIGNOFF_OUT ?= $(BUILD)/signoff/rxeq
 
 routed-scan-shift: $(FLOW_DIR)/6_final.v

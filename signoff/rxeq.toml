@@ -64,6 +64,17 @@ from = ["u_smp.drop_toggle_q", "u_smp.read_gray_q", "u_smp.write_gray_q"]
 reason = "Gray pointers of the sample FIFO and its drop toggle, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_smp.write_restart_q", "u_smp.write_ack_q", "u_smp.write_seen_q", "u_smp.read_restart_q", "u_smp.read_clean_q"]
+reason = "the sample FIFO's reset handshake, each flag through a two-flop synchronizer into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_reset.sync_q", "u_core_reset.sync_q"]
+to = ["u_regs.u_config_reset_sync.meta_q", "u_regs.u_core_reset_sync.meta_q"]
+reason = "a domain's reset, which its pin asserts at any time, seen by the other register-file side through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_smp.entry_q"]
 reason = "sample FIFO words, read only behind the synchronized write pointer"
@@ -71,16 +82,23 @@ reason = "sample FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "reset"
 from = ["srst_n"]
-to = ["u_smp.u_read_reset.meta_q", "u_smp.u_read_reset.sync_q", "u_smp.u_write_reset.meta_q", "u_smp.u_write_reset.sync_q"]
+to = ["u_smp.u_write_reset.meta_q", "u_smp.u_write_reset.sync_q"]
 modes = ["func"]
-reason = "either reset clears both sides of the sample FIFO, each released through its own synchronizer"
+reason = "the sample reset clears the sample side only, released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_smp.u_core_pin_sync.meta_q"]
+modes = ["func"]
+reason = "the core reset pin times the sample side's release through a two-flop synchronizer on sclk"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta_q", "u_core_reset.sync_q", "u_smp.u_read_reset.meta_q", "u_smp.u_read_reset.sync_q", "u_smp.u_write_reset.meta_q", "u_smp.u_write_reset.sync_q"]
+to = ["u_core_reset.meta_q", "u_core_reset.sync_q", "u_smp.u_read_reset.meta_q", "u_smp.u_read_reset.sync_q"]
 modes = ["func"]
-reason = "the core reset and both sides of the sample FIFO, each released through its own synchronizer"
+reason = "the core reset and the core side of the sample FIFO, each released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
