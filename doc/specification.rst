@@ -682,8 +682,8 @@ shorter pulse it waits for the handshake, at most twelve sclk periods once
 both clocks run. The sample port takes nothing until then.
 
 The registers that clk logic reads are cleared on aclk edges while the AXI
-reset, synchronized to clk, is seen. That ends two clk cycles after the AXI
-side's own release, and a write in that last aclk cycle wins over the clear.
+reset, synchronized to aclk, is seen. That ends two aclk cycles after the AXI
+side's own release, and a write in those cycles wins over the clear.
 The AXI port takes no transfer while ``aresetn`` is asserted (``awready``,
 ``wready`` and ``arready`` low), nor before the first clear. The AXI side
 sees ``rst_n`` through a synchronizer on its assertion, so ``CORE_RESET``

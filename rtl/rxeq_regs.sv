@@ -102,8 +102,11 @@ module rxeq_regs #(
   logic config_ready;
   logic core_reset;
 
+  // Synchronized on aclk, so that the ready outputs change on aclk edges
+  // only. On clk, a change at an edge between two aclk edges left the
+  // outputs half an aclk period less their 12 ns budget.
   rxeq_plain_sync u_config_reset_sync (
-    .clk (clk),
+    .clk (aclk),
     .d   (aresetn_sync),
     .q   (axi_running_synced)
   );
