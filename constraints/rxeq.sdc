@@ -133,6 +133,10 @@ if {$mode eq "func"} {
     set_max_delay 12.5 -ignore_clock_latency -from $resets
     # Asynchronous reset inputs, as above.
     set_false_path -hold -from $resets
+    # rst_n also reaches the D pin of a synchronizer on sclk, which times the sample side's
+    # release. An input delay of zero against sclk gives that pin a launching clock, so that
+    # it is checked at all; the bound of one core period above still holds.
+    set_input_delay 0.0 -clock [get_clocks sclk] [get_ports rst_n]
 } else {
     # The tester holds every reset inactive while it shifts, as the scan shift simulation does.
     set_case_analysis 1 $resets
