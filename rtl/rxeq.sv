@@ -51,19 +51,48 @@ module rxeq #(
   // Chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // CLOCK GATES
+  // Every register passes exactly one gate stage. Those without an enable of
+  // their own take these always-enabled gates, so that the tree balances
+  // like against like, and scan shift opens them with scan_en.
+  logic clk_free;
+  logic aclk_free;
+  logic sclk_free;
+
+  rxeq_clock_gate u_clk_free (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (clk_free)
+  );
+
+  rxeq_clock_gate u_aclk_free (
+    .clk     (aclk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (aclk_free)
+  );
+
+  rxeq_clock_gate u_sclk_free (
+    .clk     (sclk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (sclk_free)
+  );
+
   // RESETS
   logic rst_n_sync;
   logic aresetn_sync;
 
   rxeq_reset_sync u_core_reset (
-    .clk       (clk),
+    .clk       (clk_free),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n_sync)
   );
 
   rxeq_reset_sync u_axi_reset (
-    .clk       (aclk),
+    .clk       (aclk_free),
     .rst_n_in  (aresetn),
     .test_mode (test_mode),
     .rst_n_out (aresetn_sync)
@@ -100,7 +129,7 @@ module rxeq #(
   rxeq_regs #(
     .LANES (LANES)
   ) u_regs (
-    .aclk               (aclk),
+    .aclk               (aclk_free),
     .aresetn_sync       (aresetn_sync),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
@@ -119,7 +148,7 @@ module rxeq #(
     .s_axi_rresp        (s_axi_rresp),
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rready       (s_axi_rready),
-    .clk                (clk),
+    .clk                (clk_free),
     .rst_n_sync         (rst_n_sync),
     .ctrl               (ctrl),
     .idle_timeout       (idle_timeout),
@@ -160,13 +189,13 @@ module rxeq #(
   logic [7:0]  half_flags;
 
   rxeq_smp_if u_smp (
-    .sclk           (sclk),
+    .sclk           (sclk_free),
     .srst_n         (srst_n),
     .smp_i          (smp_i),
     .smp_q          (smp_q),
     .smp_tag        (smp_tag),
     .smp_valid      (smp_valid),
-    .clk            (clk),
+    .clk            (clk_free),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .pop_valid      (pop_valid),
@@ -197,7 +226,7 @@ module rxeq #(
   rxeq_tx_if #(
     .LANES (LANES)
   ) u_tx (
-    .clk               (clk),
+    .clk               (clk_free),
     .rst_n             (rst_n_sync),
     .scan_en           (scan_en),
     .tx_sym            (tx_sym),
@@ -283,6 +312,7 @@ module rxeq #(
     .LANES (LANES)
   ) u_seq (
     .clk                     (clk),
+    .clk_free                (clk_free),
     .rst_n                   (rst_n_sync),
     .scan_en                 (scan_en),
     .ctrl                    (ctrl),
@@ -390,7 +420,7 @@ module rxeq #(
   logic                sums_second_q;
 
   // Every lane runs the same schedule, so lane 0's strobe times all the sums.
-  always_ff @(posedge clk or negedge rst_n_sync) begin
+  always_ff @(posedge clk_free or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
       sums_first_q  <= 1'b0;
       sums_second_q <= 1'b0;
@@ -414,7 +444,7 @@ module rxeq #(
     logic        ff_lag_load_q;
     logic [14:0] lag_q;
 
-    always_ff @(posedge clk or negedge rst_n_sync) begin
+    always_ff @(posedge clk_free or negedge rst_n_sync) begin
       if (!rst_n_sync) begin
         start_q         <= 1'b0;
         echo_lag_load_q <= 1'b0;
@@ -426,7 +456,7 @@ module rxeq #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_free) begin
       if (lane_start) begin
         channel_q  <= lane_channel;
         first_q    <= lane_first;
@@ -450,6 +480,7 @@ module rxeq #(
       .LANE (k)
     ) u_lane (
       .clk               (clk),
+      .clk_free          (clk_free),
       .rst_n             (rst_n_sync),
       .scan_en           (scan_en),
       .start             (start_q),
@@ -489,7 +520,7 @@ module rxeq #(
     logic [33:0] ff_i_second_q;
     logic [14:0] energy_second_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_free) begin
       if (lane_sums_ready[0]) begin
         echo_r_first_q <= echo_r;
         echo_i_first_q <= echo_i;
@@ -521,7 +552,7 @@ module rxeq #(
   rxeq_dfe #(
     .LANES (LANES)
   ) u_dfe (
-    .clk            (clk),
+    .clk            (clk_free),
     .rst_n          (rst_n_sync),
     .sums_valid     (sums_second_q),
     .lane_echo_r    (lane_echo_r),
@@ -572,7 +603,7 @@ module rxeq #(
 
   // DECISION FIFO
   rxeq_dec_if u_dec (
-    .clk         (clk),
+    .clk         (clk_free),
     .rst_n       (rst_n_sync),
     .push        (dec_push),
     .sym         (dec_push_sym),

@@ -3,6 +3,7 @@ module rxeq_lane #(
   parameter int LANE = 0
 ) (
   input  logic        clk,
+  input  logic        clk_free,           // clk through an always-enabled gate
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -54,7 +55,7 @@ module rxeq_lane #(
   logic [3:0]  cursor_q;
   logic [15:0] ff_init_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
     end else begin
@@ -62,7 +63,7 @@ module rxeq_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (start) begin
       channel_q  <= start_channel;
       first_q    <= start_first;
@@ -101,7 +102,7 @@ module rxeq_lane #(
   assign lag_decoded.mask_a  = dither_mask(lag[11:7]);
   assign lag_decoded.mask_b  = dither_mask(lag[4:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       lag_q <= '0;
     end else if (echo_lag_load || ff_lag_load) begin
@@ -115,7 +116,7 @@ module rxeq_lane #(
   logic       read_active;
   logic [6:0] read_cycle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_cycle  <= '0;
@@ -137,7 +138,7 @@ module rxeq_lane #(
   logic [2:0] update_channel;
   logic       update_rerun;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       update_active  <= 1'b0;
       update_cycle   <= '0;
@@ -198,7 +199,7 @@ module rxeq_lane #(
   assign bank_write_data = engine_write ? write_data_q : window_write_data;
 
   rxeq_sram_512x32 u_coef (
-    .clk     (clk),
+    .clk     (clk_free),
     .scan_en (scan_en),
     .rd_en   (bank_read_enable),
     .rd_addr (bank_read_address),

@@ -3,6 +3,7 @@ module rxeq_seq #(
   parameter int LANES = 4
 ) (
   input  logic                 clk,
+  input  logic                 clk_free,           // clk through an always-enabled gate
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -151,7 +152,7 @@ module rxeq_seq #(
   logic [7:0] pass_cycle_q;
   logic       issue;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       pass_cycle_q <= 8'hFF;
     end else if (issue) begin
@@ -166,7 +167,7 @@ module rxeq_seq #(
   // the pass counts on in a second timer.
   logic [7:0] late_cycle_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       late_cycle_q <= 8'hFF;
     end else if (pass_cycle_q == CYCLE_SWAP) begin
@@ -222,7 +223,7 @@ module rxeq_seq #(
   assign issue = chosen_q && !issued_q && pass_cycle_q >= PASS_SPACING;
   assign cursor = {pass_ctrl_q[4:2], 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       chosen_q <= 1'b0;
       issued_q <= 1'b0;
@@ -237,7 +238,7 @@ module rxeq_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (choose_live) begin
       pass_live_q        <= 1'b1;
       pass_channel_q     <= sample_channel;
@@ -284,7 +285,7 @@ module rxeq_seq #(
   assign capture_entry_arrives = !pass_live_q && pass_cycle_q == CYCLE_CAPTURE_A + 8'd3;
   assign capture_target_arrives = !pass_live_q && pass_cycle_q == CYCLE_CAPTURE_B + 8'd3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (choose_live) begin
       pass_rerun_entry_q  <= '0;
       pass_rerun_target_q <= '0;
@@ -320,7 +321,7 @@ module rxeq_seq #(
 
   assign swap = pass_cycle_q == CYCLE_SWAP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       tail_busy_q    <= 1'b0;
       tail_live_q    <= 1'b0;
@@ -334,7 +335,7 @@ module rxeq_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (swap) begin
       tail_burst_start_q  <= pass_burst_start_q;
       tail_position_q     <= pass_position_q;
@@ -395,7 +396,7 @@ module rxeq_seq #(
   assign tail_word_data = context_word == 5'(WORD_ECHO)
                           ? {tail_context_n_q[8:0], tail_context_n_q[16:9], context_data[14:0]} : context_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       work_valid_q   <= 1'b0;
       work_channel_q <= '0;
@@ -466,7 +467,7 @@ module rxeq_seq #(
   assign load_start = choose_live ? !(work_valid_q && work_channel_q == sample_channel)
                                   : choose_rerun && !(work_valid_q && work_channel_q == retrain_channel_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       load_active_q     <= 1'b0;
       load_zero_q       <= 1'b0;
@@ -490,7 +491,7 @@ module rxeq_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     load_word_pipe_q[0] <= load_word_q;
     load_word_pipe_q[1] <= load_word_pipe_q[0];
     load_word_pipe_q[2] <= load_word_pipe_q[1];
@@ -517,7 +518,7 @@ module rxeq_seq #(
   logic        history_cleared;
   logic [14:0] echo_lag_for_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       echo_lag_seen_q       <= 1'b0;
       echo_lag_seen_value_q <= '0;
@@ -603,7 +604,7 @@ module rxeq_seq #(
   logic [15:0] decisions_q [8];
   logic [7:0]  ctx_valid_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         channel_n_q[c] <= '0;
@@ -645,7 +646,7 @@ module rxeq_seq #(
                      && !(choose_live && sample_channel == tick_channel);
   assign burst_restart = choose_live && (!burst_active_q[sample_channel] || first_of_channel);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       prescaler_q    <= '0;
       burst_active_q <= '0;
@@ -709,7 +710,7 @@ module rxeq_seq #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       queued_q <= '0;
       for (int c = 0; c < 8; c++) begin
@@ -791,7 +792,7 @@ module rxeq_seq #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       retrain_state_q   <= RETRAIN_IDLE;
       retrain_channel_q <= '0;
@@ -916,7 +917,7 @@ module rxeq_seq #(
   logic [31:0] rerun_passes_q;
   logic        waiting_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       live_passes_q     <= '0;
       rerun_passes_q    <= '0;
@@ -999,7 +1000,7 @@ module rxeq_seq #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       window_state_q   <= WINDOW_IDLE;
       window_memory_q  <= '0;
@@ -1071,7 +1072,7 @@ module rxeq_seq #(
   assign capture_write_data = capture_write ? capture_data : window_data_q;
 
   rxeq_sram_512x32 u_capture (
-    .clk     (clk),
+    .clk     (clk_free),
     .scan_en (scan_en),
     .rd_en   (capture_read_enable),
     .rd_addr (capture_read_address),
@@ -1104,7 +1105,7 @@ module rxeq_seq #(
   assign context_write_data = context_write ? tail_word_data : window_data_q;
 
   rxeq_sram_256x32 u_context (
-    .clk     (clk),
+    .clk     (clk_free),
     .scan_en (scan_en),
     .rd_en   (context_read_enable),
     .rd_addr (context_read_address),
