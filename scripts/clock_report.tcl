@@ -127,6 +127,11 @@ foreach clock [lsort [all_clocks]] {
   if {$skew > $skew_limit} {
     lappend faults [format "%s skew %.3f ns over %.1f ns" $name $skew $skew_limit]
   }
+  # Every sink passes exactly one gate stage (R13), macro clock pins too.
+  set off_stage [llength [lsearch -all -inline -not -index 1 $sinks 1]]
+  if {$off_stage > 0} {
+    lappend faults "$name has $off_stage sinks that do not pass exactly one gate stage"
+  }
   if {[llength $others] > 0} {
     lappend faults "$name drives [llength $others] pins that are neither clock pins nor tree cells, first [lindex $others 0]"
   }
