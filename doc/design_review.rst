@@ -39,7 +39,9 @@ finding has a run or test that covers it. Runs named here are testbench runs
      - The ring is addressed from the channel's received-sample count ``n``
        and the per-channel offset register, symbol ``k`` at slot
        ``k mod 256``. The integration notes require one timing reference and
-       bound the transmit lead.
+       bound the transmit lead. Since S1 the address comes from a stamp
+       taken when the sample reaches the core side, which keeps it
+       independent of the load.
      - bench ``load_low`` and ``load_full``: the same streams and the same
        expected decisions at both loads
    * - R3
@@ -238,3 +240,81 @@ are kept in the same form.
        crossing the row from 524 to 304 at global route; the floorplan
        change and lane regions are the next step.
      - run 3 (``runs/run3_route.rst``)
+
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised the cases
+below. Each got a directed test, run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The ring was read at the channel's sample count and written at its
+       transmit count. Idle time between bursts, while the local transmitter
+       goes on, or samples lost at a full FIFO or in a sample-side reset,
+       shifted the echo alignment for good, and the next burst's taps added
+       an unrelated replica.
+     - high
+     - Fixed. Each sample takes a stamp of its channel's transmit count and
+       half-symbol flag when it reaches the core side of the FIFO, and the
+       echo canceller reads the ring at the stamp. The echo lag is cleared
+       at a burst start. A sample lost inside a burst still costs one echo
+       update on regressors one position off.
+     - model test ``test_echo_after_gap`` (failed on the old rule: 2.6 dB
+       of echo reduction before the gap, -0.8 dB after); bench ``echo``
+       (second burst after an idle gap, failed on the old RTL)
+   * - S2
+     - A pass that pushes a centre and then a midpoint must decide from the
+       window ending at the centre, or the decision is made half a symbol
+       late.
+     - high
+     - None needed. The window starts at ``H[o]`` and the lagged update uses
+       ``H[k + S]`` (L3).
+     - model test ``test_centre_first_pairs`` (failed when the window was
+       made to end at the newest entry); bench ``ppm`` (10 decisions after
+       such passes)
+   * - S3
+     - A reset of one domain cleared registers of a running domain
+       asynchronously: ``srst_n`` cleared the sample FIFO's core-side
+       pointers between clk edges, ``rst_n`` its sample side, and
+       ``aresetn`` configuration that clk logic reads. The sequencer could
+       take a half-changed empty flag.
+     - high
+     - Fixed. A reset pin clears only its own domain. The FIFO's sides
+       learn of the other's reset through synchronized restart flags and an
+       acknowledge, clear while the other side is held and run again when
+       both are clear; configuration is cleared on aclk from a synchronized
+       ``aresetn``. Still open: registers that ``rst_n`` clears and aclk
+       logic reads (the window's acknowledge and read word, the core status
+       and counters) can give one torn AXI read at an ``rst_n`` assertion.
+     - unit check ``make reset-isolation`` (failed on the old RTL on all 8
+       seeds, 74 to 92 changes off a clock edge each); bench ``reset_smp``,
+       ``reset_core`` and ``reset_axi``
+   * - S4
+     - A burst's last symbols are decided only by passes of later samples,
+       so with the samples ending at the last symbol five symbols of a
+       100-symbol burst at ``D = 8`` were never decided.
+     - high
+     - Settled at the sample port: the front end delivers ``D + 5`` samples
+       after the centre of a burst's last symbol. The extra decisions are
+       output and the deframer discards them by frame length.
+     - model test ``test_burst_tail`` (all 100 decided with the tail,
+       exactly 5 lost without)
+   * - S5
+     - Nothing said what happens when ``dec_ready`` stays low and the
+       decision FIFO fills.
+     - medium
+     - None needed in the design, which drops the new decision, counts it in
+       ``DEC_DROPS`` and never stalls. The interface now gives the longest
+       stall that loses nothing at the rated load (45 us) and how a
+       deframer finds a loss per channel with ``CH_COUNT``.
+     - bench ``reset_axi`` (``dec_hold``: 27 drops counted, no sample lost)
