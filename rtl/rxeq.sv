@@ -53,31 +53,80 @@ module rxeq #(
 
   // CLOCK GATES
   // Every register passes exactly one gate stage. Those without an enable of
-  // their own take these always-enabled gates, so that the tree balances
-  // like against like, and scan shift opens them with scan_en.
-  logic clk_free;
-  logic aclk_free;
-  logic sclk_free;
+  // their own take an always-enabled gate of their unit, which the layout
+  // places among the unit's registers, so that the tree balances like against
+  // like from one trunk. Scan shift opens every gate with scan_en.
+  logic core_clk;
+  logic regs_clk;
+  logic regs_aclk;
+  logic smp_clk;
+  logic smp_sclk;
+  logic tx_clk;
+  logic seq_clk;
+  logic dfe_clk;
+  logic dec_clk;
 
-  rxeq_clock_gate u_clk_free (
+  rxeq_clock_gate u_core_clk_gate (
     .clk     (clk),
     .enable  (1'b1),
     .scan_en (scan_en),
-    .gclk    (clk_free)
+    .gclk    (core_clk)
   );
 
-  rxeq_clock_gate u_aclk_free (
+  rxeq_clock_gate u_regs_clk_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (regs_clk)
+  );
+
+  rxeq_clock_gate u_regs_aclk_gate (
     .clk     (aclk),
     .enable  (1'b1),
     .scan_en (scan_en),
-    .gclk    (aclk_free)
+    .gclk    (regs_aclk)
   );
 
-  rxeq_clock_gate u_sclk_free (
+  rxeq_clock_gate u_smp_clk_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (smp_clk)
+  );
+
+  rxeq_clock_gate u_smp_sclk_gate (
     .clk     (sclk),
     .enable  (1'b1),
     .scan_en (scan_en),
-    .gclk    (sclk_free)
+    .gclk    (smp_sclk)
+  );
+
+  rxeq_clock_gate u_tx_clk_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (tx_clk)
+  );
+
+  rxeq_clock_gate u_seq_clk_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (seq_clk)
+  );
+
+  rxeq_clock_gate u_dfe_clk_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (dfe_clk)
+  );
+
+  rxeq_clock_gate u_dec_clk_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (dec_clk)
   );
 
   // RESETS
@@ -85,14 +134,14 @@ module rxeq #(
   logic aresetn_sync;
 
   rxeq_reset_sync u_core_reset (
-    .clk       (clk_free),
+    .clk       (core_clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n_sync)
   );
 
   rxeq_reset_sync u_axi_reset (
-    .clk       (aclk_free),
+    .clk       (regs_aclk),
     .rst_n_in  (aresetn),
     .test_mode (test_mode),
     .rst_n_out (aresetn_sync)
@@ -129,7 +178,7 @@ module rxeq #(
   rxeq_regs #(
     .LANES (LANES)
   ) u_regs (
-    .aclk               (aclk_free),
+    .aclk               (regs_aclk),
     .aresetn_sync       (aresetn_sync),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
@@ -148,7 +197,7 @@ module rxeq #(
     .s_axi_rresp        (s_axi_rresp),
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rready       (s_axi_rready),
-    .clk                (clk_free),
+    .clk                (regs_clk),
     .rst_n_sync         (rst_n_sync),
     .ctrl               (ctrl),
     .idle_timeout       (idle_timeout),
@@ -189,13 +238,13 @@ module rxeq #(
   logic [7:0]  half_flags;
 
   rxeq_smp_if u_smp (
-    .sclk           (sclk_free),
+    .sclk           (smp_sclk),
     .srst_n         (srst_n),
     .smp_i          (smp_i),
     .smp_q          (smp_q),
     .smp_tag        (smp_tag),
     .smp_valid      (smp_valid),
-    .clk            (clk_free),
+    .clk            (smp_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .pop_valid      (pop_valid),
@@ -226,7 +275,7 @@ module rxeq #(
   rxeq_tx_if #(
     .LANES (LANES)
   ) u_tx (
-    .clk               (clk_free),
+    .clk               (tx_clk),
     .rst_n             (rst_n_sync),
     .scan_en           (scan_en),
     .tx_sym            (tx_sym),
@@ -312,7 +361,7 @@ module rxeq #(
     .LANES (LANES)
   ) u_seq (
     .clk                     (clk),
-    .clk_free                (clk_free),
+    .clk_free                (seq_clk),
     .rst_n                   (rst_n_sync),
     .scan_en                 (scan_en),
     .ctrl                    (ctrl),
@@ -420,7 +469,7 @@ module rxeq #(
   logic                sums_second_q;
 
   // Every lane runs the same schedule, so lane 0's strobe times all the sums.
-  always_ff @(posedge clk_free or negedge rst_n_sync) begin
+  always_ff @(posedge core_clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
       sums_first_q  <= 1'b0;
       sums_second_q <= 1'b0;
@@ -431,6 +480,15 @@ module rxeq #(
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic        lane_clk;
+
+    rxeq_clock_gate u_lane_clk_gate (
+      .clk     (clk),
+      .enable  (1'b1),
+      .scan_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
     logic        start_q;
     logic [2:0]  channel_q;
     logic        first_q;
@@ -444,7 +502,7 @@ module rxeq #(
     logic        ff_lag_load_q;
     logic [14:0] lag_q;
 
-    always_ff @(posedge clk_free or negedge rst_n_sync) begin
+    always_ff @(posedge lane_clk or negedge rst_n_sync) begin
       if (!rst_n_sync) begin
         start_q         <= 1'b0;
         echo_lag_load_q <= 1'b0;
@@ -456,7 +514,7 @@ module rxeq #(
       end
     end
 
-    always_ff @(posedge clk_free) begin
+    always_ff @(posedge lane_clk) begin
       if (lane_start) begin
         channel_q  <= lane_channel;
         first_q    <= lane_first;
@@ -480,7 +538,7 @@ module rxeq #(
       .LANE (k)
     ) u_lane (
       .clk               (clk),
-      .clk_free          (clk_free),
+      .clk_free          (lane_clk),
       .rst_n             (rst_n_sync),
       .scan_en           (scan_en),
       .start             (start_q),
@@ -520,7 +578,7 @@ module rxeq #(
     logic [33:0] ff_i_second_q;
     logic [14:0] energy_second_q;
 
-    always_ff @(posedge clk_free) begin
+    always_ff @(posedge lane_clk) begin
       if (lane_sums_ready[0]) begin
         echo_r_first_q <= echo_r;
         echo_i_first_q <= echo_i;
@@ -552,7 +610,7 @@ module rxeq #(
   rxeq_dfe #(
     .LANES (LANES)
   ) u_dfe (
-    .clk            (clk_free),
+    .clk            (dfe_clk),
     .rst_n          (rst_n_sync),
     .sums_valid     (sums_second_q),
     .lane_echo_r    (lane_echo_r),
@@ -603,7 +661,7 @@ module rxeq #(
 
   // DECISION FIFO
   rxeq_dec_if u_dec (
-    .clk         (clk_free),
+    .clk         (dec_clk),
     .rst_n       (rst_n_sync),
     .push        (dec_push),
     .sym         (dec_push_sym),
