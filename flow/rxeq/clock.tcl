@@ -66,6 +66,48 @@ proc clock_trunk_nets {ports} {
   return $trunks
 }
 
+# ALWAYS-ENABLED GATES
+# A gate whose enable is tied high has no data net to pull it into place, so
+# the placer leaves it where its scan enable leads. With one such gate for
+# the whole core clock, placed 876 um from the west edge, insertion reached
+# 4.7 ns (run 6). Each unit now has its own, and each goes with its tie cell
+# to the centre of the cells that it clocks.
+set moved 0
+foreach inst [insts_of_master *dlclkp*] {
+  set tie ""
+  foreach iterm [[[$inst findITerm GATE] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    flow_fail "always-enabled gate [$inst getName] clocks nothing"
+  }
+  set x [expr {round($x_sum / $sinks)}]
+  set y [expr {round($y_sum / $sinks)}]
+  $inst setLocation $x $y
+  $tie setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr moved
+}
+detailed_placement
+check_placement
+puts "report: $moved always-enabled clock gates moved to the centre of their sinks"
+
 # TREE
 set cells_placed [placed_cells]
 set gates_placed [llength [insts_of_master *dlclkp*]]
