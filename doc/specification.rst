@@ -697,8 +697,11 @@ Full scan has 16 chains, each on one clock, none ending on a synchronizer's
 first stage. Chains 0 to 13 run on ``clk``, chain 14 on ``aclk`` and chain 15
 on ``sclk``. The tester holds every reset inactive while it shifts. The 14
 select flops of the SRAM wrappers are set by ``scan_en`` and stay out of the
-chains. Clock gates (per lane, per register group) take ``scan_en`` on
-their test enable.
+chains. Every register and SRAM clock pin passes exactly one clock gate.
+The lanes and the sequencer's context sets have gates with their own
+enables. Every other unit, and each lane for its other registers, has an
+always-enabled gate of its own. Every gate takes ``scan_en`` on its test
+enable.
 
 
 Floorplan
@@ -743,7 +746,9 @@ the measured cell area at RTL freeze.
   the met5 strap ends on the west and east edges.
 - Clock: a tree from the west pin with trunks on met3 and met4 at twice the
   minimum width and spacing, balanced by derated delay at ss. Every sink
-  passes one gate stage. Insertion at most 4.0 ns and skew at most 0.7 ns.
+  passes one gate stage. The layout places each always-enabled gate at the
+  centre of the cells it clocks, because its tied enable gives the placer
+  nothing to go by. Insertion at most 4.0 ns and skew at most 0.7 ns.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
 check.
