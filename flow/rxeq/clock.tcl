@@ -67,6 +67,7 @@ proc clock_trunk_nets {ports} {
 }
 
 # ALWAYS-ENABLED GATES
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # A gate whose enable is tied high has no data net to pull it into place, so
 # the placer leaves it where its scan enable leads. With one such gate for
 # the whole core clock, placed 876 um from the west edge, insertion reached
@@ -101,7 +102,7 @@ foreach inst [insts_of_master *dlclkp*] {
   set x [expr {round($x_sum / $sinks)}]
   set y [expr {round($y_sum / $sinks)}]
   $inst setLocation $x $y
-  $tie setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $tie setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y       ;# legalized with its padding below
   incr moved
 }
 detailed_placement

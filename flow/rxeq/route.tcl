@@ -7,10 +7,11 @@ define_scene ff -liberty [list [flow_env LIB_FAST] {*}$kit_macro_libs]
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]
 
-# TIE CELL SPACING
-# A tie cell that abuts some cells breaks npc.2, so every tie cell keeps a site
-# free on each side from here on.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# NPC SPACING
+# A tie cell that abuts some cells breaks npc.2, and so did and2_0 beside
+# o21ai and buf_1 cells (three places in run 3's layout). Each of these keeps
+# a site free on each side from here on.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
 
