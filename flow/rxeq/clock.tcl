@@ -115,8 +115,17 @@ set gates_placed [llength [insts_of_master *dlclkp*]]
 set tree_skew 0.35           ;# half the skew limit, the rest is kept for variation along the strip
 set tree_options {}
 run_hook clock_tree
+
+# The design's fanout bound of 16, meant for the reset and scan-enable trees,
+# also capped the tree's sink clusters at 16, which cost two levels. Trials on
+# run 7's placement gave an insertion of 4.19 ns at 16, 3.96 at 32, 3.97 at
+# 48 and 3.82 at 64 sinks a cluster, on estimated wires.
+set cluster_size 64
+set_max_fanout $cluster_size [current_design]
+lappend tree_options -sink_clustering_size $cluster_size
 estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none {*}$tree_options
+set_max_fanout 16 [current_design]
 detailed_placement
 report_cts -out_file [report_file 4_cts_tree.rpt]
 set cells_tree [placed_cells]
