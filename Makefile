@@ -9,7 +9,7 @@ FLOW_DIR := $(BUILD)/flow
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final early check-floorplan picture ci-flow clean
+.PHONY: all synth floorplan place cts route final eco early check-floorplan picture ci-flow clean
 
 all: place
 
@@ -24,6 +24,8 @@ cts: $(FLOW_DIR)/4_cts_clocks.passed
 route: $(FLOW_DIR)/5_route_clocks.passed
 
 final: $(FLOW_DIR)/6_final.gds
+
+eco: $(FLOW_DIR)/7_eco.gds
 
 early: $(FLOW_DIR)/early.passed
 
@@ -73,7 +75,7 @@ ci-floorplan: $(FLOW_DIR)/2_gplace.odb
 # HAND-OFF
 views: $(VIEWS)
 
-trunk-report: $(FLOW_DIR)/6_final.def
+trunk-report: $(FLOW_DIR)/7_eco.def
 	@mkdir -p $(FLOW_DIR)/reports
 	$(PYTHON) scripts/trunk_report.py $< > $(FLOW_DIR)/reports/trunk_report.txt \
 	  || { grep '^FAIL\|^trunk_report' $(FLOW_DIR)/reports/trunk_report.txt | head -n 12; exit 1; }
@@ -83,17 +85,17 @@ trunk-report: $(FLOW_DIR)/6_final.def
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own checks on the routed layout. Every check runs
 # even after another has failed, and the target fails if any did.
-SIGNOFF_CHECKS = route trunk-report routed-scan-shift reset-xcheck reset-isolation routed-floorplan views
+SIGNOFF_CHECKS = route eco-clocks trunk-report routed-scan-shift reset-xcheck reset-isolation routed-floorplan views
 SIGNOFF_OUT ?= $(BUILD)/signoff/rxeq
 
-routed-scan-shift: $(FLOW_DIR)/6_final.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+routed-scan-shift: $(FLOW_DIR)/7_eco.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/7_eco.v
 
-routed-floorplan: $(FLOW_DIR)/6_final.def
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_OPTIONS=--placed
+routed-floorplan: $(FLOW_DIR)/7_eco.def
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/7_eco.def CHECK_OPTIONS=--placed
 
 signoff: kit
-	$(MAKE) final
+	$(MAKE) eco
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
@@ -102,4 +104,6 @@ signoff: kit
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-.PHONY: views trunk-report routed-scan-shift routed-floorplan signoff
+.PHONY: views trunk-report eco-clocks routed-scan-shift routed-floorplan signoff
+
+eco-clocks: $(FLOW_DIR)/7_eco_clocks.passed

@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/synth/rxeq.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 # MACROS
 # The LEFs are the kit step's run-time copies, with gate area on every input.
