@@ -88,6 +88,16 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds &: $(FLO
 	$(call layout_run,6_final,flow/rxeq/finish.tcl,$(FLOW_DIR)/5_route.odb,CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)")
 	@$(PYTHON) flow/rxeq/stream_pins.py $(FLOW_DIR)/6_final.gds --top rxeq || { rm -f $(FLOW_DIR)/6_final.gds; exit 1; }
 
+# ECO
+# Resizes the drivers of the nets that still miss a transition limit on the
+# routed database, routes their wires again and streams the result.
+$(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/6_final.odb FORCE
+	$(call content_stamp,$@,$(LAYOUT_COMMON) $(FINAL_HOOKS) flow/rxeq/eco.tcl $(KIT_FILES) $(LIB_FAST) $(CELL_GDS) $(MACRO_GDS) $(FLOW_DIR)/6_final.stamp,$(PLATFORM_DIR) $(LIB_SLOW) $(LIB_FAST))
+
+$(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.spef $(FLOW_DIR)/7_eco.gds &: $(FLOW_DIR)/7_eco.stamp
+	$(call layout_run,7_eco,flow/rxeq/eco.tcl,$(FLOW_DIR)/6_final.odb,LIB_FAST=$(LIB_FAST) ECO_SPEF=$(FLOW_DIR)/5_route.spef CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)")
+	@$(PYTHON) flow/rxeq/stream_pins.py $(FLOW_DIR)/7_eco.gds --top rxeq || { rm -f $(FLOW_DIR)/7_eco.gds; exit 1; }
+
 # CLOCK REPORT
 # Insertion and skew of a stage's database, on extracted wires where the stage
 # wrote them. The marker is written only when every clock meets its limits, so
@@ -123,9 +133,9 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_place.def scripts/layout_picture.tcl
 # abstract, the netlist and the functional constraints, a third session the
 # scan constraints.
 VIEW_DIR := $(BUILD)/views
-VIEW_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_route.spef flow/rxeq/views.tcl $(SDC) $(KIT)/limits.tcl
-VIEW_ENV = THREADS=$(THREADS) KIT_LIMITS=$(KIT)/limits.tcl SDC=$(SDC) FLOW_IN=$(FLOW_DIR)/6_final.odb \
-  VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(FLOW_DIR)/5_route.spef
+VIEW_INPUTS = $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.spef flow/rxeq/views.tcl $(SDC) $(KIT)/limits.tcl
+VIEW_ENV = THREADS=$(THREADS) KIT_LIMITS=$(KIT)/limits.tcl SDC=$(SDC) FLOW_IN=$(FLOW_DIR)/7_eco.odb \
+  VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(FLOW_DIR)/7_eco.spef
 
 $(VIEW_DIR)/rxeq_ss.lib $(VIEW_DIR)/rxeq.lef $(VIEW_DIR)/rxeq.v $(VIEW_DIR)/rxeq_func.sdc &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)
@@ -142,11 +152,11 @@ $(VIEW_DIR)/rxeq_scan.sdc: $(VIEW_INPUTS)
 	$(VIEW_ENV) VIEW_CORNER=ss VIEW_LIB=$(LIB_SLOW) SIGNOFF_MODE=scan $(LAYPNR) -exit flow/rxeq/views.tcl > $(VIEW_DIR)/views_scan.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/views_scan.log; exit 1; }
 
-$(VIEW_DIR)/rxeq.gds: $(FLOW_DIR)/6_final.gds
+$(VIEW_DIR)/rxeq.gds: $(FLOW_DIR)/7_eco.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/rxeq.spef: $(FLOW_DIR)/5_route.spef
+$(VIEW_DIR)/rxeq.spef: $(FLOW_DIR)/7_eco.spef
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
