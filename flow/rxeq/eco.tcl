@@ -68,10 +68,28 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# A delay cell that matches aclk or sclk to clk keeps its size, because a
+# larger one is faster: resized, the aclk cell took aclk from -0.142 to
+# -0.378 ns of clk's mean insertion, over the 0.3 ns allowed. It gets a
+# buffer beside it for the long wire instead, which adds a little delay.
 set resized {}
 foreach name [dict keys $drivers] {
   set inst [get_cells $name]
   set master [get_property $inst ref_name]
+  if {[string match *clkdlybuf* $master]} {
+    set db_inst [$block findInst $name]
+    set output [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    set location [$db_inst getLocation]
+    set kept [$db_inst isDoNotTouch]
+    $db_inst setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_full_name $output] \
+      -location [list [to_um [lindex $location 0]] [to_um [lindex $location 1]]] \
+      -buffer_name eco_slew -net_name eco_slew]
+    $db_inst setDoNotTouch $kept
+    lappend resized $name [get_full_name $buffer]
+    puts "report: $name ($master) gets [get_full_name $buffer] on its output"
+    continue
+  }
   set larger [next_drive $master]
   if {$larger eq ""} {
     puts "report: no larger drive for $name ($master)"
@@ -109,7 +127,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "report: [llength $resized] cells resized, [dict size $touched] nets routed again"
+puts "report: [llength $resized] cells resized or added, [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
