@@ -160,7 +160,11 @@ def read_def(path):
         name, rest = plain(match.group(1)), match.group(2)
         head = rest.split("+", 1)[0]
         nets[name] = [(plain(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-        wires[name] = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest)
+        # A statement with one point is a via standing on its lower layer (li1
+        # under every met1 pin); only segments and patches count as wire.
+        wires[name] = [layer for layer, body in
+                       re.findall(r"(?:ROUTED|NEW)\s+(\S+)(.*?)(?=\bNEW\b|$)", rest.split(";")[0], re.S)
+                       if len(re.findall(r"\(", body)) >= 2 or "RECT" in body]
 
     grid = []
     for item in parts.get("SPECIALNETS", []):
