@@ -69,12 +69,6 @@ from = ["u_smp.write_restart_q", "u_smp.write_ack_q", "u_smp.write_seen_q", "u_s
 reason = "the sample FIFO's reset handshake, each flag through a two-flop synchronizer into the other side"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_axi_reset.sync_q", "u_core_reset.sync_q"]
-to = ["u_regs.u_config_reset_sync.meta_q", "u_regs.u_core_reset_sync.meta_q"]
-reason = "a domain's reset, which its pin asserts at any time, seen by the other register-file side through a two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_smp.entry_q"]
 reason = "sample FIFO words, read only behind the synchronized write pointer"
