@@ -726,8 +726,31 @@ and the height follows from the cell area.
 The trial netlist measured 0.64 mm^2 of cells and 0.06 mm^2 of taps (run 1 in
 ``runs/``), so 45% needs a 5.93 mm^2 core: 447 rows of 2.72 um. With the
 wider centre channels (run 4) the core is 4959.7 x 1215.8 um and the die
-4980 x 1237.6 um, an aspect ratio of 4.02:1. The outline is recomputed from
-the measured cell area at RTL freeze.
+4980 x 1237.6 um, an aspect ratio of 4.02:1.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``318384e``. Later changes to ``rtl/`` are ECOs,
+made as patches under ``eco/`` on a copy, with their own sign-off
+configuration.
+
+The frozen outline follows from that commit's floorplan stage, which
+measured 2,709,086 um^2 of cells, taps and macros after the scan swap, of
+which the macros are 1,897,943 um^2. At 45% this needs a core of
+6,020,191 um^2. The macro row fixes the core's length at 4959.7 um, so the
+core needs 1213.8 um, rounded up to 447 rows of 2.72 um (1215.8 um). With
+9.66 um between core and die on the west and east and 10.88 um on the south
+and north, the frozen die is:
+
+===========  ===================
+width        4980.0 um
+height       1237.6 um
+area         6,163,248 um^2
+aspect       4.02:1
+core         4959.7 x 1215.8 um
+utilization  44.9% at the floorplan
+===========  ===================
 
 - Macro row, west to east: u_coef[0], u_coef[1], u_txhist, u_context,
   u_capture, u_coef[2], u_coef[3], all R0, near the south edge so that the
