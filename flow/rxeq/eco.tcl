@@ -8,13 +8,20 @@ define_scene ff -liberty [list [flow_env LIB_FAST] {*}$kit_macro_libs]
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]
 read_spef [flow_env ECO_SPEF]
+
+# The stages hold scan_en and test_mode at 0, as func mode does, so the
+# transition of the scan-enable tree was never repaired. Sign-off judges it
+# in both modes (run 8: 124 pins over, 1.53 ns at the lanes' clock gates,
+# which the clock stage had moved away from the tree). The ECO leaves both
+# free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set setup_before [sta::worst_slack -max -scene ss]
 set hold_before [sta::worst_slack -min -scene ff]
 set slews_before [sta::max_slew_violation_count]
 puts [format "report: before the ECO setup %.3f ns, hold at ff %.3f ns, %d transition violations" \
   $setup_before $hold_before $slews_before]
 
-# DRIVERS TO RESIZE
+# CLOCK DRIVERS TO RESIZE
 # The last transition misses after routing were on clock nets: delay cells
 # and tree buffers of the minimum drive that the tree left on long wires
 # (run 8: 13 pins, up to 0.691 ns against 0.5 ns). Each driver of a net with
@@ -50,20 +57,18 @@ foreach line [split [read $stream] "\n"] {
     continue
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    if {[llength [get_property $driver clocks]] > 0} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
   }
 }
 close $stream
-if {[dict size $drivers] != 0 || $slews_before == 0} {
-  puts "report: [dict size $drivers] drivers of nets with transition misses"
-} else {
-  flow_fail "$slews_before transition violations, but no driver was read from $slew_path"
-}
+puts "report: [dict size $drivers] drivers of clock nets with transition misses"
 
 # PLACEMENT BEFORE
 set places {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
@@ -104,6 +109,11 @@ foreach name [dict keys $drivers] {
   puts "report: $name from $master to $larger"
 }
 
+# Data nets, the scan-enable tree among them, are repaired by buffering and
+# resizing. The tree's clusters keep their fanout of up to 64.
+set_max_fanout 64 [current_design]
+repair_design -case_ports
+
 # LEGALIZE AND ROUTE AGAIN
 # Only resized cells and those that legalization moved lose their wires.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
@@ -112,7 +122,8 @@ check_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$name in $resized || ([dict exists $places $name] && [dict get $places $name] ne [$inst getLocation])} {
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {$name in $resized || ![dict exists $places $name] || [dict get $places $name] ne $now} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -127,7 +138,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "report: [llength $resized] cells resized or added, [dict size $touched] nets routed again"
+puts "report: [llength $resized] clock cells resized or added, [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -149,8 +160,10 @@ set antennas [check_antennas -report_file [report_file 7_eco_antenna.rpt]]
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef [file join [flow_env FLOW_DIR] 7_eco.spef]
 read_spef [file join [flow_env FLOW_DIR] 7_eco.spef]
-set line [format "after the ECO setup %.3f ns, hold at ff %.3f ns, %d transition violations, %d routing markers, %d antenna violations" \
-  [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [sta::max_slew_violation_count] $markers $antennas]
+set slews_free [sta::max_slew_violation_count]
+read_sdc [flow_env SDC]
+set line [format "after the ECO setup %.3f ns, hold at ff %.3f ns, %d transition violations (%d with scan_en free), %d routing markers, %d antenna violations" \
+  [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [sta::max_slew_violation_count] $slews_free $markers $antennas]
 puts "report: $line"
 set stream [open [report_file 7_eco.rpt] w]
 puts $stream [format "before the ECO setup %.3f ns, hold at ff %.3f ns, %d transition violations" $setup_before $hold_before $slews_before]
