@@ -120,14 +120,13 @@ run_hook clock_tree
 # also capped the tree's sink clusters at 16, which cost two levels. Trials on
 # run 7's placement gave an insertion of 4.19 ns at 16, 3.96 at 32, 3.97 at
 # 48 and 3.82 at 64 sinks a cluster, on estimated wires.
-# Sign-off holds the clock pins to 150 ps at the typical corner, which run 8
-# missed with 208 ps. A sink slew of 0.25 ns at ss met it in a trial (147 ps
-# on estimated wires), where 0.30 did not (177 ps), and cost 0.34 ns of
-# insertion.
+# Sign-off holds the clock pins to 150 ps at the typical corner, which this
+# tree misses (208 ps in run 8). A sink slew of 0.25 ns at ss met it, but took
+# clk's insertion to 4.53 ns once routed (run 9), over the 4.0 ns limit, so
+# the tree keeps the library's slew and the miss stays open.
 set cluster_size 64
-set sink_slew 0.25
 set_max_fanout $cluster_size [current_design]
-lappend tree_options -sink_clustering_size $cluster_size -max_sink_slew $sink_slew
+lappend tree_options -sink_clustering_size $cluster_size
 estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none {*}$tree_options
 set_max_fanout 16 [current_design]

@@ -114,6 +114,20 @@ foreach name [dict keys $drivers] {
 set_max_fanout 64 [current_design]
 repair_design -case_ports
 
+# The stages repair hold in func mode, where the scan inputs have no hold
+# check. In shift a scan input reaches the first register of its chain long
+# before that register's clock, which comes about 3.9 ns after the port's
+# edge (run 8: scan_in[0], -0.083 ns at ff). Every scan input gets a delay
+# cell; shift has 20 ns of the 50 ns period for it.
+set scan_delays {}
+foreach port [get_ports scan_in*] {
+  set net [get_nets -of_objects $port]
+  set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_full_name $net] \
+    -buffer_name eco_scan_delay -net_name eco_scan_delay]
+  lappend scan_delays [get_full_name $delay]
+}
+puts "report: [llength $scan_delays] scan inputs get a delay cell"
+
 # LEGALIZE AND ROUTE AGAIN
 # Only resized cells and those that legalization moved lose their wires.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
