@@ -135,9 +135,11 @@ finding has a run or test that covers it. Runs named here are testbench runs
        west macro pin and a gated lane-3 register.
      - medium
      - Balance by derated delay at ss; every sink through one gate stage;
-       0.35 ns kept for variation.
+       0.35 ns kept for variation. Every register now passes one gate, with
+       always-enabled gates for the units without an enable (runs 6 to 8).
      - the insertion and skew script over every ``clk`` sink, after the
-       tree and after routing
+       tree and after routing, which also fails on a sink that does not
+       pass exactly one gate
    * - R14
      - The first outline was 4.6:1 and the plan wrongly called that the best
        that one row allows.
@@ -208,8 +210,9 @@ are kept in the same form.
        1024-bit context sets, the tail's datapath and placement's repeaters
        make most of it.
      - high
-     - Open. ``LANES`` stays 4; the breakdown is in run 1.
-     - run 1 (``runs/run1_trial_placement.rst``)
+     - Open. ``LANES`` stays 4; the breakdown is in run 1. At RTL freeze
+       synthesis gives 60,433 cells and the routed layout about 78,000.
+     - run 1 (``runs/run1_trial_placement.rst``), run 8
    * - L6
      - In 24,000-sample model runs at 100 ppm, symbol errors rise after
        about symbol 7,000, with and without the L3 fix (172 errors). Seeded
@@ -235,12 +238,13 @@ are kept in the same form.
        u_context; logic gathers in the centre and lanes 0 and 3 sit about
        1 mm from their banks.
      - high
-     - Open. Detailed routing closed with no marker (run 3). Moving the macro
-       row south (about 20% of the free rows south of it) cut the nets
-       crossing the row from 524 to 304 at global route; the floorplan
-       change and lane regions are the next step.
-     - run 3 (``runs/run3_route.rst``)
-
+     - Fixed in the floorplan: the row sits near the south edge (90% of the
+       free rows north of it), the channels beside u_context are 80 um, and
+       the layer adjustments are 0.2, 0.1, 0.05 and 0. Overflow fell to 72
+       tracks on the same netlist and to 340 on the frozen one, and the
+       detailed route closes in 2 to 3 minutes with no marker. Lane regions
+       over the banks were tried and made it worse (run 4).
+     - runs 3, 4 and 8 (``runs/run4_floorplan.rst``)
 
 Second review
 -------------
