@@ -418,6 +418,25 @@ def case_reset_smp():
     case.known_bits(REG_SMP_DROPS)
     case.special("core_reset")
     case.read(REG_SMP_DROPS)
+
+    # DROP TOGGLE AT RST_N
+    # One drop with clk stopped leaves the sample side's drop toggle at 1. rst_n alone must then clear
+    # the count and the flag, and the toggle that the handshake clears must not come back as a drop.
+    case.source(5, 615, const=1, snr_db=30, transmit=False)
+    case.configure(5, const=1, dhalf=3)
+    toggled = case.events(5, case.bursts({5: 17})[5])
+    case.flush()
+    case.special("clk_stop")
+    case.play(toggled, 1)
+    case.special("clk_start")
+    case.flush()
+    case.read(REG_SMP_DROPS)
+    case.read(REG_STATUS, 0x3)
+    case.special("core_reset")
+    case.wait(200)
+    case.read(REG_SMP_DROPS)
+    case.read(REG_STATUS, 0x3)
+
     more = case.bursts({2: 40, 3: 40})
     case.play(case.interleave(case.events(2, more[2]), case.events(3, more[3])), 30)
     case.flush()
@@ -630,8 +649,22 @@ def case_precursor():
     second = case.bursts({0: 240})
     case.play(case.events(0, second[0]), 30)
     case.settle()
-    case.status_reads((0,), retrained=(0,))
-    case.coefficients(0)
+
+    # RETRAINING TO THE LIMIT
+    # Channel 6 captures eight entries and adapts with the largest feedforward and feedback steps, so its
+    # MSE keeps moving by more than 3.125% and both retrainings stop at ITER_LIMIT. The limits differ in
+    # parity, so that the last writes of ITERATIONS fall on both phases of aclk.
+    case.source(6, 906, const=1, snr_db=30)
+    case.configure(6, const=1, dhalf=2, train_len=4, retrain=True, mu_ff=0, mu_fb=0)
+    for limit in (45, 40):
+        case.control(retrain=True, thresh=2, iter_limit=limit)
+        burst = case.bursts({6: 16})
+        case.play(case.events(6, burst[6]), 30)
+        case.settle()
+        case.read(channel_register(6, CH_STATUS), 0x3F7F)
+        case.read(channel_register(6, CH_MSE))
+    case.status_reads((0, 6), retrained=(0,))
+    case.coefficients(0, 6)
     return case
 
 
@@ -713,14 +746,20 @@ def case_ppm():
     case.play(events, lambda position: 30 if position < 120 else FULL_LOAD_GAP)
     case.settle()
 
-    # Channel 3 ends with n = 541, so its context word 30 holds n[16:9] = 1. One more pass on
-    # channel 1 moves it out of the working registers, so that its context can be read.
+    # PAST 1024 PASSES
+    # A second burst takes channel 0 to n = 1030, so that its last passes seed the dither with
+    # p[16:9] = 2 and its context word 30 holds n[16:9] = 2. Channel 3 ends with n = 541 and
+    # n[16:9] = 1. One more pass on channel 1 moves channel 0 out of the working registers, so that
+    # its context can be read.
+    longer = case.bursts({0: 530})
+    case.play(case.events(0, longer[0]), FULL_LOAD_GAP)
+    case.settle()
     last = case.bursts({1: 1})
     case.play(case.events(1, last[1]), 30)
     case.settle()
     case.status_reads(range(6))
     case.coefficients(0, 1, 2, 3)
-    case.contexts(2, 3, 4, 5)
+    case.contexts(0, 2, 3, 4, 5)
     return case
 
 
