@@ -86,7 +86,25 @@ Scan and test
 Hand-off views
 --------------
 
-The build writes the GDS, a LEF abstract, Liberty for the slow, typical and
-fast corners (each from a session with one corner loaded), the netlist, the
-SPEF and the constraint set by mode. Figures that rest on the SRAM macros'
-typical-only views are estimates.
+``make views`` writes them into ``build/views/`` from the routed database
+after the ECO:
+
+==========================  ===================================================
+file                        contents
+==========================  ===================================================
+``rxeq.gds``                the layout, cells and SRAMs merged, pins on
+                            datatypes 16 and 20
+``rxeq.lef``                abstract, every used layer blocked over the die
+``rxeq_ss.lib``             timing view at ss_100C_1v60, long-life derates
+``rxeq_ff.lib``             timing view at ff_n40C_1v95
+``rxeq.v``                  routed netlist
+``rxeq.spef``               parasitics from the flow's extraction rules
+``rxeq_func.sdc``           constraints of func mode
+``rxeq_scan.sdc``           constraints of scan shift
+==========================  ===================================================
+
+Each timing view comes from a session with that one corner loaded, so that
+the fast view cannot carry the slow corner's delays. The views are written
+without port drivers, which the integration sets. Figures that rest on the
+SRAM macros' typical-only views are estimates. The block is not signed off:
+``signoff/pending`` lists what is open.
