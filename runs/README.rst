@@ -3,7 +3,10 @@ rxeq runs
 
 One row per run that decided something. Slack is setup at ss_100C_1v60 in
 func mode with the long-life derates and 0.4 ns uncertainty, with ideal clocks
-before the tree. Area is the standard-cell area without taps and macros.
+before the tree; hold is the worst of ss and ff. Routed figures are on the
+flow's own extraction, except for run 10, whose figures are sign-off's. DRC
+is the router's marker count, and for run 10 the deck's. Area is the
+standard-cell area without taps and macros.
 
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
 run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC    area (um2)    record
@@ -13,4 +16,13 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
 2      3e023d4    clock tree       +0.522    0           +0.088   not run   not    845,946       ``run2_clock_tree.rst``
                                                                             run
 3      295bdf7    routed, GDS      +0.055    0           +0.076   13,221    0      890,040       ``run3_route.rst``
+4      099421e    routed, GDS      +0.295    0           +0.085   72        0      not read      ``run4_floorplan.rst``
+5      7a5efa7    routed, GDS      +0.099    0           +0.073   118       0      not read      ``run5_clock_gates.rst``
+6      979c9f7    routed, GDS      +0.018    0           +0.068   82        0      not read      ``run5_clock_gates.rst``
+7      f04e434    routed, GDS      +0.533    0           +0.056   385       0      not read      ``run5_clock_gates.rst``
+8      c107103    routed, GDS,     +0.600    0           +0.071   340       0      856,618       ``run10_signoff.rst``
+                  sign-off                                                          (tree)
+9      2927602    routed, ECO      +0.624    0           +0.053   354       0      not read      ``run10_signoff.rst``
+10     5619621    ECO, full        +0.688    0           +0.056   340       0      875,325       ``run10_signoff.rst``
+                  sign-off
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================

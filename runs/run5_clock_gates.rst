@@ -13,21 +13,21 @@ layouts were overwritten by the next run, so no picture was kept.
 Results
 -------
 
-======================================  ==============  ==============  ==============
-figure                                  run 5           run 6           run 7
-======================================  ==============  ==============  ==============
-commit                                  ``7a5efa7``     ``979c9f7``     ``f04e434``
-synthesized cells                       59,769          60,146          60,426
-placed worst slack                      +0.874 ns       +1.170 ns       +1.020 ns
-global route overflow (tracks)          118             82              385
-setup WNS at ss (extracted)             +0.099 ns       +0.018 ns       +0.533 ns
-hold WNS at ss / ff                     +0.347 / +0.073 +0.301 / +0.068 +0.291 / +0.056
-transition violations                   46              38              16
-router markers, antenna violations      0 / 0           0 / 0           0 / 0
-sinks through one gate                  5,722 of 11,973 all             all
-clk insertion / skew                    not measured    4.697 / 0.306   4.337 / 0.500
-aclk insertion                          not measured    4.413           4.121
-======================================  ==============  ==============  ==============
+======================================  =================  =================  =================
+figure                                  run 5              run 6              run 7
+======================================  =================  =================  =================
+commit                                  ``7a5efa7``        ``979c9f7``        ``f04e434``
+synthesized cells                       59,769             60,146             60,426
+placed worst slack                      +0.874 ns          +1.170 ns          +1.020 ns
+global route overflow (tracks)          118                82                 385
+setup WNS at ss (extracted)             +0.099 ns          +0.018 ns          +0.533 ns
+hold WNS at ss / ff                     +0.347 / +0.073    +0.301 / +0.068    +0.291 / +0.056
+transition violations                   46                 38                 16
+router markers, antenna violations      0 / 0              0 / 0              0 / 0
+sinks through one gate                  5,722 of 11,973    all                all
+clk insertion / skew                    not measured       4.697 / 0.306      4.337 / 0.500
+aclk insertion                          not measured       4.413              4.121
+======================================  =================  =================  =================
 
 Run 5's clock report was not run, because the next make found new RTL and
 synthesized again. Run 4, on the older netlist, had measured 3.850 / 0.597 ns
