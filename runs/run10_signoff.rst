@@ -172,3 +172,13 @@ Each miss stands in ``signoff/pending`` with its figure:
 Not run: sign-off on run 9, and an ECO round on sign-off's parasitics. Run
 8's sign-off was stopped during the DRC deck, so that run has no deck
 result.
+
+Checks seen to fail
+-------------------
+
+- The clock report's new check, one gate stage for every sink, on run 3's
+  layout: ``clocks: FAIL clk has 6251 sinks that do not pass exactly one
+  gate stage`` (and 796 on aclk, 455 on sclk).
+- The floorplan check on run 10's layout with one met1 segment changed to
+  li1: ``FAIL routing layers: ... outside met1-met4: li1``.
+- The trunk report on every routed layout so far (151 faults on run 10).
