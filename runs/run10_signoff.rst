@@ -182,3 +182,21 @@ Checks seen to fail
 - The floorplan check on run 10's layout with one met1 segment changed to
   li1: ``FAIL routing layers: ... outside met1-met4: li1``.
 - The trunk report on every routed layout so far (151 faults on run 10).
+
+Clocks on sign-off's parasitics
+-------------------------------
+
+The clock report on run 10 with sign-off's own SPEF at ss
+(``parasitics/ss_100C_1v60.spef``, the kit's maximum extraction rules) in
+place of the flow's::
+
+    clocks: clk 12156 sinks (12156 gated, 0 not, 14 macro pins), insertion 3.993 ns, skew 0.330 ns, mean 3.793 ns, 0 antenna diodes
+    clocks: aclk mean insertion against clk -0.315 ns
+    clocks: FAIL aclk is -0.315 ns from clk, over 0.3 ns
+
+The flow extracts with the platform's rules, which give less capacitance
+than the kit's maximum rules that sign-off uses. A trial with the kit's
+maximum rules in the route stage and the ECO (run 11, not committed) saw the
+misses that sign-off sees, but its ECO left 5 transition misses, setup fell
+to +0.394 ns and clk's insertion rose to 4.167 ns, so the flow keeps the
+platform's rules for now and the aclk match is listed as open.
