@@ -52,9 +52,18 @@ proc new_clock_net {name} {
   return $net
 }
 
-# Gives each group its own copy of the gate at the group's centre, driving the
-# group through one leaf buffer. The original gate serves the first group.
-proc split_gate {gate groups} {
+# Gives each group of registers its own copy of the gate at the group's
+# centre, driving the group through one leaf buffer. A gate that clocks
+# macros keeps its own instance for them: sign-off compares each macro input
+# with the RTL, in which a copy's latch has no counterpart (run 14: all 14
+# macro clock pins differed). The gate then stands at the point of the macro
+# row's north edge nearest to all its macro pins, with one leaf buffer
+# beside it for each pin, so that its own output stays short and the long
+# way to a pin is a leaf wire like any other; run 14's trials that put the
+# gate at a pin and drove the other across the macro from the gate took
+# clk's mean insertion to 5.4 to 5.9 ns. Without macros the original gate
+# serves the first group.
+proc split_gate {gate groups macro_pins} {
   set block [ord::get_db_block]
   set gate_master [[ord::get_db] findMaster $::leaf_gate]
   set leaf_master [[ord::get_db] findMaster $::leaf_buffer]
@@ -70,6 +79,31 @@ proc split_gate {gate groups} {
   }
 
   set number 0
+  if {[llength $macro_pins] > 0} {
+    lassign [macro_gate_point $macro_pins] x y
+    $gate setLocation $x $y
+    if {$tie ne ""} {
+      $tie setLocation [expr {$x + [$gate_master getWidth]}] $y
+    }
+    set name [$gate getName]
+    set gated [[$gate findITerm GCLK] getNet]
+    lappend ::leaf_cells $gate
+    lappend ::leaf_nets $gated
+    set pin_number 0
+    foreach sink $macro_pins {
+      set leaf [odb::dbInst_create $block $leaf_master ${name}_macro${pin_number}_leaf]
+      place_new $leaf [expr {$x - ($pin_number + 1) * [$leaf_master getWidth]}] $y
+      [$leaf findITerm A] connect $gated
+      set leaf_net [new_clock_net ${name}_macro${pin_number}_leaf_clock]
+      [$leaf findITerm X] connect $leaf_net
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf_net
+      lappend ::leaf_cells $leaf
+      lappend ::leaf_nets $leaf_net
+      incr pin_number
+    }
+    incr number
+  }
   foreach group $groups {
     lassign [group_centre $group] x y
     if {$number == 0} {
@@ -115,6 +149,40 @@ proc split_gate {gate groups} {
   }
 }
 
+# The point one row above the north edge of the macros that these pins
+# belong to, at the x that makes the longest Manhattan way to a pin least.
+# From the north edge that way runs along the edge and down the macro's side
+# to a pin on its west or east edge, so it is a way that a wire can take.
+proc macro_gate_point {sinks} {
+  set block [ord::get_db_block]
+  set y_edge 0
+  set x_low ""
+  set x_high ""
+  foreach sink $sinks {
+    set box [[[lindex $sink 0] getInst] getBBox]
+    set y_edge [expr {max($y_edge, [$box yMax])}]
+    set x_low [expr {$x_low eq "" ? [$box xMin] : min($x_low, [$box xMin])}]
+    set x_high [expr {$x_high eq "" ? [$box xMax] : max($x_high, [$box xMax])}]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {$y_edge + $row_height}]
+  set best_x $x_low
+  set best_reach ""
+  for {set x $x_low} {$x <= $x_high} {incr x [um 5]} {
+    set reach 0
+    foreach sink $sinks {
+      set reach [expr {max($reach, abs($x - [lindex $sink 1]) + abs($y - [lindex $sink 2]))}]
+    }
+    if {$best_reach eq "" || $reach < $best_reach} {
+      set best_reach $reach
+      set best_x $x
+    }
+  }
+  puts [format "report: gate for %d macro clock pins at (%.1f, %.1f) um, %.0f um from the farthest" \
+    [llength $sinks] [to_um $best_x] [to_um $y] [to_um $best_reach]]
+  return [list $best_x $y]
+}
+
 # GATE COPIES
 set leaf_cells {}
 set leaf_nets {}
@@ -129,22 +197,23 @@ foreach clock {clk aclk sclk} {
     # The two clock pins of a memory lie on opposite sides of it, so each
     # gets its own leaf.
     set registers {}
-    set groups {}
+    set macro_pins {}
     foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
       if {![$sink isInputSignal]} {
         continue
       }
       set entry [list $sink {*}[iterm_centre $sink]]
       if {[[[$sink getInst] getMaster] isBlock]} {
-        lappend groups [list $entry]
+        lappend macro_pins $entry
       } else {
         lappend registers $entry
       }
     }
+    set groups {}
     if {[llength $registers] > 0} {
-      set groups [concat [split_sinks $registers] $groups]
+      set groups [split_sinks $registers]
     }
-    split_gate $gate $groups
+    split_gate $gate $groups $macro_pins
   }
 }
 global_connect
