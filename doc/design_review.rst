@@ -257,7 +257,9 @@ are kept in the same form.
        the layer adjustments are 0.2, 0.1, 0.05 and 0. Overflow fell to 72
        tracks on the same netlist and to 340 on the frozen one, and the
        detailed route closes in 2 to 3 minutes with no marker. Lane regions
-       over the banks were tried and made it worse (run 4).
+       over the banks were tried and made it worse (run 4). With the second
+       freeze's netlist the wide channel east of u_context moved to the west
+       of u_txhist, and overflow fell from 152 to 4 tracks (run 15).
      - runs 3, 4 and 8 (``runs/run4_floorplan.rst``)
 
 Second review

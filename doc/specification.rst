@@ -885,7 +885,7 @@ the west edge.
 
 The macros fix the length. Six 683.1 x 416.5 um macros and one
 479.8 x 397.5 um macro in one row, with 80 um channels on both sides of
-u_context, 40 um channels elsewhere and 30 um at each end, take::
+u_txhist, 40 um channels elsewhere and 30 um at each end, take::
 
     6 x 683.1 + 479.8 + 4 x 40 + 2 x 80 + 2 x 30 = 4958.4 um
 

@@ -32,9 +32,13 @@ set end_space 30.0
 # Every wire between the bands north and south of the row passes a channel or
 # an end of the row. With 90% of the free rows north of it, the south band
 # holds little more than the write ports' registers, and the nets that cross
-# fell from 524 to 304. The channels beside u_txhist and u_context carried the
-# most of them (run 3) and are twice as wide.
-set channels {40.0 40.0 80.0 80.0 40.0 40.0}   ;# west to east, between neighbours
+# fell from 524 to 304. The channels beside u_txhist carry the most of them
+# and are twice as wide: with the netlist of the second freeze the one west
+# of it, then 40 um, held nearly all of the global route's overflow (run 14:
+# 152 tracks), and the nets that detoured round it missed their transition
+# limit at sign-off. It now has the width of the channel between u_context
+# and u_capture, which carried little (run 15: 4 tracks).
+set channels {40.0 80.0 80.0 40.0 40.0 40.0}   ;# west to east, between neighbours
 set north_share 0.9
 set top_grid 6.9             ;# top edges 0.8 um above this grid routed cleanly
 set top_offset 0.8
