@@ -53,8 +53,11 @@ set misses {}
 foreach report [flow_env ECO_MISSES] {
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^slew (\S+) } $line -> pin_name]} {
-      dict set misses $pin_name 1
+    if {[regexp {^slew (\S+) ([-\d.]+) ([-\d.]+)} $line -> pin_name limit slew]} {
+      set ratio [expr {$slew / $limit}]
+      if {![dict exists $misses $pin_name] || [dict get $misses $pin_name] < $ratio} {
+        dict set misses $pin_name $ratio
+      }
     }
   }
   close $stream
@@ -78,7 +81,11 @@ foreach pin_name [dict keys $misses] {
     }
   }
   if {!$clocked} {
-    dict set data_nets [get_full_name $net] 1
+    set net_name [get_full_name $net]
+    set ratio [dict get $misses $pin_name]
+    if {![dict exists $data_nets $net_name] || [dict get $data_nets $net_name] < $ratio} {
+      dict set data_nets $net_name $ratio
+    }
   }
 }
 puts "report: [dict size $misses] pins over their transition limit in sign-off's timer, on [dict size $data_nets] data nets"
@@ -139,6 +146,42 @@ foreach name [dict keys $drivers] {
   puts "report: $name from $master to $larger"
 }
 
+# WEAK DATA DRIVERS
+# Some of run 15's trial misses were short nets whose driver, a buf_1 or
+# clkbuf_1 that repair had sized for the router's lighter reading, drove a
+# split buffer and a few loads at 0.76 to 0.80 ns. The driver of every data
+# net on the list is taken up to a drive of 4 in its own family; a register
+# keeps its size.
+set driver_drive 4
+foreach net_name [dict keys $data_nets] {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set db_inst [$block findInst $name]
+  if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [regexp {__(sedf|sdf|df|dl|sdl)} $master] ||
+      ![regexp {_(\d+)$} $master -> drive]} {
+    continue
+  }
+  set larger $master
+  while {$drive < $driver_drive} {
+    set next [next_drive $larger]
+    if {$next eq ""} {
+      break
+    }
+    set larger $next
+    regexp {_(\d+)$} $larger -> drive
+  }
+  if {$larger ne $master} {
+    replace_cell $inst $larger
+    lappend resized $name
+    puts "report: data driver $name from $master to $larger"
+  }
+}
+
 # LONG DATA NETS
 # A net that misses its transition at sign-off is long and resistive: run 10's
 # worst ran 1.3 mm from a buf_12 with 3.2 kohm of wire. A buffer halfway to
@@ -152,13 +195,15 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_clearance [um 4]
-set split 0
-foreach net_name [dict keys $data_nets] {
-  set net [get_nets $net_name]
+
+# Splits a net halfway between its driver and its far loads, and each half
+# again while depth lasts. Returns the number of buffers added.
+proc split_net {net depth} {
+  set block [ord::get_db_block]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
-    puts "report: $net_name has no single driver and is left to repair_design"
-    continue
+    puts "report: [get_full_name $net] has no single driver and is left to repair_design"
+    return 0
   }
   lassign [pin_point $driver] x0 y0
   set loads {}
@@ -168,6 +213,10 @@ foreach net_name [dict keys $data_nets] {
     set distance [expr {abs($x - $x0) + abs($y - $y0)}]
     lappend loads [list $load $distance $x $y]
     set reach [expr {max($reach, $distance)}]
+  }
+  # A half shorter than this has too little wire to gain from a buffer.
+  if {[llength $loads] == 0 || $reach < [um $::split_shortest]} {
+    return 0
   }
   set far {}
   set x_sum 0.0
@@ -186,10 +235,10 @@ foreach net_name [dict keys $data_nets] {
   set y_mid [expr {($y0 + $y_far) / 2.0}]
   # A midpoint on a macro goes to the macro's edge on the driver's side,
   # because legalization would take it to the nearest channel instead.
-  foreach macro $macro_boxes {
+  foreach macro $::macro_boxes {
     lassign $macro x_low y_low x_high y_high
     if {$x_mid > $x_low && $x_mid < $x_high && $y_mid > $y_low && $y_mid < $y_high} {
-      set y_mid [expr {$y0 >= $y_mid ? $y_high + $macro_clearance : $y_low - $macro_clearance}]
+      set y_mid [expr {$y0 >= $y_mid ? $y_high + $::macro_clearance : $y_low - $::macro_clearance}]
     }
   }
   # Clock gate copies are dont_touch; their enable pins may still move to the
@@ -211,14 +260,33 @@ foreach net_name [dict keys $data_nets] {
   # distance, so that the crowded centre does not send them round (run 12:
   # one such half took 1.7 mm of wire, 520 um of it on met1, for 440 um
   # between its pins).
-  set near_net $net
-  set near_length [expr {1.5 * [to_um [expr {abs($x_mid - $x0) + abs($y_mid - $y0)}]] + 20}]
   set far_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-  set far_length [expr {1.5 * [to_um [expr {abs($x_far - $x_mid) + abs($y_far - $y_mid)}]] + 20}]
+  set ::near_net $net
+  set ::near_length [expr {1.5 * [to_um [expr {abs($x_mid - $x0) + abs($y_mid - $y0)}]] + 20}]
+  set ::far_net $far_net
+  set ::far_length [expr {1.5 * [to_um [expr {abs($x_far - $x_mid) + abs($y_far - $y_mid)}]] + 20}]
   run_hook final_split_net
-  incr split
+  set added 1
+  if {$depth > 1} {
+    incr added [split_net $net [expr {$depth - 1}]]
+    incr added [split_net $far_net [expr {$depth - 1}]]
+  }
+  return $added
 }
-puts "report: $split long data nets get a buffer halfway to their far loads"
+
+# One split took nets from about twice their limit to 1.23 and 1.34 times
+# it (run 14, and run 15's trial), so a net over 1.8 times its limit has
+# each half split again. Splitting nets from 1.2 times on twice put buffers
+# into the crowded channel of the old floorplan and made the worst 1.56 ns
+# (run 15's first trial).
+set split_shortest 100
+set split 0
+set split_nets 0
+dict for {net_name ratio} $data_nets {
+  incr split [split_net [get_nets $net_name] [expr {$ratio > 1.8 ? 2 : 1}]]
+  incr split_nets
+}
+puts "report: $split_nets long data nets get $split buffers between their driver and their far loads"
 
 # ACLK MATCH
 # The clock stage matches aclk to clk on estimated wires, and routing then
