@@ -939,10 +939,11 @@ utilization  44.9% at the floorplan
   row at 40% from the south, 524 nets crossed it and global routing
   overflowed in the channels (run 3). At 10%, 304 cross, and the two
   channels that carried the most are twice as wide. With the netlist of
-  the second freeze the 40 um channel between u_coef[1] and u_txhist holds
-  nearly all of the global route's overflow. Swapping its width with the
-  channel east of u_context took the overflow to 6 to 10 tracks but made
-  the clock tree deeper (run 13), so the plan is unchanged.
+  the second freeze the 40 um channel between u_coef[1] and u_txhist held
+  nearly all of the global route's overflow (run 14: 152 tracks), and the
+  nets that detoured round it missed their transition limit at sign-off.
+  It now has the 80 um of the channel between u_context and u_capture, so
+  both channels beside u_txhist are wide: 4 tracks of overflow (run 15).
 - North band: the lanes over their banks, and in the centre the sample FIFO
   under the sample pins, timing and carrier recovery, the history, the lane
   adder, feedback and slicer, and the sequencer. South band: the write-back
@@ -956,9 +957,12 @@ utilization  44.9% at the floorplan
   passes one gate stage. Each gate is copied once for every group of its
   registers under 0.15 pF of pins and wire and within 200 um, and each copy
   drives its group through one clkbuf_16, so every register clock pin gets
-  an edge of about 130 ps at tt (sign-off's bar is 150 ps). The tree of
-  16-size inverters drives only the copies' clock pins, and each root
-  stands beside its pin. Insertion at most 4.0 ns and skew at most 0.7 ns;
+  an edge of about 130 ps at tt (sign-off's bar is 150 ps). A gate that
+  clocks SRAMs keeps its own instance for their clock pins, since sign-off
+  compares macro inputs with the RTL, where a copy's latch has no match:
+  it stands above the macro row at the point nearest to its macro pins,
+  with one clkbuf_16 beside it for each pin. The tree of 16-size inverters
+  drives only the gates' clock pins, and each root stands beside its pin. Insertion at most 4.0 ns and skew at most 0.7 ns;
   run 14 reaches a mean of 3.78 ns, and 4.35 ns at one stretched leaf.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to
