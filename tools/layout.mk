@@ -206,14 +206,14 @@ define view_session
 	  || { tail -n 20 $(VIEW_WORK)/$3.log; exit 1; }
 endef
 
-$(VIEW_WORK)/rxeq_ss.model.lib $(VIEW_WORK)/rxeq_ss.wires.txt $(VIEW_WORK)/rxeq.model.lef $(VIEW_DIR)/rxeq.v \
+$(VIEW_WORK)/rxeq_ss.model.lib $(VIEW_WORK)/rxeq_ss.wires.txt $(VIEW_WORK)/rxeq_ss.derates.txt $(VIEW_WORK)/rxeq.model.lef $(VIEW_DIR)/rxeq.v \
   $(VIEW_DIR)/rxeq_pg.v $(VIEW_DIR)/rxeq_func.sdc &: $(VIEW_INPUTS)
 	$(call view_session,ss,func,views_ss)
 
-$(VIEW_WORK)/rxeq_ff.model.lib $(VIEW_WORK)/rxeq_ff.wires.txt &: $(VIEW_INPUTS)
+$(VIEW_WORK)/rxeq_ff.model.lib $(VIEW_WORK)/rxeq_ff.wires.txt $(VIEW_WORK)/rxeq_ff.derates.txt &: $(VIEW_INPUTS)
 	$(call view_session,ff,func,views_ff)
 
-$(VIEW_WORK)/rxeq_tt.model.lib $(VIEW_WORK)/rxeq_tt.wires.txt &: $(VIEW_INPUTS)
+$(VIEW_WORK)/rxeq_tt.model.lib $(VIEW_WORK)/rxeq_tt.wires.txt $(VIEW_WORK)/rxeq_tt.derates.txt &: $(VIEW_INPUTS)
 	$(call view_session,tt,func,views_tt)
 
 $(VIEW_DIR)/rxeq_scan.sdc: $(VIEW_INPUTS)
