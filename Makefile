@@ -99,8 +99,9 @@ $(VIEW_DIR)/rxeq.gds: $(FLOW_DIR)/7_eco.def scripts/merge_gds.py flow/rxeq/strea
 $(VIEW_DIR)/rxeq.lef: $(VIEW_WORK)/rxeq.model.lef scripts/shape_abstract.py
 	$(PYTHON) scripts/shape_abstract.py $< $@ --tech-lef $(TECH_LEF)
 
-$(VIEW_DIR)/rxeq_%.lib: $(VIEW_WORK)/rxeq_%.model.lib $(VIEW_WORK)/rxeq_%.wires.txt scripts/derate_view.py $(KIT)/limits.tcl
-	$(PYTHON) scripts/derate_view.py $< $@ --limits $(KIT)/limits.tcl --wires $(VIEW_WORK)/rxeq_$*.wires.txt
+$(VIEW_DIR)/rxeq_%.lib: $(VIEW_WORK)/rxeq_%.model.lib $(VIEW_WORK)/rxeq_%.wires.txt $(VIEW_WORK)/rxeq_%.derates.txt scripts/derate_view.py $(KIT)/limits.tcl
+	$(PYTHON) scripts/derate_view.py $< $@ --limits $(KIT)/limits.tcl --wires $(VIEW_WORK)/rxeq_$*.wires.txt \
+	  --factors $(VIEW_WORK)/rxeq_$*.derates.txt
 
 # Sign-off's extraction, one file a corner.
 $(VIEW_DIR)/rxeq_%.spef: $(FLOW_DIR)/7_eco_%.spef

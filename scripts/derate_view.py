@@ -7,11 +7,14 @@ import sys
 
 # The router writes its timing model with the derates in the setup and hold
 # arcs but not in the delay arcs: clock to output and the clock tree paths come
-# out at the library's own delays. Their tables are scaled here by the cell
-# derate of their side, late for the arcs that the timer reads as max and early
-# for the rest. Its clock-to-output tables also read the block's own wire to
-# the port as part of the load, so they are first moved along the load axis by
-# that wire.
+# out at the library's own delays. Their tables are scaled here, late for the
+# arcs that the timer reads as max and early for the rest, by the factor that
+# the view session measured for each arc (its delay with the derates over its
+# delay without them; --factors), or else by the cell derate of the side. The
+# constraints derate cells and wires apart, so the one cell derate made the
+# fast view's clk latency 32 ps later than the block's own timing (run 15).
+# Its clock-to-output tables also read the block's own wire to the port as
+# part of the load, so they are first moved along the load axis by that wire.
 LATE_KINDS = ("max_clock_tree_path",)
 EARLY_KINDS = ("min_clock_tree_path",)
 DELAY_TABLES = ("cell_rise", "cell_fall")
@@ -39,6 +42,20 @@ def read_wires(path):
                 raise ValueError(f"{path}:{number}: unreadable line")
             wires[words[0]] = float(words[1])
     return wires
+
+
+def read_factors(path):
+    factors = {}
+    with open(path, encoding="utf-8") as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if len(words) != 5 or words[0] not in ("latency", "output") or words[3] not in ("late", "early"):
+                raise ValueError(f"{path}:{number}: unreadable line")
+            factor = float(words[4])
+            if not 0.5 < factor < 2.0:
+                raise ValueError(f"{path}:{number}: factor {factor} is out of reason")
+            factors[tuple(words[:4])] = factor
+    return factors
 
 
 def read_templates(text):
@@ -88,7 +105,7 @@ def scale_values(block, factor):
     return re.sub(r'"([-\d.eE+,\s]+)"', scale, block)
 
 
-def patch(text, late, early, wires=None):
+def patch(text, late, early, wires=None, factors=None):
     templates = read_templates(text)
     out = []
     position = 0
@@ -122,12 +139,25 @@ def patch(text, late, early, wires=None):
             side = "early"
         if side:
             factor = late if side == "late" else early
+            pins = re.findall(r'pin\("([^"]+)"\)', text[max(0, start - 100000):start])
+            if not pins:
+                raise ValueError(f"no pin before the timing group at offset {start}")
+            if factors is not None:
+                related = re.search(r'related_pin\s*:\s*"([^"]+)"\s*;', group)
+                if kind == "rising_edge":
+                    if not related:
+                        raise ValueError(f"the arc of {pins[-1]} has no related pin")
+                    key = ("output", pins[-1], related.group(1), side)
+                else:
+                    key = ("latency", pins[-1], pins[-1], side)
+                if key not in factors:
+                    raise ValueError(f"no factor measured for {' '.join(key)}")
+                factor = factors[key]
             wire = 0.0
             if kind == "rising_edge" and wires is not None:
-                pin = re.findall(r'pin\("([^"]+)"\)', text[max(0, start - 100000):start])
-                if not pin or pin[-1] not in wires:
+                if pins[-1] not in wires:
                     raise ValueError(f"no wire given for the output before offset {start}")
-                wire = wires[pin[-1]]
+                wire = wires[pins[-1]]
 
             def table(found):
                 block = found.group(3)
@@ -152,6 +182,7 @@ def main():
     parser.add_argument("liberty_out")
     parser.add_argument("--limits", required=True, help="the kit limits with the derates")
     parser.add_argument("--wires", help="the block's own wire at each output, in pF")
+    parser.add_argument("--factors", help="the measured derate of each delay arc")
     options = parser.parse_args()
 
     try:
@@ -159,7 +190,8 @@ def main():
         with open(options.liberty_in, encoding="utf-8") as stream:
             text = stream.read()
         wires = read_wires(options.wires) if options.wires else None
-        patched, counts = patch(text, late, early, wires)
+        factors = read_factors(options.factors) if options.factors else None
+        patched, counts = patch(text, late, early, wires, factors)
     except (OSError, ValueError) as error:
         print(f"FAIL derate_view: {error}")
         return 1
@@ -171,8 +203,11 @@ def main():
         stream.write(patched)
     os.replace(temporary, options.liberty_out)
     moved = f", clock-to-output loads moved by the wire of {len(wires)} outputs" if options.wires else ""
-    print(f"derate_view: {counts['late']} late arcs times {late}, {counts['early']} early arcs times {early}{moved}, "
-          f"written to {options.liberty_out}")
+    if factors is not None:
+        scaled = f"{counts['late']} late and {counts['early']} early arcs times their measured derates"
+    else:
+        scaled = f"{counts['late']} late arcs times {late}, {counts['early']} early arcs times {early}"
+    print(f"derate_view: {scaled}{moved}, written to {options.liberty_out}")
     return 0
 
 

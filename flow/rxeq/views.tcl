@@ -70,3 +70,83 @@ if {$corner eq "ss"} {
   write_sdc [file join $views rxeq_func.sdc]
   puts "views: wrote rxeq.model.lef, rxeq.v, rxeq_pg.v and rxeq_func.sdc"
 }
+
+# DERATES OF THE DELAY ARCS
+# Last, because it changes the constraints that the slow session writes.
+# The model leaves the derates out of the clock tree paths and clock to
+# output, and the constraints derate cells by 1.134 but wires by 1.05 late,
+# so one factor for the whole arc made the fast view's clk latency 32 ps
+# later than the block's own timing (run 15). Each such arc gets the ratio of
+# its delay with the derates to its delay without them, both measured here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_full_name [lindex [get_property $clock sources] 0]]
+}
+
+# Latest late and earliest early latency of each clock's rising edge, as the
+# latency report gives them, and the latest and earliest clock to output of
+# each output for each clock, from register launches alone.
+proc arc_delays {} {
+  set delays {}
+  foreach clock [all_clocks] {
+    with_output_to_variable report {report_clock_latency -clocks $clock -digits 6}
+    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $report -> early late]} {
+      flow_fail "no latency of [get_name $clock] in the latency report"
+    }
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    dict set delays [list latency $port $port early] $early
+    dict set delays [list latency $port $port late] $late
+  }
+  foreach port [all_outputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^])} [$path tag] -> clock edge]} {
+            continue
+          }
+          set waveform [[lindex [get_clocks $clock] 0] waveform]
+          set delay [expr {[$path arrival] - [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]}]
+          set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+          set key [list output [get_full_name $port] $clock_port [expr {$side eq "max" ? "late" : "early"}]]
+          if {![dict exists $delays $key]
+              || ($side eq "max" && $delay > [dict get $delays $key])
+              || ($side eq "min" && $delay < [dict get $delays $key])} {
+            dict set delays $key $delay
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  return $delays
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set_false_path -from $data_inputs
+set derated [arc_delays]
+foreach side {late early} {
+  foreach kind {cell_delay net_delay} {
+    set_timing_derate -$side -$kind 1.0
+  }
+}
+foreach macro $kit_typical_only_macros {
+  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$macro]
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$macro]
+}
+set plain [arc_delays]
+set stream [open [file join $work rxeq_$corner.derates.txt] w]
+dict for {key delay} $derated {
+  if {![dict exists $plain $key] || [dict get $plain $key] <= 0} {
+    flow_fail "no underated delay for $key"
+  }
+  puts $stream [format "%s %.6f" [join $key] [expr {$delay / [dict get $plain $key]}]]
+}
+close $stream
+puts "views: wrote the derate of [dict size $derated] delay arcs"
