@@ -4,6 +4,12 @@ LIB_FAST ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff
 # Run-time copies of the SRAM LEFs, with gate area on their inputs.
 MACRO_LEFS ?= $(KIT)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(KIT)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 KIT_FILES = $(KIT)/limits.tcl $(KIT)/*.lib $(KIT)/*.lef
+# The kit step writes the LEF copies with limits.tcl. Without this rule a
+# make that started in a clean checkout, before they existed, stopped at the
+# first rule that names them: "No rule to make target
+# 'build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef', needed by
+# 'build/flow/6_final_ss.spef'".
+$(MACRO_LEFS): $(KIT)/limits.tcl ;
 CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 MACRO_GDS ?= $(SRAM_GDS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.gds $(SRAM_GDS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.gds
