@@ -35,4 +35,6 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   sign-off                                                         (tree)
 15     c4e3e73    ECO, full        +0.671    0           +0.097   4         0      927,998       ``run15_signoff.rst``
                   sign-off, PASS                                                   (tree)
+1.0    77b1f92    clean checkout,  +0.671    0           +0.097   4         0      927,998       ``release_1.0.rst``
+                  release, PASS                                                    (tree)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
