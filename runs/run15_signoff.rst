@@ -156,7 +156,11 @@ What to try next
   builder, remains the way to the 4.0 ns limit, which no run has met since
   run 2's smaller netlist.
 - Trunk rule: 53 of the 109 faults are met1 and met2 pieces outside a cell
-  outline, where the router comes down to a tree cell's pin inside the two
-  free sites kept beside it; the other 56 are the width and spacing of 28
-  short default-width pieces on met3 and met4. Not worked on since run 10.
+  outline, most of them about 2 um of met2 from a tree cell's pin up to a
+  via into met3 in the next row; the other 56 are the width and spacing of
+  28 short default-width pieces on met3 and met4. Two trials from run 15's
+  clock tree, after the release, judged on the route stage's 90 faults: the
+  trunk nets routed first (``detailed_route -first_nets``) gave the same 90,
+  and with vias also kept inside the pins on met1 and met2 137. Neither was
+  kept. Room on met3 over the tree cells' rows is the next thing to try.
 - The 4 tracks of overflow.
