@@ -160,7 +160,7 @@ What to try next
   via into met3 in the next row; the other 56 are the width and spacing of
   28 short default-width pieces on met3 and met4. Two trials from run 15's
   clock tree, after the release, judged on the route stage's 90 faults: the
-  trunk nets routed first (``detailed_route -first_nets``) gave the same 90,
+  trunk nets routed before all others gave the same 90,
   and with vias also kept inside the pins on met1 and met2 137. Neither was
   kept. Room on met3 over the tree cells' rows is the next thing to try.
 - The 4 tracks of overflow.
