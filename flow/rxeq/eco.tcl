@@ -288,11 +288,170 @@ dict for {net_name ratio} $data_nets {
 }
 puts "report: $split_nets long data nets get $split buffers between their driver and their far loads"
 
+# SRAM GATES
+# A gate that clocks SRAMs drives their pins itself through one clkbuf_16
+# each, over up to 780 um of leaf wire, and with these loads it is slower
+# than a register gate: its SRAM pins came up to 0.23 ns after clk's latest
+# register pin (run 15: u_capture's clk1 at 4.461 ns, registers up to
+# 4.25 ns). Such a gate takes its clock from another leaf net of the tree
+# that arrives earlier by what it is late. Every leaf net drives gates' clock
+# pins, so all have the same polarity. The net is chosen within a reach, so
+# that its driver gets little wire, and among the nets whose own latest
+# register stays clear of clk's latest with the new load.
+set sram_reach 300.0         ;# um from the gate to the nearest clock pin on the net
+set sram_margin 0.15         ;# ns kept under clk's latest register pin
+set sram_inverter sky130_fd_sc_hd__clkinv_4
+set register_latest 0.0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[string match sky130_sram* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  set register_latest [expr {max($register_latest, [get_property $pin arrival_max_rise])}]
+}
+proc net_clock_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && ![dict exists $leaf_nets [$net getName]]} {
+    set latest 0.0
+    foreach iterm [net_clock_pins $net] {
+      set gclk [get_nets -quiet -of_objects [get_pins [[$iterm getInst] getName]/GCLK]]
+      foreach load [get_pins -quiet -of_objects $gclk -filter "direction == input"] {
+        set below [get_nets -quiet -of_objects [get_pins -of_objects [$load instance] -filter "direction == output"]]
+        foreach sink [get_pins -quiet -of_objects $below -filter "direction == input"] {
+          if {[get_property $sink is_register_clock]} {
+            set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
+          }
+        }
+      }
+    }
+    set first [lindex [net_clock_pins $net] 0]
+    dict set leaf_nets [$net getName] [list $net [get_property [get_pins [[$first getInst] getName]/CLK] arrival_max_rise] $latest]
+  }
+}
+set sram_moves 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_latest 0.0
+  set gclk [get_nets -quiet -of_objects [get_pins $name/GCLK]]
+  foreach load [get_pins -quiet -of_objects $gclk -filter "direction == input"] {
+    if {![string match *_macro*_leaf [get_full_name [$load instance]]]} {
+      continue
+    }
+    set below [get_nets -of_objects [get_pins -of_objects [$load instance] -filter "direction == output"]]
+    foreach sink [get_pins -quiet -of_objects $below -filter "direction == input"] {
+      set macro_latest [expr {max($macro_latest, [get_property $sink arrival_max_rise])}]
+    }
+  }
+  set late [expr {$macro_latest - ($register_latest - $sram_margin)}]
+  if {$macro_latest == 0.0 || $late <= 0} {
+    continue
+  }
+  set clk_iterm [$inst findITerm CLK]
+  set old_net [$clk_iterm getNet]
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  lassign [pin_point [get_pins $name/CLK]] gx gy
+  set best ""
+  set best_gain 0.0
+  dict for {net_name entry} $leaf_nets {
+    lassign $entry net net_arrival net_latest
+    if {$net_name eq [$old_net getName]} {
+      continue
+    }
+    set reach 1e9
+    foreach iterm [net_clock_pins $net] {
+      set box [[$iterm getInst] getBBox]
+      set reach [expr {min($reach, abs(([$box xMin] + [$box xMax]) / 2 - $gx) + abs(([$box yMin] + [$box yMax]) / 2 - $gy))}]
+    }
+    set gain [expr {$arrival - $net_arrival}]
+    if {[to_um $reach] > $sram_reach || $gain <= 0 || $net_latest > $register_latest - 2 * $sram_margin} {
+      continue
+    }
+    # The gain that comes nearest to what the gate is late, and not far over.
+    if {$gain > $late + 0.15} {
+      continue
+    }
+    if {$best eq "" || abs($gain - $late) < abs($best_gain - $late)} {
+      set best $net
+      set best_gain $gain
+    }
+  }
+  # Where no leaf net nearby gains enough, the gate takes its clock from the
+  # net above its leaf driver through an inverter of its own, which gains the
+  # leaf driver's delay less the inverter's. The inverter stands beside the
+  # leaf driver, so that the net above gets no more wire: beside the gate it
+  # made the registers on that net's other leaves 0.16 ns later.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$best eq "" || $best_gain < $late - $sram_margin} {
+    set driver [[$old_net getFirstOutput] getInst]
+    set above [[$driver findITerm A] getNet]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $sram_inverter] ${name}_eco_early]
+    set location [$driver getLocation]
+    $inverter setLocation [expr {[lindex $location 0] - [[$inverter getMaster] getWidth]}] [lindex $location 1]
+    $inverter setOrient [$driver getOrient]
+    $inverter setPlacementStatus PLACED
+    set best [odb::dbNet_create $block ${name}_eco_early_clock]
+    $best setSigType CLOCK
+    $best setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    [$inverter findITerm A] connect $above
+    [$inverter findITerm Y] connect $best
+    $clk_iterm disconnect
+    $clk_iterm connect $best
+    set best_gain [expr {$arrival - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+    if {$best_gain < $late / 2} {
+      # The inverter's wire to the gate took most of what it gains: taken
+      # back, since the routed wire only adds to it.
+      $clk_iterm disconnect
+      $clk_iterm connect $old_net
+      odb::dbInst_destroy $inverter
+      odb::dbNet_destroy $best
+      $inst setDoNotTouch $kept
+      puts [format "report: SRAM gate %s %.3f ns late: an inverter of its own gains %.3f ns, not kept" $name $late $best_gain]
+      continue
+    }
+    set old_net $above
+    set_dont_touch [get_cells [$inverter getName]]
+    lappend resized [$inverter getName]
+  } else {
+    $clk_iterm disconnect
+    $clk_iterm connect $best
+  }
+  $inst setDoNotTouch $kept
+  foreach net [list $old_net $best] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend resized $name
+  incr sram_moves
+  puts [format "report: SRAM gate %s %.3f ns late: clock from %s, %.3f ns earlier" $name $late [$best getName] $best_gain]
+}
+puts [format "report: %d SRAM gates take an earlier leaf net; clk's latest register pin %.3f ns" $sram_moves $register_latest]
+
 # ACLK MATCH
 # The clock stage matches aclk to clk on estimated wires, and routing then
 # adds more to clk's larger tree (run 10: aclk 0.315 ns early on sign-off's
 # parasitics). Buffers at aclk's root bring it back, each about 0.2 ns at ss.
-# The offset is sign-off timer's, from the same list as the misses.
+# The offset is sign-off timer's, from the same list as the misses. They aim
+# aclk's mean 0.15 ns under clk's, the middle of the 0.3 ns that the match
+# allows below it: matched to clk's mean, aclk's latest pin passed the 4.0 ns
+# insertion limit (run 15: 4.052 ns).
 set clock_means {}
 foreach report [flow_env ECO_MISSES] {
   set stream [open $report]
@@ -307,7 +466,7 @@ if {![dict exists $clock_means aclk] || ![dict exists $clock_means clk]} {
   flow_fail "the timer's report gives no mean insertion of aclk and clk"
 }
 set aclk_offset [expr {[dict get $clock_means aclk] - [dict get $clock_means clk]}]
-set aclk_buffers [expr {$aclk_offset < -0.15 ? int(ceil((-$aclk_offset - 0.1) / 0.2)) : 0}]
+set aclk_buffers [expr {max(0, int(round((-$aclk_offset - 0.15) / 0.2)))}]
 set aclk_net [get_nets -of_objects [get_ports aclk]]
 for {set count 0} {$count < $aclk_buffers} {incr count} {
   set aclk_root [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_full_name $aclk_net] \
@@ -367,6 +526,7 @@ dict for {name net} $touched {
   }
 }
 puts "report: [llength $resized] clock cells resized or added, [dict size $touched] nets routed again"
+run_hook final_trunk_routing
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
