@@ -76,7 +76,7 @@ ADDED = (
     (r".*_copy\d+(_tie)?$", "clock gate copies and their ties"),
     (r".*_leaf$", "clock leaf buffers"),
     (r"(aclk|sclk)_delay\d+$", "clock delay cells at the aclk and sclk roots"),
-    (r"eco_(slew|aclk_delay)\d+$", "clock buffers of the ECO"),
+    (r"eco_(slew|aclk_delay)\d+$|.*_eco_early$", "clock buffers of the ECO"),
     (r"eco_split\d+$", "data net splits of the ECO"),
     (r"hold\d+$", "hold buffers"),
     (r"ANTENNA_", "antenna diodes"),
