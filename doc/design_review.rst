@@ -222,10 +222,10 @@ are kept in the same form.
        make most of it.
      - high
      - Open. ``LANES`` stays 4. The second freeze synthesizes to 60,924
-       cells and run 15 places 82,486; the specification's section *Size*
+       cells and run 16 places 82,496; the specification's section *Size*
        corrects the planned size to these and breaks them down by unit and
        by physical addition.
-     - run 1 (``runs/run1_trial_placement.rst``), runs 14 and 15, ``make
+     - run 1 (``runs/run1_trial_placement.rst``), runs 14 to 16, ``make
        cell-counts``
    * - L6
      - In 24,000-sample model runs at 100 ppm, symbol errors rise after

@@ -5,7 +5,7 @@ One row per run that decided something. Slack is setup at ss_100C_1v60 in
 func mode with the long-life derates and 0.4 ns uncertainty, with ideal clocks
 before the tree; hold is the worst of ss and ff. Routed figures are on the
 flow's own extraction up to run 11, sign-off's from run 12 on. DRC is the
-router's marker count, and for runs 10, 14 and 15 the deck's. Area is the
+router's marker count, and for runs 10, 14, 15 and 16 the deck's. Area is the
 standard-cell area without taps and macros.
 
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
@@ -37,4 +37,6 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   sign-off, PASS                                                   (tree)
 1.0    77b1f92    clean checkout,  +0.671    0           +0.097   4         0      927,998       ``release_1.0.rst``
                   release, PASS                                                    (tree)
+16     1468485    ECO, full        +0.671    0           +0.097   4         0      927,998       ``run16_signoff.rst``
+                  sign-off, PASS                                                   (tree)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
