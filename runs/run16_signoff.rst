@@ -151,7 +151,19 @@ Excerpts (``build/signoff/rxeq/report.json``)::
 
 ``runs/signoff.csv`` holds the 14 recorded figures of this run. The worst
 data slew moved from u_txhist's addr1[1] (0.513 ns) to lane 2's addr0[7]
-(0.606 ns); why was not traced. It stays under 0.75 ns.
+(0.606 ns). Its net, driver and wires are run 15's, but its extracted
+capacitance rose from 40.3 to 50.2 fF: a long data net beside it (820 um,
+``net97903``), which the ECO's route moved, now couples 13.6 fF to it. It
+stays under 0.75 ns.
+
+
+A fresh clone of ``442715b`` (this record's first version, built on an
+empty ``build/``) ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in
+about 68 minutes: the DEF of every stage, the ECO's included, was byte for
+byte this run's, the GDS differed only in the date stamps of its library
+and cell records, the same own checks failed with the same figures, the
+command ended ``SIGNOFF PASS rxeq: 29 passed``, and ``runs/signoff.csv``
+came out unchanged.
 
 
 Worst paths
