@@ -39,4 +39,6 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   release, PASS                                                    (tree)
 16     1468485    ECO, full        +0.671    0           +0.097   4         0      927,998       ``run16_signoff.rst``
                   sign-off, PASS                                                   (tree)
+17     0c12dbb    routed and ECO   +0.040    not read    +0.087   12 to 38  not    not read      ``run17_trials.rst``
+                  trials           (T27)                 (T27)    (record)  read                 (not kept)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
