@@ -1,5 +1,5 @@
-Run 17: clk's tree laid by script, and the channel at u_coef[2], tried and not kept
-===================================================================================
+Run 17: clk's tree laid by script, and the global route overflow, tried and not kept
+====================================================================================
 
 Run 17 is a set of trials on run 16's flow (``0c12dbb``) against two open
 items: clk's insertion (4.293 ns at sign-off against 4.0 ns) and the 4
@@ -203,19 +203,20 @@ kept at or after the mean, an earlier clock for the sequencer's SRAM gate,
 and the ECO's balance run a second time on its own extraction.
 
 
-The channel at u_coef[2]
-------------------------
+Global route overflow
+---------------------
 
 The global router names its tightest area on run 16 as (3519.0, 207.0) to
 (3546.6, 234.6) um, at 113% of what detailed routing can fill: the gcell at
 u_coef[2]'s west edge (3532.3 um), beside the macro's west address pins,
 in the 40 um channel between u_capture and u_coef[2]. Three repair cells
-and one logic gate stand in it. The four trials below aimed at that area.
+and one logic gate stand in it. The first four trials below aimed at that
+area.
 Its congestion report, read afterwards, puts run 16's 4 tracks of overflow
 elsewhere: one track each on four gcell edges at u_txhist's north-east
 corner, (2194, 497) to (2215, 635) um, where the pending row already placed
-them. So these trials tested the wrong spot, and their figures say only how
-the overflow moves when the floorplan does.
+them. So O1 to O4 tested the wrong spot, and their figures say only how the
+overflow moves when the floorplan does.
 
 =====  ===============================================================  ========  =================================
 trial  change                                                           overflow  tightest area
@@ -228,6 +229,9 @@ O3     u_coef[2]'s west edge on a gcell edge (3519.0 um), the channel   12      
        east of u_txhist 66.7 um in place of 80 um
 O4     the channel from u_capture to u_coef[2] 53.3 um in place of 40,  12        (2650, 745) in the north band's
        the channel east of u_txhist 66.7 um                                       centre, 114%
+O5     at the route stage, the cells in and around each overflowing     20, 5, 4  not read
+       gcell keep a free site on each side, and the global route runs
+       again, up to three times
 =====  ===============================================================  ========  =================================
 
 O1 could not be placed: the tap cells of the channel's rows stand under
@@ -238,6 +242,9 @@ more overflow. O3 moved the macro's edge off the middle of a gcell, and the
 tightest area moved to the gcell west of its port-0 corner. With the
 channel 53.3 um wide (O4) the tightest area left u_coef[2], and the new
 placement overflowed by 12 tracks. O3 and O4 also narrowed the channel east
-of u_txhist, beside the real overflow. Each trial gave a new placement and
-tree as well (clk 5.057 ns in O2, 4.487 ns with 0.717 ns of skew in O3,
+of u_txhist, beside the real overflow. O5 went at the real overflow once
+the report had been read, on run 16's placement and tree: the first round
+padded 49 cells and moved the overflow to 20 tracks elsewhere, and three
+rounds ended at 4 tracks again. Each floorplan trial gave a new placement
+and tree as well (clk 5.057 ns in O2, 4.487 ns with 0.717 ns of skew in O3,
 4.663 ns in O4, on the route stage's extraction).
