@@ -203,6 +203,18 @@ kept at or after the mean, an earlier clock for the sequencer's SRAM gate,
 and the ECO's balance run a second time on its own extraction.
 
 
+Halved leaves on run 16's tree (T28)
+------------------------------------
+
+The halving that helped T20 was also tried on run 16's own tree, in its
+ECO: the 26 of its 35 leaf inverters whose latest register came within
+0.25 ns of clk's latest were halved, each second half of gates on a copy
+beside them. On sign-off's parasitics clk came to 4.724 ns with 1.073 ns
+of skew (mean 4.075 ns), against 4.293 and 0.634 ns: the copies doubled
+the loads of the inverters above them, which drive long wires already.
+Not kept.
+
+
 Global route overflow
 ---------------------
 
