@@ -10,8 +10,7 @@ early trials were judged by the route stage's clock report
 rules), the later ones also through the ECO by ``make eco-clocks`` and the
 trunk report, on sign-off's parasitics. No trial ran the full sign-off
 command. None was kept, so the layout of run 16 stands. The scripts of the
-last clock trial (T27) are kept outside main, on the branch
-``trial-clock-spine`` (``6d02e72``); the others are described here only.
+clock trials did not land: they are described here only.
 
 Run 16 is the baseline. At its route stage clk has 4.568 ns of insertion
 (registers 4.342 ns), 0.791 ns of skew and a mean of 4.121 ns, aclk is
@@ -145,7 +144,6 @@ T24    T23 with a clkbuf_2 ahead of leaves whose earliest    4.133 / 3.786      
 T25    T24 at 0.74 ns                                        4.013 / 3.742       0.584     -0.172
 T26    T25 with each SRAM gate on a leaf of its own          4.053 / 3.743       0.732     +0.096
 T27    T25 with the trunk rule on the ECO's new clock nets   4.034 / 3.755       0.592     -0.188
-       (branch ``trial-clock-spine``, ``6d02e72``)
 =====  ====================================================  ==================  ========  ========
 
 What they showed:
