@@ -54,10 +54,11 @@ clean:
 
 # CI
 # The bench with its mutants, the flow through global placement, equivalence of
-# that netlist, early sign-off on its DEF and the floorplan and reset checks.
-.PHONY: ci ci-model ci-signoff ci-equiv ci-early ci-floorplan ci-scan
+# that netlist, early sign-off on its DEF, the floorplan and reset checks, and
+# the cases of the route stage's overflow count.
+.PHONY: ci ci-model ci-signoff ci-equiv ci-early ci-floorplan ci-scan ci-flow-cases
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-scan reset-xcheck reset-isolation
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-scan reset-xcheck reset-isolation ci-flow-cases
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -78,6 +79,17 @@ ci-scan: $(FLOW_DIR)/2_gplace.odb
 
 ci-floorplan: $(FLOW_DIR)/2_gplace.odb
 	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_DIR)/2_gplace.def CHECK_OPTIONS=
+
+# The global route's overflow count (flow/lib/report.tcl) on good reports, and
+# on one whose entry has no track count, which it must refuse.
+CONGESTION_CASES = $(BUILD)/cases/congestion
+ci-flow-cases:
+	CASE_DIR=$(CONGESTION_CASES) tclsh tests/cases/congestion/check.tcl
+	@tclsh tests/cases/congestion/check.tcl tests/cases/congestion/no_count.rpt > $(CONGESTION_CASES)/bad.txt 2>&1; \
+	  status=$$?; cat $(CONGESTION_CASES)/bad.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q "2 congestion entries, 1 of them with a track count" $(CONGESTION_CASES)/bad.txt; then \
+	    echo "ci-flow-cases: the report without a track count was not refused"; exit 1; fi
+	@echo "ci-flow-cases: the report without a track count was refused"
 
 # HAND-OFF
 # The views are made from the routed layout after the ECO. The GDS is

@@ -174,3 +174,48 @@ proc report_timing_summary {name} {
   puts [format "report: %s worst slack %.3f ns, total negative slack %.3f ns" $name $slack $tns]
   return $slack
 }
+
+# Tracks over capacity in a global route's congestion report. The router
+# writes the report only where some gcell edge is over its capacity, so a
+# missing report counts as none; an entry without a track count fails.
+proc route_overflow {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set tracks 0
+  set counted 0
+  foreach {match count} [regexp -all -inline {congestion:(\d+)} $text] {
+    incr tracks $count
+    incr counted
+  }
+  set entries [regexp -all -line {^violation type:} $text]
+  if {$entries == 0 || $entries != $counted} {
+    flow_fail "$path: $entries congestion entries, $counted of them with a track count"
+  }
+  return $tracks
+}
+
+# Runs a step whose global routes write their congestion into the report
+# named last (kept), with that report set aside meanwhile. Returns the
+# overflow in the report that the step's last global route wrote, kept as
+# saved, or 0 where it wrote none, and puts the set-aside report back.
+proc step_overflow {kept saved step} {
+  set backup $kept.before
+  file delete -force $backup $saved
+  if {[file exists $kept]} {
+    file rename $kept $backup
+  }
+  uplevel 1 $step
+  set tracks 0
+  if {[file exists $kept]} {
+    file rename $kept $saved
+    set tracks [route_overflow $saved]
+  }
+  if {[file exists $backup]} {
+    file rename $backup $kept
+  }
+  return $tracks
+}

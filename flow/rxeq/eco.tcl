@@ -527,7 +527,11 @@ dict for {name net} $touched {
 }
 puts "report: [llength $resized] clock cells resized or added, [dict size $touched] nets routed again"
 run_hook final_trunk_routing
-global_route -end_incremental
+set congestion_path [report_file 7_eco_congestion.rpt]
+file delete -force $congestion_path
+global_route -end_incremental -congestion_report_file $congestion_path
+set eco_overflow [route_overflow $congestion_path]
+puts "report: global route overflow in the ECO's route $eco_overflow tracks"
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
@@ -550,6 +554,7 @@ puts "report: $line"
 set stream [open [report_file 7_eco.rpt] w]
 puts $stream [format "before the ECO setup %.3f ns, hold at ff %.3f ns, %d transition violations" $setup_before $hold_before $slews_before]
 puts $stream $line
+puts $stream "global route overflow in the ECO's route: $eco_overflow tracks"
 close $stream
 if {$markers > 0 || $antennas > 0} {
   flow_fail "$markers routing markers and $antennas antenna violations after the ECO"

@@ -49,38 +49,45 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set global_options {}
 run_hook route_global
+# Each report is removed first, so that one of an earlier run is never counted.
 set congestion_path [report_file 5_route_congestion.rpt]
+set repair_congestion_path [report_file 5_route_congestion_repair.rpt]
+file delete -force $congestion_path $repair_congestion_path
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_path \
               -verbose {*}$global_options} message]} {
   flow_fail "global route: $message"
 }
-set overflow 0
-if {[file exists $congestion_path]} {
-  set stream [open $congestion_path]
-  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $stream]] {
-    incr overflow $tracks
-  }
-  close $stream
-}
-puts "report: global route overflow $overflow tracks"
+set overflow_first [route_overflow $congestion_path]
+set overflow $overflow_first
+puts "report: global route overflow $overflow_first tracks"
 
 # TIMING ON GLOBAL ROUTES
+# Repairs on the global routes change their nets, and the router routes those
+# again with their neighbours. The detailed route follows the guides of that
+# last global route.
 estimate_parasitics -global_routing
 set setup_global [sta::worst_slack -max]
 set hold_global [sta::worst_slack -min]
 puts [format "report: on global routes worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_global $hold_global]
+set kept_congestion_path $congestion_path
 if {$setup_global < 0 || $hold_global < 0} {
+  set kept_congestion_path $repair_congestion_path
   global_route -start_incremental
   repair_timing -setup
   repair_timing -hold -hold_margin 0.05
   detailed_placement
-  global_route -end_incremental -congestion_report_file [report_file 5_route_congestion_repair.rpt]
+  global_route -end_incremental -congestion_report_file $repair_congestion_path
   estimate_parasitics -global_routing
+  set overflow [route_overflow $repair_congestion_path]
+  puts "report: global route overflow after the repair $overflow tracks"
 }
 
 # ANTENNAS
 set antenna_margin 30
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+set overflow_antennas [step_overflow $kept_congestion_path [report_file 5_route_congestion_antennas.rpt] {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+}]
+puts "report: global route overflow in the antenna repair $overflow_antennas tracks"
 check_placement
 
 # DETAILED ROUTE
@@ -98,7 +105,11 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 set extract_options [list -ext_model_file [flow_env RCX_MAX]]
-run_hook route_timing
+# The repairs on routed wires route their changes globally again.
+set overflow_routed [step_overflow $kept_congestion_path [report_file 5_route_congestion_routed.rpt] {
+  run_hook route_timing
+}]
+puts "report: global route overflow in the repairs on routed wires $overflow_routed tracks"
 
 # FILL AND SUPPLIES
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -135,7 +146,9 @@ foreach scene {ss ff} {
     puts "report: $line"
   }
 }
-puts $stream "global route overflow: $overflow tracks"
+puts $stream "global route overflow: $overflow tracks ($overflow_first tracks before the repair on global routes)"
+puts $stream "global route overflow in the antenna repair: $overflow_antennas tracks"
+puts $stream "global route overflow in the repairs on routed wires: $overflow_routed tracks"
 puts $stream [format "on global routes: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_global $hold_global]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
