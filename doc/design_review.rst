@@ -259,7 +259,10 @@ are kept in the same form.
        detailed route closes in 2 to 3 minutes with no marker. Lane regions
        over the banks were tried and made it worse (run 4). With the second
        freeze's netlist the wide channel east of u_context moved to the west
-       of u_txhist, and overflow fell from 152 to 4 tracks (run 15).
+       of u_txhist, and overflow fell from 152 to 4 tracks (run 15) in
+       the first global route; the later global routes of the route stage
+       and the ECO, counted from run 18 on, overflow by 15 tracks, each
+       edge a track over.
      - runs 3, 4 and 8 (``runs/run4_floorplan.rst``)
 
 Second review

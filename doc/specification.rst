@@ -945,7 +945,10 @@ utilization  44.9% at the floorplan
   nearly all of the global route's overflow (run 14: 152 tracks), and the
   nets that detoured round it missed their transition limit at sign-off.
   It now has the 80 um of the channel between u_context and u_capture, so
-  both channels beside u_txhist are wide: 4 tracks of overflow (run 15).
+  both channels beside u_txhist are wide: 4 tracks of overflow in the first
+  global route (run 15), and 15 in the last global routes of the route
+  stage and the ECO, counted from run 18 on, along the macro row's north
+  edge from u_txhist to u_capture.
 - North band: the lanes over their banks, and in the centre the sample FIFO
   under the sample pins, timing and carrier recovery, the history, the lane
   adder, feedback and slicer, and the sequencer. South band: the write-back

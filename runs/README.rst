@@ -5,8 +5,11 @@ One row per run that decided something. Slack is setup at ss_100C_1v60 in
 func mode with the long-life derates and 0.4 ns uncertainty, with ideal clocks
 before the tree; hold is the worst of ss and ff. Routed figures are on the
 flow's own extraction up to run 11, sign-off's from run 12 on. DRC is the
-router's marker count, and for runs 10, 14, 15 and 16 the deck's. Area is the
-standard-cell area without taps and macros.
+router's marker count, and for runs 10, 14, 15, 16 and 18 the deck's. Area is the
+standard-cell area without taps and macros. Overflow is the first global
+route's up to run 17; from run 18 on it is the largest of every global route
+that the route stage and the ECO run (``23b182d``), with the first route's
+in brackets.
 
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
 run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC    area (um2)    record
@@ -41,4 +44,7 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   sign-off, PASS                                                   (tree)
 17     0c12dbb    routed and ECO   +0.040    not read    +0.087   12 to 38  not    not read      ``run17_trials.rst``
                   trials           (T27)                 (T27)    (record)  read                 (not kept)
+18     659cc61    rebuild, ECO,    +0.671    0           +0.097   15 (4)    0      927,998       ``run18_rebuild.rst``
+                  full sign-off,                                                   (tree)
+                  PASS
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
