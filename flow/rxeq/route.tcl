@@ -83,11 +83,13 @@ if {$setup_global < 0 || $hold_global < 0} {
 }
 
 # ANTENNAS
+# The antenna repair routes its diodes and repeaters globally without writing
+# a congestion report, so its overflow is not counted here. The router tells
+# it in its log at the next incremental route (run 18: 17 tracks, before the
+# repairs on routed wires).
 set antenna_margin 30
-set overflow_antennas [step_overflow $kept_congestion_path [report_file 5_route_congestion_antennas.rpt] {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
-}]
-puts "report: global route overflow in the antenna repair $overflow_antennas tracks"
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+puts "report: global route overflow in the antenna repair not counted: it writes no congestion report"
 check_placement
 
 # DETAILED ROUTE
@@ -147,7 +149,7 @@ foreach scene {ss ff} {
   }
 }
 puts $stream "global route overflow: $overflow tracks ($overflow_first tracks before the repair on global routes)"
-puts $stream "global route overflow in the antenna repair: $overflow_antennas tracks"
+puts $stream "global route overflow in the antenna repair: not counted, it writes no congestion report"
 puts $stream "global route overflow in the repairs on routed wires: $overflow_routed tracks"
 puts $stream [format "on global routes: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_global $hold_global]
 set slews [sta::max_slew_violation_count]
