@@ -5,11 +5,11 @@ One row per run that decided something. Slack is setup at ss_100C_1v60 in
 func mode with the long-life derates and 0.4 ns uncertainty, with ideal clocks
 before the tree; hold is the worst of ss and ff. Routed figures are on the
 flow's own extraction up to run 11, sign-off's from run 12 on. DRC is the
-router's marker count, and for runs 10, 14, 15, 16 and 18 the deck's. Area is the
-standard-cell area without taps and macros. Overflow is the first global
-route's up to run 17; from run 18 on it is the largest of every global route
-that the route stage and the ECO run (``23b182d``), with the first route's
-in brackets.
+router's marker count, and for runs 10, 14, 15, 16 and 18 the deck's. Area
+is the standard-cell area without taps and macros. Overflow is the first
+global route's up to run 17; from run 18 on it is that of the ECO's global
+route, the last, with the first route's in brackets (counted by the flow of
+``8436a23``).
 
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
 run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC    area (um2)    record

@@ -8,9 +8,11 @@ command ended ``SIGNOFF PASS``. Reading the route stage's log then showed
 that the flow's overflow figure counted only the first of the stage's
 global routes, while the detailed route and the ECO followed later ones
 with more overflow. The route stage and the ECO now count every global
-route that they run, and the figure of run 16 and 18 is corrected from 4 to
-15 tracks. Trials against that overflow, and a look at wide clock trunks on
-sign-off's extraction, follow; none changed the layout.
+route that they run and that writes a report, and the figure of run 16 and
+18 is corrected from 4 to 15 tracks in the last global routes (17 after the
+antenna repair, by the router's own warning). Trials against that overflow,
+and a look at wide clock trunks on sign-off's extraction, follow; none
+changed the layout.
 
 
 Rebuild
@@ -68,19 +70,25 @@ global route                             tracks    where
 first route                              4         u_txhist's north-east corner
 after the repair on global routes        5         u_txhist's two north corners, and
                                                    the column at 2,194 um above it
-antenna repair                           0         wrote no report
+antenna repair                           17        not counted by the flow: it writes no
+                                                   report; the router's warning at the
+                                                   next incremental route gives 17
 repairs on routed wires (last round)     15        the macro row's north edge from
                                                    u_txhist to u_capture (picture below)
 ECO                                      15        the same 15 edges
 =======================================  ========  =======================================
 
 ``flow/rxeq/route.tcl`` and ``flow/rxeq/eco.tcl`` now count each of these
-by ``route_overflow`` and ``step_overflow`` (``flow/lib/report.tcl``), keep
-each report under its own name in ``build/flow/reports/``, and print and
-write every figure. The router writes no congestion report where nothing
-overflows, which a probe with unbounded capacity showed; a missing report
-therefore counts as none, each report is removed before its route, and an
-entry without a track count stops the stage. ``make ci-flow-cases``, now
+that writes a report, by ``route_overflow`` and ``step_overflow``
+(``flow/lib/report.tcl``) (``23b182d``), keep each report under its own
+name in ``build/flow/reports/``, and print and write every figure. A global
+route writes no congestion report where nothing overflows, which a probe
+with unbounded capacity showed; a missing report of a global route therefore
+counts as none, each report is removed before its route, and an entry
+without a track count stops the stage. The antenna repair routes without
+writing a report even where its routes overflow, so its figure is printed
+as not counted (``8436a23``; the first version of the count printed 0 for
+it, which was wrong). ``make ci-flow-cases``, now
 part of ``make ci``, runs the count on two cases and must see it refuse a
 report whose second entry has no count (``tests/cases/congestion``). The
 layout does not change: the clock, route and final DEFs of the second
