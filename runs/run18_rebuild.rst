@@ -46,8 +46,14 @@ The sign-off command ended::
 Its ``rtl`` check now reads ``1060 of 40953 compare points rest on 20000
 random cycles``, against 1,035 of 40,933 in run 16's record. The earlier
 DEFs were not kept, so this run cannot say whether the layouts are equal
-byte for byte; the changed count of compare points says that something
+byte for byte; the changed total of compare points says that something
 that the check reads differs, and this record does not know what. A second
+full ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on the same build at
+``8436a23`` (route stage onward run again with the overflow count, same
+DEFs of the route and ECO stages byte for byte) also ended ``SIGNOFF PASS
+rxeq: 29 passed`` with ``runs/signoff.csv`` unchanged, and read 1,053 of
+40,953 points on random cycles: the share left to random cycles varies
+from one sign-off run to the next, the total does not. A second
 build in another work tree, with the overflow count below added, gave DEFs
 of the clock, route, final and ECO stages equal byte for byte to this
 run's, and ``runs/signoff.csv`` came out unchanged.
