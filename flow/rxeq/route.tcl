@@ -37,6 +37,27 @@ if {[llength $unprotected] > 0} {
   flow_fail "[llength $unprotected] macro inputs have no gate area, first [lindex $unprotected 0]"
 }
 
+# MET3 TRACKS
+# The platform's met3 tracks lie 1.02 and 1.70 um from the rails. The via
+# stacks from the rails up to the met4 straps have met3 pads 0.33 um high, so
+# a trunk wire 0.6 um wide with 0.6 um spacing clears a pad only at 1.065 um
+# or more from its rail: on no platform track does it clear both the VDD and
+# the VSS straps. The router then stepped the trunk between two tracks at
+# every strap, 13.6 um apart, through two single-cut via3 each. Here a track
+# lies midway between two rails (1.36 um from each), where the wide trunk
+# runs straight.
+set block [ord::get_db_block]
+set met3_layer [[ord::get_db_tech] findLayer met3]
+set met3_pitch [to_um [$met3_layer getPitchY]]
+set rail_pitch [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set met3_offset [expr {fmod([to_um [[$block getCoreArea] yMin]] + $rail_pitch / 2.0, $met3_pitch)}]
+if {$met3_offset < 0.001} {
+  set met3_offset $met3_pitch
+}
+odb::dbTrackGrid_destroy [$block findTrackGrid $met3_layer]
+make_tracks met3 -x_offset [expr {$met3_pitch / 2.0}] -x_pitch $met3_pitch -y_offset $met3_offset -y_pitch $met3_pitch
+puts [format "report: met3 tracks every %.2f um from %.2f um, midway between rails" $met3_pitch $met3_offset]
+
 # GLOBAL ROUTE
 # Light adjustments: on run 3's floorplan the detailed route closed with no
 # marker from 13,000 tracks of overflow at 0.45, 0.3, 0.2 and 0.1, so the
