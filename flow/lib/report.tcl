@@ -175,6 +175,16 @@ proc report_timing_summary {name} {
   return $slack
 }
 
+# The markers of a global route stay in the database, and a later route
+# that stores none writes the old ones into its own report (run 19's ECO
+# counted the route stage's 4 tracks so). Each counted route clears them first.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 # Tracks over capacity in a global route's congestion report. The router
 # writes the report only where some gcell edge is over its capacity, so a
 # missing report counts as none; an entry without a track count fails.

@@ -529,6 +529,7 @@ puts "report: [llength $resized] clock cells resized or added, [dict size $touch
 run_hook final_trunk_routing
 set congestion_path [report_file 7_eco_congestion.rpt]
 file delete -force $congestion_path
+clear_route_markers
 global_route -end_incremental -congestion_report_file $congestion_path
 set eco_overflow [route_overflow $congestion_path]
 puts "report: global route overflow in the ECO's route $eco_overflow tracks"

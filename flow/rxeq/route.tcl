@@ -74,6 +74,7 @@ run_hook route_global
 set congestion_path [report_file 5_route_congestion.rpt]
 set repair_congestion_path [report_file 5_route_congestion_repair.rpt]
 file delete -force $congestion_path $repair_congestion_path
+clear_route_markers
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_path \
               -verbose {*}$global_options} message]} {
   flow_fail "global route: $message"
@@ -97,6 +98,7 @@ if {$setup_global < 0 || $hold_global < 0} {
   repair_timing -setup
   repair_timing -hold -hold_margin 0.05
   detailed_placement
+  clear_route_markers
   global_route -end_incremental -congestion_report_file $repair_congestion_path
   estimate_parasitics -global_routing
   set overflow [route_overflow $repair_congestion_path]
@@ -129,6 +131,7 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 }
 set extract_options [list -ext_model_file [flow_env RCX_MAX]]
 # The repairs on routed wires route their changes globally again.
+clear_route_markers
 set overflow_routed [step_overflow $kept_congestion_path [report_file 5_route_congestion_routed.rpt] {
   run_hook route_timing
 }]
