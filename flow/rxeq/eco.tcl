@@ -234,11 +234,15 @@ proc split_net {net depth} {
   set x_mid [expr {($x0 + $x_far) / 2.0}]
   set y_mid [expr {($y0 + $y_far) / 2.0}]
   # A midpoint on a macro goes to the macro's edge on the driver's side,
-  # because legalization would take it to the nearest channel instead.
+  # because legalization would take it to the nearest channel instead. The
+  # far half then runs round the macro, and a buf_6 drove such a half of
+  # 0.28 pF at 0.87 ns (run 19), so the buffer there is a buf_16.
+  set buffer_cell sky130_fd_sc_hd__buf_6
   foreach macro $::macro_boxes {
     lassign $macro x_low y_low x_high y_high
     if {$x_mid > $x_low && $x_mid < $x_high && $y_mid > $y_low && $y_mid < $y_high} {
       set y_mid [expr {$y0 >= $y_mid ? $y_high + $::macro_clearance : $y_low - $::macro_clearance}]
+      set buffer_cell sky130_fd_sc_hd__buf_16
     }
   }
   # Clock gate copies are dont_touch; their enable pins may still move to the
@@ -251,7 +255,7 @@ proc split_net {net depth} {
       lappend held $load
     }
   }
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -load_pins $far \
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $far \
     -location [list [to_um $x_mid] [to_um $y_mid]] -buffer_name eco_split -net_name eco_split]
   foreach load $held {
     $load setDoNotTouch 1
