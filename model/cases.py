@@ -11,7 +11,7 @@ from channel import Link
 from rxeq_model import (CHANNELS, CH_COUNT, CH_CTRL, CH_FFINIT, CH_LOOP, CH_MSE, CH_STATUS, CH_STEP, CH_TXOFF,
                         MEM_TXHIST, REG_CONFIG, REG_CTRL, REG_DEC_DROPS, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES,
                         REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_RDATA, REG_MEM_WDATA, REG_PASS_MAX, REG_RERUN_PASSES,
-                        REG_SMP_DROPS, REG_STATUS,
+                        REG_SMP_DROPS, REG_STATUS, ECHO_TAPS,
                         TICK_CYCLES, BURST_MARGIN, WINDOW_CYCLES, Rxeq, channel_register, pack_lag, port_levels, signed)
 
 
@@ -958,17 +958,23 @@ ECHO_ROWS = (
                                                    samples=2400000)),
     ("ECHO_FINE 3, ECHO_BOOST 7", dict(mu_echo=9, echo_boost=7, echo_fine=3, samples=2400000)),
     ("ECHO_FINE 4, no boost", dict(mu_echo=9, echo_fine=4, samples=2400000)),
+    ("ECHO_FINE 4, ECHO_BOOST 7", dict(mu_echo=9, echo_boost=7, echo_fine=4, samples=400000)),
+    ("same, taps from 26 a step finer", dict(mu_echo=9, echo_boost=7, echo_fine=4, tail_start=26, tail_extra=1,
+                                             samples=400000)),
+    ("same, taps from 26 two steps finer", dict(mu_echo=9, echo_boost=7, echo_fine=4, tail_start=26,
+                                                tail_extra=2, samples=400000)),
 )
 
 
 def echo_floor(row, samples=160000, mu_echo=6, echo_boost=0, echo_fine=0, exact_taps=False, exact_replica=False,
-               rounding="dither", seed=1100):
+               rounding="dither", seed=1100, tail_start=ECHO_TAPS, tail_extra=0):
     source = Link(seed, const=2, amplitude=ECHO_AMPLITUDE, echo=1.0, tx_const=2, snr_db=40)
     case = Case("study")
     case.configure(0, const=2, dhalf=4, mu_echo=mu_echo, echo_boost=echo_boost, echo_fine=echo_fine,
                    ff_init=ff_init_for(ECHO_AMPLITUDE))
     case.control(retrain=False, idle_ticks=0xFF)
-    model = Rxeq(rounding=rounding, exact_taps=exact_taps, exact_replica=exact_replica)
+    model = Rxeq(rounding=rounding, exact_taps=exact_taps, exact_replica=exact_replica, tail_start=tail_start,
+                 tail_extra=tail_extra)
     model.run(case.steps)
     stream = source.burst(samples)
     case.sources[0] = source

@@ -121,14 +121,14 @@ def lg(value):
     return value.bit_length() - 1
 
 
-def step_exponents(error, shift, mu, energy):
+def step_exponents(error, shift, mu, energy, top=3):
     energy_log = lg(energy)
     fields = []
     for rail in error:
         sign = (rail > 0) - (rail < 0)
         exponent = lg(abs(rail)) + shift - mu - energy_log
         fields.append(sign)
-        fields.append(min(max(exponent, -16), 3))
+        fields.append(min(max(exponent, -16), top))
     return tuple(fields)
 
 
@@ -549,6 +549,16 @@ def update_taps(taps, regressors, lag, dither, swapped, rounding="dither"):
     return updated
 
 
+def echo_sum(taps, symbols):
+    total_r = total_i = energy = 0
+    for (tap_r, tap_i), (tr, ti) in zip(taps, symbols):
+        if tr or ti:
+            total_r += tap_r * tr - tap_i * ti
+            total_i += tap_r * ti + tap_i * tr
+            energy += tr * tr + ti * ti
+    return total_r, total_i, energy
+
+
 # Echo taps without rounding or saturation, for the residual-echo study.
 def exact_update(taps, regressors, lag):
     sr, a, si, b = lag
@@ -585,9 +595,10 @@ class Rxeq:
     # The options other than trace serve the model studies only. count_bits 9 gives the dither
     # seeds from n mod 512 as before finding L6, rounding "random" a uniform state for every tap
     # of every pass in place of the generators. exact_taps keeps the echo taps unrounded and
-    # unsaturated, exact_replica subtracts the replica without the shift's rounding.
+    # unsaturated, exact_replica subtracts the replica without the shift's rounding. The echo taps
+    # from tail_start on take a coefficient step 2^tail_extra finer than the taps before it.
     def __init__(self, rounding="dither", trace=None, count_bits=COUNT_BITS, echo_shift=ECHO_SHIFT, seed=0,
-                 exact_taps=False, exact_replica=False):
+                 exact_taps=False, exact_replica=False, tail_start=ECHO_TAPS, tail_extra=0):
         if rounding not in ("dither", "random", "floor", "zero"):
             raise ModelError(f"unknown rounding {rounding}")
         self.rounding = rounding
@@ -597,6 +608,9 @@ class Rxeq:
         self.echo_shift = echo_shift
         self.exact_taps = exact_taps
         self.exact_replica = exact_replica
+        self.tail_start = tail_start if tail_extra else ECHO_TAPS
+        self.tail_extra = tail_extra
+        self.tail_lags = [None] * CHANNELS
         self.trace = trace
         self.registers = Registers()
         self.channels = [Channel() for _ in range(CHANNELS)]
@@ -966,15 +980,14 @@ class Rxeq:
         newest = stamp >> 1
         ring = [state.ring_symbol((newest - back - config.tx_offset) & 255) for back in range(ECHO_TAPS // 2 + 2)]
         symbols = [ring[newest - ((stamp - offset) >> 1)] for offset in range(ECHO_TAPS + 1)]
-        echo_r = echo_i = 0
-        echo_energy = 0
-        for (tap_r, tap_i), (tr, ti) in zip(state.echo, symbols):
-            if tr or ti:
-                echo_r += tap_r * tr - tap_i * ti
-                echo_i += tap_r * ti + tap_i * tr
-                echo_energy += tr * tr + ti * ti
+        split, extra = self.tail_start, self.tail_extra
+        head_r, head_i, echo_energy = echo_sum(state.echo[:split], symbols[:split])
+        tail_r, tail_i, tail_energy = echo_sum(state.echo[split:], symbols[split:ECHO_TAPS])
+        echo_r = head_r * (1 << extra) + tail_r
+        echo_i = head_i * (1 << extra) + tail_i
+        echo_energy += tail_energy
         shift = self.echo_shift + config.echo_fine
-        replica, residual, echo_error = self.echo_residual(sample, (echo_r, echo_i), shift)
+        replica, residual, echo_error = self.echo_residual(sample, (echo_r, echo_i), shift + extra)
 
         # FEEDFORWARD SUM
         offset = state.next_centre
@@ -1010,16 +1023,22 @@ class Rxeq:
         dither = self.dither(n)
         if state.echo_lag is not None:
             if self.exact_taps:
-                state.echo = exact_update(state.echo, symbols[1:], state.echo_lag)
+                head = exact_update(state.echo[:split], symbols[1:split + 1], state.echo_lag)
             else:
-                state.echo = update_taps(state.echo, symbols[1:], state.echo_lag, dither[0], dither[1],
-                                         self.update_rounding)
+                head = update_taps(state.echo[:split], symbols[1:split + 1], state.echo_lag, dither[0], dither[1],
+                                   self.update_rounding)
+            if split < ECHO_TAPS:
+                head += self.tail_update(state, symbols[split + 1:], self.tail_lags[channel], dither)
+            state.echo = head
         if state.ff_lag is not None and state.shift == 3:
             self.oldest_updates[channel] += 1
         self.lagged_updates(state, dither)
 
         # NEW LAGS
         state.echo_lag = step_exponents(echo_error, shift, echo_step(state, config, n), echo_energy)
+        if split < ECHO_TAPS:
+            self.tail_lags[channel] = step_exponents(echo_error, shift + extra, echo_step(state, config, n),
+                                                     echo_energy, 3 + extra)
         if n == (1 << COUNT_BITS) - 1:
             state.settled = 1
         self.new_lags(state, config, error, history_energy, feedback_energy if decide else 0)
@@ -1080,6 +1099,16 @@ class Rxeq:
         replica = tuple(math.floor(value) >> shift for value in echo)
         residual = tuple(saturate(x - value, 13) for x, value in zip(sample, replica))
         return replica, residual, residual
+
+    # The tail steps are 2^tail_extra finer, so the same increment in sample units is as many
+    # more coefficient steps. Their exponent may therefore reach 3 + tail_extra, or the large
+    # increments of the boost would be cut short in the tail.
+    def tail_update(self, state, regressors, lag, dither):
+        split = self.tail_start
+        if self.exact_taps:
+            return exact_update(state.echo[split:], regressors, lag)
+        return update_taps(state.echo[split:], regressors, lag, dither[0][split:], dither[1][split:],
+                           self.update_rounding)
 
     # H[offset] is the newest centre. The shift left by the previous pass exceeds the offset
     # exactly when that pass pushed it. The shift includes the previous offset, which never
