@@ -261,8 +261,10 @@ are kept in the same form.
        freeze's netlist the wide channel east of u_context moved to the west
        of u_txhist, and overflow fell from 152 to 4 tracks (run 15) in
        the first global route; the later global routes of the route stage
-       and the ECO, counted from run 18 on, overflow by 15 tracks, each
-       edge a track over.
+       and the ECO, counted from run 18 on, overflowed by 15 tracks, each
+       edge a track over. With the met3 tracks midway between the rails
+       (run 19) the first global route and the ECO's have none, and the route
+       stage's last one 4 tracks.
      - runs 3, 4 and 8 (``runs/run4_floorplan.rst``)
 
 Second review
