@@ -40,9 +40,10 @@ check-floorplan: $(CHECK_DEF)
 
 picture: $(FLOW_DIR)/placed.png
 
-# The global route's overflow over the macro row.
+# The overflow of the route stage's last global route over the macro row.
+# Since run 19 the first route has none and writes no report.
 congestion-picture: $(FLOW_DIR)/5_route.def
-	$(PYTHON) scripts/congestion_picture.py $< $(FLOW_DIR)/reports/5_route_congestion.rpt $(FLOW_DIR)/congestion.png --lef $(MACRO_LEFS)
+	$(PYTHON) scripts/congestion_picture.py $< $(FLOW_DIR)/reports/5_route_congestion_routed.rpt $(FLOW_DIR)/congestion.png --lef $(MACRO_LEFS)
 
 # CI stops after global placement, whose stages fail on unconstrained
 # endpoints, constraints that match nothing, illegal macros and open supplies.
