@@ -91,6 +91,34 @@ ci-flow-cases:
 	  if [ $$status -eq 0 ] || ! grep -q "2 congestion entries, 1 of them with a track count" $(CONGESTION_CASES)/bad.txt; then \
 	    echo "ci-flow-cases: the report without a track count was not refused"; exit 1; fi
 	@echo "ci-flow-cases: the report without a track count was refused"
+	$(MAKE) trunk-cases
+
+# The trunk report and the trunk repair's list on a small DEF that keeps the
+# rule, and on a copy with a narrowed length, a piece of met2 and a signal
+# wire beside the narrowed length, which the report must fail and the list
+# must name.
+TRUNK_CASES = tests/cases/trunk
+TRUNK_CASE_OUT = $(BUILD)/cases/trunk
+TRUNK_CASE_ARGS = --design $(TRUNK_CASES)/design.json --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF)
+.PHONY: trunk-cases
+trunk-cases:
+	@mkdir -p $(TRUNK_CASE_OUT)
+	$(PYTHON) scripts/trunk_report.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/good.def > $(TRUNK_CASE_OUT)/good.txt
+	@grep '^PASS trunk_report' $(TRUNK_CASE_OUT)/good.txt
+	@$(PYTHON) scripts/trunk_report.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/bad.def > $(TRUNK_CASE_OUT)/bad.txt; \
+	  status=$$?; grep '^FAIL' $(TRUNK_CASE_OUT)/bad.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL trunk_report: 3 faults' $(TRUNK_CASE_OUT)/bad.txt \
+	     || ! grep -q '^FAIL trunk_1 at (30.00, 12.24): width 0.300 um on met3' $(TRUNK_CASE_OUT)/bad.txt \
+	     || ! grep -q '^FAIL trunk_2 at (70.00, 12.24): 3.40 um on met2' $(TRUNK_CASE_OUT)/bad.txt; then \
+	    echo "trunk-cases: the report did not fail the bad case as expected"; exit 1; fi
+	$(PYTHON) scripts/trunk_repair_list.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/good.def $(TRUNK_CASE_OUT)/good.tcl --radius 2
+	@grep -qx 'set trunk_repair_pieces 0' $(TRUNK_CASE_OUT)/good.tcl || { echo "trunk-cases: the list found pieces in the good case"; exit 1; }
+	$(PYTHON) scripts/trunk_repair_list.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/bad.def $(TRUNK_CASE_OUT)/bad.tcl --radius 2
+	@grep -qx 'set trunk_repair_pieces 2' $(TRUNK_CASE_OUT)/bad.tcl \
+	  && grep -qx 'set trunk_repair_faulty {{trunk_1} {trunk_2}}' $(TRUNK_CASE_OUT)/bad.tcl \
+	  && grep -qx 'set trunk_repair_neighbours {{d}}' $(TRUNK_CASE_OUT)/bad.tcl \
+	  || { cat $(TRUNK_CASE_OUT)/bad.tcl; echo "trunk-cases: the list did not name the bad case's nets"; exit 1; }
+	@echo "trunk-cases: the report passed the good case and failed the bad one; the list named the bad case's nets"
 
 # HAND-OFF
 # The views are made from the routed layout after the ECO. The GDS is

@@ -207,6 +207,62 @@ def segments(routing, scale):
     return found
 
 
+def judge(trunks, scale, masters, places, nets, rules, sizes, minimums):
+    """Yields every wire segment of the trunk nets as (net, layer, length,
+    width, spacing, verdict, rule, start, end, faults), with verdict ok,
+    fault or access; a net without wires as (net, None, ...) and a rule that
+    the DEF lacks as a fault of its own."""
+    for name in trunks:
+        net = nets[name]
+        wires = segments(net["routing"], scale)
+        if not wires:
+            yield (name, None, 0.0, 0.0, 0.0, "unrouted", None, None, None, [])
+            continue
+        outlines = []
+        for component, pin in net["terms"]:
+            if component == "PIN":
+                if ("PIN", pin) not in places:
+                    raise ReportError(f"{name}: no placed shape for port {pin}")
+                x0, y0, x1, y1 = places[("PIN", pin)]
+                outlines.append((x0 - ACCESS_MARGIN_UM, y0 - ACCESS_MARGIN_UM, x1 + ACCESS_MARGIN_UM, y1 + ACCESS_MARGIN_UM))
+                continue
+            if component not in places or masters.get(component) not in sizes:
+                raise ReportError(f"{name}: no placement or size for {component}")
+            x, y, orient = places[component]
+            width, height = sizes[masters[component]]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            outlines.append((x - ACCESS_MARGIN_UM, y - ACCESS_MARGIN_UM,
+                             x + width + ACCESS_MARGIN_UM, y + height + ACCESS_MARGIN_UM))
+        for layer, length, taper, start, end in wires:
+            rule = net["rule"] if taper is None else (None if taper == "default" else taper)
+            layers = rules.get(rule, {}) if rule else {}
+            rule_faults = [f"{name}: rule {rule} is not in the DEF"] if rule and rule not in rules else []
+            least_width, least_spacing = minimums.get(layer, (0.0, 0.0))
+            width, spacing = layers.get(layer, (least_width, None))
+            spacing = least_spacing if spacing is None else spacing
+            on_rule = (layer in TRUNK_LAYERS and width >= TRUNK_FACTOR * least_width - TOLERANCE_UM
+                       and spacing >= TRUNK_FACTOR * least_spacing - TOLERANCE_UM)
+            inside = any(x0 <= min(start[0], end[0]) and max(start[0], end[0]) <= x1
+                         and y0 <= min(start[1], end[1]) and max(start[1], end[1]) <= y1
+                         for x0, y0, x1, y1 in outlines)
+            if not on_rule and inside:
+                yield (name, layer, length, width, spacing, "access", rule, start, end, rule_faults)
+                continue
+            segment_faults = []
+            where = f"{name} at ({start[0]:.2f}, {start[1]:.2f})"
+            if layer not in TRUNK_LAYERS:
+                segment_faults.append(f"{where}: {length:.2f} um on {layer}")
+            else:
+                if width < TRUNK_FACTOR * least_width - TOLERANCE_UM:
+                    segment_faults.append(f"{where}: width {width:.3f} um on {layer}, under {TRUNK_FACTOR * least_width:.3f}")
+                if spacing < TRUNK_FACTOR * least_spacing - TOLERANCE_UM:
+                    segment_faults.append(f"{where}: spacing {spacing:.3f} um on {layer}, under "
+                                          f"{TRUNK_FACTOR * least_spacing:.3f}")
+            verdict = "fault" if segment_faults else "ok"
+            yield (name, layer, length, width, spacing, verdict, rule, start, end, rule_faults + segment_faults)
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the clock trunk wires of a routed DEF with their layer, width and spacing rule.")
     parser.add_argument("def_file")
@@ -231,61 +287,21 @@ def main():
     count = 0
     access_count = 0
     access_length = 0.0
-    for name in trunks:
-        net = nets[name]
-        wires = segments(net["routing"], scale)
-        if not wires:
+    for name, layer, length, width, spacing, verdict, rule, start, end, segment_faults in \
+            judge(trunks, scale, masters, places, nets, rules, sizes, minimums):
+        if verdict == "unrouted":
             unrouted.append(name)
             continue
-        outlines = []
-        for component, pin in net["terms"]:
-            if component == "PIN":
-                if ("PIN", pin) not in places:
-                    raise ReportError(f"{name}: no placed shape for port {pin}")
-                x0, y0, x1, y1 = places[("PIN", pin)]
-                outlines.append((x0 - ACCESS_MARGIN_UM, y0 - ACCESS_MARGIN_UM, x1 + ACCESS_MARGIN_UM, y1 + ACCESS_MARGIN_UM))
-                continue
-            if component not in places or masters.get(component) not in sizes:
-                raise ReportError(f"{name}: no placement or size for {component}")
-            x, y, orient = places[component]
-            width, height = sizes[masters[component]]
-            if orient in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            outlines.append((x - ACCESS_MARGIN_UM, y - ACCESS_MARGIN_UM,
-                             x + width + ACCESS_MARGIN_UM, y + height + ACCESS_MARGIN_UM))
-        for layer, length, taper, start, end in wires:
-            rule = net["rule"] if taper is None else (None if taper == "default" else taper)
-            layers = rules.get(rule, {}) if rule else {}
-            if rule and rule not in rules:
-                faults.append(f"{name}: rule {rule} is not in the DEF")
-            least_width, least_spacing = minimums.get(layer, (0.0, 0.0))
-            width, spacing = layers.get(layer, (least_width, None))
-            spacing = least_spacing if spacing is None else spacing
-            on_rule = (layer in TRUNK_LAYERS and width >= TRUNK_FACTOR * least_width - TOLERANCE_UM
-                       and spacing >= TRUNK_FACTOR * least_spacing - TOLERANCE_UM)
-            inside = any(x0 <= min(start[0], end[0]) and max(start[0], end[0]) <= x1
-                         and y0 <= min(start[1], end[1]) and max(start[1], end[1]) <= y1
-                         for x0, y0, x1, y1 in outlines)
-            if not on_rule and inside:
-                access_count += 1
-                access_length += length
-                print(f"{name:<40} {layer:<5} {length:10.2f} {width:9.3f} {spacing:10.3f}  {'access':<7}  "
-                      f"{rule or 'default'} pin access")
-                continue
-            count += 1
-            where = f"{name} at ({start[0]:.2f}, {start[1]:.2f})"
-            segment_faults = []
-            if layer not in TRUNK_LAYERS:
-                segment_faults.append(f"{where}: {length:.2f} um on {layer}")
-            else:
-                if width < TRUNK_FACTOR * least_width - TOLERANCE_UM:
-                    segment_faults.append(f"{where}: width {width:.3f} um on {layer}, under {TRUNK_FACTOR * least_width:.3f}")
-                if spacing < TRUNK_FACTOR * least_spacing - TOLERANCE_UM:
-                    segment_faults.append(f"{where}: spacing {spacing:.3f} um on {layer}, under "
-                                          f"{TRUNK_FACTOR * least_spacing:.3f}")
-            verdict = "fault" if segment_faults else "ok"
-            print(f"{name:<40} {layer:<5} {length:10.2f} {width:9.3f} {spacing:10.3f}  {verdict:<7}  {rule or 'default'}")
+        if verdict == "access":
             faults.extend(segment_faults)
+            access_count += 1
+            access_length += length
+            print(f"{name:<40} {layer:<5} {length:10.2f} {width:9.3f} {spacing:10.3f}  {'access':<7}  "
+                  f"{rule or 'default'} pin access")
+            continue
+        count += 1
+        print(f"{name:<40} {layer:<5} {length:10.2f} {width:9.3f} {spacing:10.3f}  {verdict:<7}  {rule or 'default'}")
+        faults.extend(segment_faults)
 
     print(f"trunk_report: {len(trunks)} trunk nets from {', '.join(roots)}, {count} wire segments, "
           f"{access_count} segments of pin access inside cell outlines ({access_length:.1f} um)")
