@@ -274,6 +274,80 @@ detailed_placement
 check_placement
 puts "report: [dict size $trunk_cells] cells on trunks keep $trunk_padding free sites on each side"
 
+# GATES AND LEAF BUFFERS FACING EACH OTHER
+# A gate's clock input (CLK) lies 2.3 um west of its output (GCLK) in the
+# cell's own orientation, and both pins are on trunks of the wide rule.
+# Where a gate's leaf buffer stood on its input's side, the gate's output
+# ran along the row's middle met3 track over the gate's own clock input, and
+# the router reached that input by a piece of met2 up to a track in the
+# next row. On run 19's route stage the trunk report had faults at the input of
+# 149 of the 819 gates whose output ran over it, against 56 of the 476
+# others. A gate and its leaf buffer are each mirrored in place where that
+# keeps the gate's output wire clear of its input, or else shortens it. A
+# mirrored cell keeps its site, so no cell moves and the tree stays as
+# built. Placing the leaf buffers east of their gates instead moved the
+# gates in legalization, and the tree builder then made clk's latest
+# register 0.4 ns later (a trial on run 19's netlist).
+proc mirrored {orient} {
+  return [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+}
+proc mirror_in_place {inst} {
+  set location [$inst getLocation]
+  $inst setOrient [mirrored [$inst getOrient]]
+  $inst setLocation {*}$location
+}
+set gates_mirrored 0
+set leaves_mirrored 0
+foreach gate [insts_of_master *dlclkp*] {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set leaf [[lindex $loads 0] getInst]
+  if {[[$leaf getMaster] getName] ne $leaf_buffer} {
+    continue
+  }
+  # Pin x of each cell as placed and as mirrored within its own outline.
+  set gate_box [$gate getBBox]
+  set leaf_box [$leaf getBBox]
+  set gate_axis [expr {[$gate_box xMin] + [$gate_box xMax]}]
+  set leaf_axis [expr {[$leaf_box xMin] + [$leaf_box xMax]}]
+  set output_x [lindex [iterm_centre [$gate findITerm GCLK]] 0]
+  set input_x [lindex [iterm_centre [$gate findITerm CLK]] 0]
+  set leaf_x [lindex [iterm_centre [$leaf findITerm A]] 0]
+  # Of the four ways, the one whose output wire does not pass the gate's
+  # input, and then the shortest; the cells as placed where they tie.
+  set best ""
+  foreach {flip_gate flip_leaf} {0 0 0 1 1 0 1 1} {
+    set out [expr {$flip_gate ? $gate_axis - $output_x : $output_x}]
+    set in [expr {$flip_gate ? $gate_axis - $input_x : $input_x}]
+    set a [expr {$flip_leaf ? $leaf_axis - $leaf_x : $leaf_x}]
+    set crosses [expr {min($out, $a) <= $in && $in <= max($out, $a)}]
+    set cost [list $crosses [expr {abs($out - $a)}] [expr {$flip_gate + $flip_leaf}]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
+        || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])
+        || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] == [lindex $best 0 1]
+            && [lindex $cost 2] < [lindex $best 0 2])} {
+      set best [list $cost $flip_gate $flip_leaf]
+    }
+  }
+  if {[lindex $best 1]} {
+    mirror_in_place $gate
+    incr gates_mirrored
+  }
+  if {[lindex $best 2]} {
+    mirror_in_place $leaf
+    incr leaves_mirrored
+  }
+}
+check_placement
+puts "report: $gates_mirrored clock gates mirrored to face their leaf buffers, $leaves_mirrored leaf buffers to face their gates"
+
 # REPORTS
 estimate_parasitics -placement
 report_timing_summary 4_cts
