@@ -507,9 +507,32 @@ repair_timing -hold -hold_margin 0.05
 
 # LEGALIZE AND ROUTE AGAIN
 # Only resized cells and those that legalization moved lose their wires.
+# The cells on the trunks stay where they are, unless resized: one gate that
+# legalization moved had its whole leaf net of up to 64 gates routed again,
+# and the router narrowed such nets where the new cells had filled the room
+# (run 19: 154 trunk report faults more after the ECO than before it).
+set held {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set held [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $held {
+  $inst setPlacementStatus LOCKED
+}
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
+dict for {name inst} $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement
+puts "report: [dict size $held] cells on trunks held in place during legalization"
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -538,6 +561,68 @@ global_route -end_incremental -congestion_report_file $congestion_path
 set eco_overflow [route_overflow $congestion_path]
 puts "report: global route overflow in the ECO's route $eco_overflow tracks"
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+
+# TRUNK REPAIR
+# The router narrows a trunk, or reaches its pin by met2 from a track in the
+# next row, where other nets' wires have taken the room beside a tree cell.
+# Each round lists the pieces that the trunk report faults
+# (scripts/trunk_repair_list.py, on the report's own judgement), takes up
+# their trunk nets and every other signal net with met2 to met4 wire within
+# the radius of a faulty piece, and routes them again, the trunks first. On
+# run 19's ECO four rounds took the report from 400 to 113 faults, with no
+# routing marker; ripping within 1 um instead of 2 left 211. On the layout
+# with the clock stage's mirrored gates, five rounds took 149 faulty pieces
+# to 10, and five more left 10. The rounds stop when no piece is faulty,
+# when three rounds in a row found no fewer than the best round before them,
+# or when the rounds are spent; the trunk report judges what is left.
+set repair_radius 2.0
+set repair_rounds 10
+set repair_stall 3
+set repair_def [file join [flow_env FLOW_DIR] 7_eco_trunk.def]
+set repair_list [file join [flow_env FLOW_DIR] 7_eco_trunk.tcl]
+set repair_pieces {}
+set repair_overflow {}
+for {set round 0} {1} {incr round} {
+  write_def $repair_def
+  if {[catch {exec {*}[flow_env TRUNK_REPAIR_LIST] $repair_def $repair_list --radius $repair_radius \
+                 --tech-lef [file join $platform lef sky130_fd_sc_hd.tlef] \
+                 --cell-lef [file join $platform lef sky130_fd_sc_hd_merged.lef]} message]} {
+    flow_fail "trunk repair list: $message"
+  }
+  puts "report: round $round: $message"
+  source $repair_list
+  lappend repair_pieces $trunk_repair_pieces
+  set stalled 0
+  if {[llength $repair_pieces] > $repair_stall} {
+    set before [tcl::mathfunc::min {*}[lrange $repair_pieces 0 end-$repair_stall]]
+    set recent [tcl::mathfunc::min {*}[lrange $repair_pieces end-[expr {$repair_stall - 1}] end]]
+    set stalled [expr {$recent >= $before}]
+  }
+  if {$trunk_repair_pieces == 0 || $round == $repair_rounds || $stalled} {
+    break
+  }
+  global_route -start_incremental
+  foreach name [concat $trunk_repair_faulty $trunk_repair_neighbours] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      flow_fail "trunk repair: no net $name in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set repair_first $trunk_repair_faulty
+  set repair_options {}
+  run_hook final_trunk_repair
+  set path [report_file 7_eco_congestion_trunk[expr {$round + 1}].rpt]
+  file delete -force $path
+  clear_route_markers
+  global_route -end_incremental -congestion_report_file $path
+  lappend repair_overflow [route_overflow $path]
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 {*}$repair_options
+}
+file delete -force $repair_def
+puts "report: trunk repair: faulty pieces by round [join $repair_pieces { }], global route overflow by round [join $repair_overflow { }] tracks"
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
@@ -560,6 +645,8 @@ set stream [open [report_file 7_eco.rpt] w]
 puts $stream [format "before the ECO setup %.3f ns, hold at ff %.3f ns, %d transition violations" $setup_before $hold_before $slews_before]
 puts $stream $line
 puts $stream "global route overflow in the ECO's route: $eco_overflow tracks"
+puts $stream "trunk repair: faulty pieces by round [join $repair_pieces { }]"
+puts $stream "global route overflow in the trunk repair's routes: [join $repair_overflow { }] tracks"
 close $stream
 if {$markers > 0 || $antennas > 0} {
   flow_fail "$markers routing markers and $antennas antenna violations after the ECO"
