@@ -264,8 +264,11 @@ are kept in the same form.
        and the ECO, counted from run 18 on, overflowed by 15 tracks, each
        edge a track over. With the met3 tracks midway between the rails
        (run 19) the first global route and the ECO's have none, and the route
-       stage's last one 4 tracks.
-     - runs 3, 4 and 8 (``runs/run4_floorplan.rst``)
+       stage's last one 4 tracks. In run 20 the route stage counts 1, 1 and
+       7 tracks and the ECO's route 12, each edge with a trunk net among
+       its wires, and the ECO's trunk repair routes up to 75; the detailed
+       routes close with no marker. Still open (``signoff/pending``).
+     - runs 3, 4 and 8 (``runs/run4_floorplan.rst``), runs 19 and 20
 
 Second review
 -------------
