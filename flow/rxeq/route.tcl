@@ -58,41 +58,6 @@ odb::dbTrackGrid_destroy [$block findTrackGrid $met3_layer]
 make_tracks met3 -x_offset [expr {$met3_pitch / 2.0}] -x_pitch $met3_pitch -y_offset $met3_offset -y_pitch $met3_pitch
 puts [format "report: met3 tracks every %.2f um from %.2f um, midway between rails" $met3_pitch $met3_offset]
 
-# CLOCK PINS TO THE CORE
-# The router narrows a wire for about 1.4 um from the pin that it enters, and
-# the root inverters of clk and aclk stand at the core's edge, 9.2 um from
-# their pins on the west edge: the first 1.4 to 1.7 um of each root net were
-# narrowed outside the pin on each port's net (run 20's trunk report). Each west clock pin now
-# runs on its own layer from the die's edge to the core's, so that the wire
-# from it to the root starts inside the pin. The chip reaches the pin at the
-# die's edge as before; placement and tree are unchanged. aclk's port drives
-# the first of its delay cells, 7 um from the pin's row, and that wire can
-# still be narrowed; moving the cell beside the pin (a trial on run 20's
-# netlist) changed the routes round it, and the ECO's trunk repair then
-# left 9 faulty pieces instead of 3.
-set core_west [[$block getCoreArea] xMin]
-foreach port {clk aclk} {
-  set bterm [$block findBTerm $port]
-  set pins [$bterm getBPins]
-  if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
-    flow_fail "clock port $port has other than one pin shape"
-  }
-  set box [lindex [[lindex $pins 0] getBoxes] 0]
-  if {[$box xMin] != [[$block getDieArea] xMin]} {
-    flow_fail "clock port $port is not on the west edge"
-  }
-  set layer [$box getTechLayer]
-  set y_low [$box yMin]
-  set y_high [$box yMax]
-  set status [[lindex $pins 0] getPlacementStatus]
-  odb::dbBPin_destroy [lindex $pins 0]
-  set pin [odb::dbBPin_create $bterm]
-  $pin setPlacementStatus $status
-  odb::dbBox_create $pin $layer [[$block getDieArea] xMin] $y_low $core_west $y_high
-  puts [format "report: clock pin %s on %s from the die's edge to the core's, %.2f um" $port [$layer getName] \
-    [to_um [expr {$core_west - [[$block getDieArea] xMin]}]]]
-}
-
 # GLOBAL ROUTE
 # Light adjustments: on run 3's floorplan the detailed route closed with no
 # marker from 13,000 tracks of overflow at 0.45, 0.3, 0.2 and 0.1, so the
