@@ -5,7 +5,7 @@ One row per run that decided something. Slack is setup at ss_100C_1v60 in
 func mode with the long-life derates and 0.4 ns uncertainty, with ideal clocks
 before the tree; hold is the worst of ss and ff. Routed figures are on the
 flow's own extraction up to run 11, sign-off's from run 12 on. DRC is the
-router's marker count, and for runs 10, 14, 15, 16, 18, 19 and 20 the deck's.
+router's marker count, and for runs 10, 14, 15, 16 and 18 to 21 the deck's.
 Area is the standard-cell area without taps and macros. Overflow is the
 first global route's up to run 17; from run 18 on it is that of the route
 stage's last global route, with the first route's in brackets (counted by
@@ -53,4 +53,7 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   sign-off, PASS                                                   (tree)
 20     2bb910f    ECO, full        +0.536    0           +0.078   7 (1)     0      927,998       ``run20_signoff.rst``
                   sign-off, PASS                                                   (tree)
+21     3ad4a79    ECO, full        +0.547    0           +0.094   5 (1)     0      927,998       ``run21_signoff.rst``
+                  sign-off, FAIL                                                   (tree)        (reverted)
+                  (slew)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================

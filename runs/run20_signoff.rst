@@ -163,7 +163,7 @@ T1     on run 19's routed ECO: faulty trunks and the signal nets    400 to 113 f
                                                                     over. Became the trunk repair.
 T2     T1 within 1 um                                               211 faults after four rounds. Not kept.
 T3     leaf buffers placed one gate width east of the group's       route stage 163 faults; after the ECO
-       centre and each gate one width west of it, ties west        (cells held) 219 before any repair; clk
+       centre and each gate one width west of it, ties west         (cells held) 219 before any repair; clk
                                                                     4.212 ns, skew 0.607 ns (over 4.0 and 0.7
                                                                     ns). Not kept.
 T4     leaf buffers east of their gates, gates at the centre        route stage 199 faults; clk's latest
