@@ -166,15 +166,16 @@ decisions have left the FIFO.
 AXI4-Lite port
 --------------
 
-The register file answers one transfer at a time. A write is taken once both
-its address and data have arrived, in either order or together; ``bvalid``
-rises on the next ``aclk`` edge and the next write is taken after ``bready``.
-A read is taken when ``arvalid`` is high and no write is being taken in the
-same cycle; ``rvalid`` rises on the next edge. When a write and a read arrive
-together, the write goes first, so a read of the written register returns the
-new value. Bytes whose ``wstrb`` bit is 0 keep their value. Writes to
-read-only registers and to unmapped addresses are ignored, and reads of
-unmapped addresses return 0. Both responses are always OKAY.
+The register file takes one write and one read at a time. A write is taken
+once both its address and data have arrived, in either order or together, and
+the next write is taken after ``bready``. A read is taken when ``arvalid`` is
+high, and the next read after ``rready``. ``bvalid`` and ``rvalid`` are high
+from the first ``aclk`` edge after the one that takes the transfer. A read
+taken together with a write waits one cycle, so its ``rvalid`` comes an edge
+later and it returns the new value. Reads and writes are taken independently
+of each other's pending response. Bytes whose ``wstrb`` bit is 0 keep their
+value. Writes to read-only registers and to unmapped addresses are ignored,
+and reads of unmapped addresses return 0. Both responses are always OKAY.
 
 While ``aresetn`` is asserted, ``awready``, ``wready`` and ``arready`` are
 low and ``bvalid`` and ``rvalid`` are low. The AXI side leaves reset on the
@@ -217,12 +218,16 @@ address  name          access  fields                                      reset
 0x03C    MEM_RDATA     RO      [31:0] word of the last window read         0
 =======  ============  ======  ==========================================  =========
 
-WC: any write clears the register, whatever its byte enables. ``ENABLE`` 0 stops new passes; samples
-that leave the FIFO are then dropped. ``RETRAIN`` 0 keeps channels out of
-the retraining queue (a running retraining finishes). ``THRESH`` selects
-9.375, 6.25 or 3.125% (3 acts as 2). ``ITER_LIMIT`` 0 acts as 1.
-``CORE_RESET`` reads 1 while the core side is in reset. The core-side fields
-read their reset values while ``rst_n`` is asserted.
+WC: any write clears the register, whatever its byte enables. ``ENABLE`` 0
+stops new passes, and samples that leave the FIFO are then dropped.
+``RETRAIN`` 0 keeps every channel, and ``RETRAIN_EN`` 0 its channel, out of
+the retraining queue (channels already queued, and a running retraining, go
+on). ``THRESH`` selects 9.375, 6.25 or 3.125% (3 acts as 2). ``ITER_LIMIT``
+and ``IDLE_TIMEOUT`` 0 act as 1. For ``PASS_MAX`` the second pass was
+waiting when its sample or rerun was ready, with ``ENABLE`` 1, from cycle 72
+of the first pass or earlier until its issue, cycle 0 being the first pass's
+first-slot issue. ``CORE_RESET`` reads 1 while the core side is in reset.
+The core-side fields read their reset values while ``rst_n`` is asserted.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -284,7 +289,8 @@ Memory window
 ``MEM_ADDR`` selects a memory (0 to 3 u_coef[0..3], 4 u_txhist, 5 u_capture,
 6 u_context, 7 none) and a word. Writing ``MEM_CMD`` with ``GO`` starts a
 read, or a write of ``MEM_WDATA`` with ``WRITE``; ``BUSY`` is 1 until it is
-done, and ``GO`` while busy is ignored. A read is made on port 1 in a cycle
+done, and ``GO`` while busy is ignored. A request uses ``MEM_ADDR`` and
+``MEM_WDATA`` as they stood at its ``GO``. A read is made on port 1 in a cycle
 where the engine does not read that macro, a write on port 0 in a cycle where
 neither the engine nor the transmit port writes it. While passes run back to
 back, each pass leaves eight such cycles, so an access ends within about 80
@@ -324,6 +330,9 @@ channel reconfigured or disabled mid-pass      the pass finishes with the old
 new burst on a retraining channel              retraining ends at the next pass
                                                boundary, ``ABORTED``; the live
                                                pass runs next
+new burst on a queued channel                  it leaves the queue, ``ABORTED``,
+                                               ``ITERATIONS`` 0; the live pass
+                                               runs
 samples of two channels in the FIFO            passes run in FIFO order
 samples waiting and a rerun due                the live sample goes first
 =============================================  ===================================
@@ -340,7 +349,8 @@ resets and modes*. At the ports:
   reset values. ``CORE_RESET`` rises, and window requests start to be
   dropped, two to three ``clk`` cycles after ``rst_n`` falls.
 - ``aresetn``: the AXI port takes nothing; read-write registers return to
-  their reset values, while status flags and counters (core side) are kept;
+  their reset values and ``MEM_RDATA`` and ``DROPPED`` are cleared, while the
+  core side's status flags and counters are kept;
   the decision port keeps its queued decisions. After a pulse shorter than
   one ``aclk`` period the AXI side can leave reset one edge later than the
   AXI4-Lite port section gives.
