@@ -75,11 +75,11 @@ timing position ``c``         18     unsigned, 65536 is one input sample
 timing integrator ``ti``      14     signed, 1/16 of a ``c`` unit
 ============================  =====  ==========================================
 
-Constellations are QPSK, 16-QAM and 64-QAM. A symbol is stored as a level
-index ``{q[2:0], i[2:0]}``, where rail index ``v`` stands for level
-``2*v - 7``. For 16-QAM the used levels are -3 to 3, for QPSK -1 and 1. On
-the ports a symbol is ``{q[3:0], i[3:0]}``, each rail its level as a 4-bit
-signed number.
+Constellations are QPSK, 16-QAM and 64-QAM. The fed-back symbols in the
+context and the training symbols are stored as a level index
+``{q[2:0], i[2:0]}``, where rail index ``v`` stands for level ``2*v - 7``.
+For 16-QAM the used levels are -3 to 3, for QPSK -1 and 1. On the ports a
+symbol is ``{q[3:0], i[3:0]}``, each rail its level as a 4-bit signed number.
 
 
 Tap engine
@@ -345,11 +345,11 @@ one with each doubling of the pass's ``n``, until the channel has *settled*::
     MU    = max(MU_ECHO - boost, 0)
 
 The settled flag is bit 31 of context word 24. The live pass with
-``n = 2^17 - 1`` sets it, so it stays set once ``n`` has wrapped. The
-context's clear at a channel's first pass after ``rst_n`` clears it, and a
-window write of word 24 sets it to bit 31 of the written word. A burst start
-and a retraining keep it, because they keep the echo taps. With
-``ECHO_BOOST = 0`` the step is ``MU_ECHO`` throughout.
+``n = 2^17 - 1`` sets it for the passes after it, so it stays set once ``n``
+has wrapped. The context's clear at a channel's first pass after ``rst_n``
+clears it, and a window write of word 24 sets it to bit 31 of the written
+word. A burst start and a retraining keep it, because they keep the echo
+taps. With ``ECHO_BOOST = 0`` the step is ``MU_ECHO`` throughout.
 
 Dither sequence
 ~~~~~~~~~~~~~~~
@@ -508,17 +508,19 @@ Retraining
 
 A burst starts with a channel's first sample after it has been idle (and at
 its first sample after reset). It ends when no sample of that channel has come
-for ``IDLE_TIMEOUT`` ticks of 256 engine cycles. At a burst start the history,
-the fed-back symbols, the interpolator inputs and the lagged echo,
-feedforward and feedback updates are cleared, ``c`` is set to 65536 and the
-next entry is a centre. Taps, ``theta``, ``f`` and ``ti`` are kept.
+for ``IDLE_TIMEOUT`` ticks of 256 engine cycles. Only samples that make a
+pass keep a burst going. At a burst start the history, the fed-back symbols,
+the interpolator inputs and the lagged echo, feedforward and feedback updates
+are cleared, ``c`` is set to 65536 and the next entry is a centre. Taps,
+``theta``, ``f`` and ``ti`` are kept.
 
 The first ``N = TRAIN_LEN[c]`` symbols of a burst (at most 32) are the
-preamble. Entry ``i`` of the burst (``i < min(2N, 64)``) is written to the
-capture memory at ``{c, i}`` as ``{tsym[5:0], q[12:0], i[12:0]}``, with
-``tsym = TRAIN[i/2]`` for a centre and 0 for a midpoint. The capture holds 64
-entries per channel, so with decision delay ``D`` at most ``32 - D/2``
-training symbols take part in a rerun (28 at ``D = 8``).
+preamble. Entry ``i`` of the burst is written to the capture memory at
+``{c, i}`` while ``i < min(2N, 64)`` for the ``N`` of the pass that pushes
+it, as ``{tsym[5:0], q[12:0], i[12:0]}``, with ``tsym = TRAIN[i/2]`` for a
+centre and 0 for a midpoint. The capture holds 64 entries per channel, so
+with decision delay ``D`` at most ``32 - D/2`` training symbols take part in
+a rerun (28 at ``D = 8``).
 
 While each pass gives one output, entry ``i`` of a burst is input sample
 ``i - 2`` of the burst, because the interpolator inputs are cleared at its
@@ -539,13 +541,14 @@ They belong to the burst, which ends ``IDLE_TIMEOUT`` after the last of them.
 
 When a burst ends and retraining is enabled for the channel, the channel joins
 the retraining queue (order of burst end). One channel retrains at a time. An
-*iteration* reruns the ``E = min(entries of the burst, 2N, 64)`` captured
-entries, one rerun pass per entry. Its start clears what a burst start clears
-except the interpolator inputs, the echo lag and ``c``: the history, the
-fed-back symbols, the lagged feedforward and feedback updates, ``entries`` and
-``m``, and the next entry is a centre. The rerun pass of entry ``e`` decides
-when ``e - 1 >= D`` and ``e - 1`` is even (the live rule gives the same), with
-the training symbol of capture entry ``e - 1 - D`` as target, mapped to the
+*iteration* reruns the first ``E`` captured entries, one rerun pass per entry.
+``E`` is the number of entries the burst captured from entry 0 without a gap.
+The start of an iteration clears what a burst start clears except the
+interpolator inputs, the echo lag and ``c``: the history, the fed-back
+symbols, the lagged feedforward and feedback updates, ``entries`` and ``m``,
+and the next entry is a centre. The rerun pass of entry ``e`` decides when
+``e - 1 >= D`` and ``e - 1`` is even (the live rule gives the same), with the
+training symbol of capture entry ``e - 1 - D`` as target, mapped to the
 constellation as for a live pass. It updates the feedforward and feedback taps
 as a live pass does, adds ``(e.r^2 + e.i^2) >> 8`` to the iteration's MSE
 (saturating at 2^32 - 1), and then pushes entry ``e``, counting it in
@@ -558,10 +561,13 @@ After each iteration ``i >= 2`` the MSE is compared with the previous one,
 as in section 2.3 of the same paper. Retraining stops as converged when
 ``|MSE(i-1) - MSE(i)| < thr(MSE(i))``, with ``thr`` one of
 ``(m >> 4) + (m >> 5)``, ``m >> 4`` and ``m >> 5`` (9.375, 6.25 and
-3.125%, register choice), or at the iteration limit (1 to 63). A new burst
-on the channel ends its retraining at the next pass boundary (aborted). A
-burst whose ``E`` is below ``D + 2`` is not rerun (skipped), since no rerun
-pass of it could decide.
+3.125%, register choice), or at the iteration limit (1 to 63). If both hold,
+it stops as converged. A new burst on the channel ends its retraining at the
+next pass boundary (aborted). A burst whose ``E`` is below ``D + 2`` is not
+rerun (skipped), since no rerun pass of it could decide. ``E`` and the skip
+test are taken when the retraining starts, ``THRESH`` and ``ITER_LIMIT`` at
+the end of each iteration. Rerun passes take the channel's registers at
+issue, as every pass does.
 
 Responses to a new burst do not depend on the engine load. Retraining does:
 only its end result is load-independent, and only when it finishes before the
@@ -579,7 +585,7 @@ All macros are deselected while ``scan_en`` is high.
 instance                    macro                               contents
 ==========================  ==================================  ===========================
 g_lane[k].u_lane.u_coef     sky130_sram_2kbyte_1rw1r_32x512_8   lane ``k``: ``{coef.q, coef.i}`` at ``{c, s}``
-u_tx.u_txhist               sky130_sram_2kbyte_1rw1r_32x512_8   ring: four symbols at ``{c, slot[7:2]}``, byte ``slot[1:0]``
+u_tx.u_txhist               sky130_sram_2kbyte_1rw1r_32x512_8   ring: four symbols at ``{c, slot[7:2]}``, byte ``slot[1:0]`` holds ``tx_sym`` as taken
 u_seq.u_capture             sky130_sram_2kbyte_1rw1r_32x512_8   ``{tsym, q, i}`` at ``{c, index}``
 u_seq.u_context             sky130_sram_1kbyte_1rw1r_32x256_8   32 words per channel at ``{c, word}``
 ==========================  ==================================  ===========================
@@ -668,12 +674,13 @@ Size
 The requirements estimate about 38,000 placed cells, and the architecture's
 budgets come to 38,500 cells by unit, of which about 2,000 were to be added
 by layout. Both were estimates until trial synthesis. With ``LANES`` at 4,
-the fewest allowed, the RTL of the second freeze synthesizes to 60,924
-cells, 13,485 of them registers, and the layout after the ECO holds 81,929
-placed cells (run 20; taps, fill and macros not counted). The planned size
-is therefore about 60,900 synthesized and 82,000 placed cells. The function
-is neither padded nor cut to reach a figure. Five lanes would add a lane and
-its bank as an eighth macro, so ``LANES`` stays at 4.
+the RTL of the second freeze synthesizes to 60,924 cells, 13,485 of them
+registers, and the layout after the ECO holds 81,929 placed cells (run 20;
+taps, fill and macros not counted). The planned size is therefore about
+60,900 synthesized and 82,000 placed cells. The function is neither padded
+nor cut to reach a figure. Five lanes would add a lane and its bank as an
+eighth macro, so ``LANES`` is fixed at 4, and any other value is refused at
+elaboration and in synthesis.
 
 Both tables below are generated by ``scripts/cell_counts.py`` (``make
 cell-counts``) from the synthesized netlist, the DEF of each stage of run 20
@@ -829,11 +836,11 @@ rst_n      clears the engine, the context-valid flags, the retraining queue,
            the register values are kept; the decision port shows no valid
            and the memory window drops a request made during it
 aresetn    returns the AXI interface and every read-write register to its
-           reset value; the engine goes on with the reset values (all
-           channels disabled, so samples are dropped without a pass) and
-           sees them change on a clk edge; status flags and counters belong
-           to the core side and are kept; an open window request is
-           withdrawn
+           reset value and also clears ``MEM_RDATA`` and ``DROPPED``; the
+           engine goes on with the reset values (all channels disabled, so
+           samples are dropped without a pass) and sees them change on a
+           clk edge; the core side's status flags and counters are kept;
+           an open window request is withdrawn
 srst_n     clears both sides of the sample FIFO; the engine finishes the pass
            it has and then sees an empty FIFO
 =========  ================================================================
