@@ -388,7 +388,95 @@ def case_reset_axi():
     case.read(REG_DEC_DROPS)
     case.status_reads(range(4, CHANNELS))
     case.coefficients(*range(4, CHANNELS))
+    waiting_passes(case)
+    window_at_axi_reset(case)
+    writes_at_release(case)
     return case
+
+
+def enable_channels(case, channels):
+    for channel in channels:
+        const = (1, 2, 0, 1)[channel]
+        case.configure(channel, const=const, dhalf=2 + channel % 3, ff_init=ff_init_for(AMPLITUDE[const]))
+    case.control(retrain=False, idle_ticks=0x40)
+
+
+# PASS_MAX
+# Two samples on consecutive sclk edges reach an idle engine, so the second waits for the first pass.
+# Then six samples back to back are cut short by srst_n and by aresetn. The pass after each reset
+# starts from an idle engine and must not count, while the later two of three samples wait again.
+def waiting_passes(case):
+    enable_channels(case, range(4))
+    case.wait(400)
+    case.write(REG_PASS_MAX, 0)
+    pair = case.bursts({0: 1, 1: 1})
+    case.play(case.interleave(case.events(0, pair[0]), case.events(1, pair[1])), 1)
+    case.flush()
+    case.read(REG_PASS_MAX)
+
+    for reset in ("smp_reset", "axi_reset"):
+        case.write(REG_PASS_MAX, 0)
+        queued = case.bursts({channel: 2 if channel < 2 else 1 for channel in range(4)})
+        events = case.interleave(*[case.events(c, queued[c]) for c in range(4)])
+        case.play(events, lambda position: 40 if position == len(events) - 1 else 1)
+        case.special(reset)
+        if reset == "axi_reset":
+            enable_channels(case, range(4))
+        case.wait(500)
+        later = case.bursts({channel: 1 for channel in range(3)})
+        case.play(case.interleave(*[case.events(c, later[c]) for c in range(3)]), 1)
+        case.flush()
+        case.read(REG_PASS_MAX)
+
+
+# WINDOW REQUEST AT ARESETN
+# A window write to a bank, while passes run back to back, waits for a free write cycle. aresetn right
+# after its response must withdraw it, and the next read and write must be served on their own. The
+# read before the traffic leaves MEM_RDATA different from the word read after the reset.
+WITHDRAWN_WORD = (7 << 6) | 60
+READ_WORD = (7 << 6) | 60
+WRITTEN_WORD = (7 << 6) | 61
+WITHDRAW_DELAY = 195
+
+
+def window_at_axi_reset(case):
+    case.window_write(2, WITHDRAWN_WORD, 0x0123_4567)
+    case.window_done()
+    case.window_write(3, READ_WORD, 0x0765_4321)
+    case.window_done()
+    case.window_read(2, WITHDRAWN_WORD)
+
+    enable_channels(case, range(4))
+    burst = case.bursts({0: 2, 1: 2, 2: 2, 3: 1})
+    case.play(case.interleave(*[case.events(c, burst[c]) for c in range(4)]), 1)
+    case.wait(WITHDRAW_DELAY)
+    case.write(REG_MEM_ADDR, (2 << 12) | WITHDRAWN_WORD)
+    case.write(REG_MEM_WDATA, 0x5A5A_A5A5)
+    case.steps.append(("withdraw_go",))
+    case.write(REG_MEM_CMD, 3)
+    case.special("axi_pulse")
+    case.window_read(3, READ_WORD)
+    case.window_write(3, WRITTEN_WORD, 0x3C3C_C3C3)
+    case.window_done()
+    case.flush()
+
+
+# WRITES AT THE RELEASE OF ARESETN
+# Each write is offered from before the release and taken from the third aclk edge on, so it must
+# not be undone by the clear that the reset leaves behind. The GO reads memory 0 word 0, since
+# MEM_ADDR is back at 0.
+def writes_at_release(case):
+    case.window_write(0, 0, 0x2468_ACE1)
+    case.window_done()
+    for address, value in ((REG_CTRL, 0x101), (REG_IDLE_TIMEOUT, 0x23), (channel_register(5, CH_TXOFF), 0x5A),
+                           (channel_register(6, CH_STEP), 0x3_1234)):
+        case.special("axi_reset_write")
+        case.write(address, value)
+        case.read(address)
+    case.special("axi_reset_write")
+    case.write(REG_MEM_CMD, 1)
+    case.window_done()
+    case.read(REG_MEM_RDATA)
 
 
 def case_reset_smp():
@@ -599,7 +687,76 @@ def case_same_channel():
     case.read(channel_register(6, CH_STATUS), 0x7E)
     case.status_reads((4, 5), retrained=(5,))
     case.coefficients(0, 1, 2, 4, 5)
+    context_of_last_channel(case)
+    training_raised(case)
     return case
+
+
+def add_to_rail(word, amount):
+    return (word & 0xFFFF0000) | ((word + amount) & 0xFFFF)
+
+
+def context_writes(case, channel, words):
+    for index, change in words:
+        case.steps.append(("context_write", channel, index, change))
+
+
+# CONTEXT WRITES TO THE LAST CHANNEL
+# Channel 7 is the only one that runs, so the engine still holds its context when the window writes
+# it. The next pass must take the written words: the echo lag of word 30 alone, then feedback taps,
+# history and loop state within the burst, and feedback taps after a retraining that ran last.
+FEEDBACK_WORDS = [(index, lambda word: add_to_rail(word, 0x40)) for index in range(6)]
+STATE_WORDS = [(index, lambda word: word ^ 0x155) for index in (6, 7, 8, 13, 21)] + [
+    (27, lambda word: (word & 0xFF000000) | ((word + 0x20_0000) & 0xFFFFFF)),
+    (28, lambda word: (word & 0xFF000000) | ((word + 0x100) & 0xFFFFFF)),
+    (29, lambda word: word + (8 << 18)),
+]
+ECHO_LAG_WORD = [(30, lambda word: (word & ~0x7FFF) | pack_lag((1, 2, -1, 1)))]
+
+
+def context_of_last_channel(case):
+    ctrl = case.ctrl_word(True, 1, 2, 32, False, True, True)
+    case.control(retrain=False, thresh=2, iter_limit=6, idle_ticks=0x40)
+    case.source(7, 707, const=1, snr_db=30, echo=0.15)
+    case.configure(7, const=1, dhalf=2)
+    events = case.events(7, case.bursts({7: 80})[7])
+    case.play(events[:40], 30)
+    for part, words in ((events[40:60], ECHO_LAG_WORD), (events[60:], FEEDBACK_WORDS + STATE_WORDS)):
+        case.wait(300)
+        case.flush()
+        case.write(channel_register(7, CH_CTRL), ctrl & ~1)
+        context_writes(case, 7, words)
+        case.write(channel_register(7, CH_CTRL), ctrl)
+        case.play(part, 30)
+    case.settle()
+
+    retraining = case.ctrl_word(True, 1, 2, 32, True, True, True)
+    case.write(channel_register(7, CH_CTRL), retraining)
+    case.control(retrain=True, thresh=2, iter_limit=6, idle_ticks=8)
+    case.play(case.events(7, case.bursts({7: 40})[7]), 30)
+    case.settle()
+    case.write(channel_register(7, CH_CTRL), retraining & ~1)
+    context_writes(case, 7, FEEDBACK_WORDS)
+    case.write(channel_register(7, CH_CTRL), retraining)
+    case.play(case.events(7, case.bursts({7: 30})[7]), 30)
+    case.settle()
+    case.status_reads((7,), retrained=(7,))
+    case.coefficients(7)
+
+
+# TRAIN_LEN RAISED WITHIN A BURST
+# At TRAIN_LEN 2 the first passes capture entries 0 to 3. TRAIN_LEN 20 from the thirteenth pass on
+# captures entries 12 to 39, and entries 4 to 11 still hold the previous burst's. The retraining must
+# rerun only entries 0 to 3.
+def training_raised(case):
+    case.configure(1, const=0, dhalf=1, train_len=2, retrain=True)
+    events = case.events(1, case.bursts({1: 70}, train_len=20)[1])
+    case.play(events[:12], 30)
+    case.wait(300)
+    case.write(channel_register(1, CH_CTRL), case.ctrl_word(True, 0, 1, 20, True, True, True))
+    case.play(events[12:], 30)
+    case.settle()
+    case.status_reads((1,), retrained=(1,))
 
 
 # Write-clears of PASS_MAX while reruns issue every 72 cycles. A write and its wait take 70 cycles,

@@ -38,10 +38,15 @@ FIFO_DEPTH = 16
 OVERFLOW_MARGIN = 3        # samples either side of a full FIFO whose fate the time estimate cannot tell
 BURST_MARGIN = 300
 STEP_CYCLES = {"W": 12, "R": 12, "T": 1}
-RESET_CYCLES = {"core_reset": 40, "axi_reset": 60, "smp_reset": 90, "scan_shift": 420, "test_reset": 120}
+RESET_CYCLES = {"core_reset": 40, "axi_reset": 60, "axi_pulse": 20, "axi_reset_write": 30, "smp_reset": 90,
+                "scan_shift": 420, "test_reset": 120}
+AXI_RESETS = ("axi_reset", "axi_pulse", "axi_reset_write")
 BENCH_STEP_CYCLES = {"clk_stop": 0, "clk_start": 10, "dec_hold": 100, "dec_release": 10, "axi_overlap": 400}
 WINDOW_CYCLES = 200        # a window access is done by then, also while passes run
 STAMP_CYCLES = 40          # the core side stamps sixteen held samples by then after clk restarts
+WAIT_MARGIN = 24           # cycles either side of a pass time estimate, for PASS_MAX
+CHOICE_CYCLE = 43          # the next pass is chosen from this cycle of the running pass on
+IDLE_ISSUE_CYCLES = 9      # from the choice to the issue on an idle engine
 
 
 # REGISTER MAP
@@ -75,6 +80,7 @@ CH_STATUS = 0x14
 CH_MSE = 0x18
 CH_COUNT = 0x1C
 
+TRAIN_LEN_FIELD = 63 << 6
 CHANNEL_WRITABLE = {CH_CTRL: 0x7FFF, CH_STEP: 0x7FFFF, CH_LOOP: 0x3FFFF, CH_TXOFF: 0xFF, CH_FFINIT: 0xFFFF}
 CHANNEL_RESET = {CH_CTRL: 0, CH_STEP: 0x448, CH_LOOP: 0, CH_TXOFF: 0, CH_FFINIT: 0x4000}
 
@@ -394,6 +400,7 @@ class Channel:
         self.inputs = [(0, 0)] * 3
         self.next_centre = 1
         self.entries = 0
+        self.captured = 0
         self.theta = 0
         self.centres = 0
         self.frequency = 0
@@ -422,6 +429,7 @@ class Channel:
         self.position = 65536
         self.next_centre = 1
         self.entries = 0
+        self.captured = 0
         self.centres = 0
 
     def start_iteration(self):
@@ -630,7 +638,10 @@ class Rxeq:
         self.rerun_passes = 0
         self.live_passes_known = True
         self.rerun_passes_known = True
-        self.pass_max_cleared = True                    # PASS_MAX reads 0 until the next pass
+        self.pass_max = 0
+        self.pass_max_known = True
+        self.pass_waits = []                            # (estimated issue, PASS_MAX interval or None) not yet merged
+        self.withdrawn_go = False                       # a window GO that the next aresetn withdraws
         self.output_counts = [[0, 0, 0] for _ in range(CHANNELS)]
         self.smp_drops = (0, 0)                         # least and most dropped samples
         self.smp_overflow = False                       # None while it may or may not be set
@@ -661,6 +672,11 @@ class Rxeq:
         if kind == "allow_overflow":
             self.overflow_channel = step[1]
             return
+        if kind == "withdraw_go":
+            self.withdrawn_go = True
+            return
+        if self.withdrawn_go and not (kind == "W" and step[1] == REG_MEM_CMD or kind == "X" and step[1] in AXI_RESETS):
+            raise ModelError("a withdrawn window request must be followed by aresetn")
         if self.clock_stopped and kind not in ("S", "X"):
             raise ModelError("only samples can be offered while clk is stopped")
         if kind == "context_write":
@@ -725,6 +741,11 @@ class Rxeq:
         new = (ticks + 1) * TICK_CYCLES + BURST_MARGIN
         return same, new
 
+    def within_burst(self, state):
+        same, new = self.safe_gaps()
+        return (state.burst_active and not state.retrain_pending and state.last_pass is not None
+                and self.time - state.last_pass < same and self.time >= state.leaves_fifo + 40)
+
     def retrain_enabled(self, channel):
         return self.registers.retrain and self.registers.config(channel).retrain
 
@@ -747,7 +768,7 @@ class Rxeq:
             self.first_queue_time = end_time
         state.retrain_pending = True
         state.retrain_end = end_time
-        self.pass_max_cleared = False
+        self.pass_max_known = False
         self.retrain_queue.append(channel)
         if not state.predictable:
             self.rerun_passes_known = False
@@ -799,6 +820,7 @@ class Rxeq:
 
         # PASS TIME
         start = max(arrival + FIFO_LATENCY, self.engine_free)
+        waited = self.waiting_interval(arrival + FIFO_LATENCY)
         if self.retrain_queue and arrival + FIFO_LATENCY > self.engine_free - PASS_CYCLES + 40:
             start += PASS_CYCLES
         self.pending_passes.append(start)
@@ -835,7 +857,7 @@ class Rxeq:
         self.last_live_time = start
         self.note_pass(channel)
         self.live_passes += 1
-        self.pass_max_cleared = False
+        self.pass_waits.append((start, waited))
         if state.predictable:
             return self.live_pass(channel, value, burst_start, stamp)
         state.context_valid = True
@@ -911,17 +933,19 @@ class Rxeq:
             self.rerun_passes = 0
             self.live_passes_known = True
             self.rerun_passes_known = True
-            self.pass_max_cleared = True
+            self.clear_pass_max(True)
             self.recent = []
         else:
             if dirty:
                 self.live_passes_known = False
             if self.retrain_queue:
                 self.rerun_passes_known = False
+            self.reset_pass_waits(self.time)
         if name == "scan_shift":
             self.registers.known = False
-        if name == "axi_reset":
+        if name in AXI_RESETS:
             self.registers.reset()
+            self.withdrawn_go = False
         for channel in dirty:
             full_reset = name in ("core_reset", "scan_shift")
             if full_reset and not self.decisions[channel]:
@@ -961,6 +985,52 @@ class Rxeq:
             self.smp_drops = (0, 0)
             self.dec_drops = 0
         self.time += BENCH_STEP_CYCLES[name]
+
+    # PASS_MAX
+    # Passes of waiting samples issue 72 cycles apart. A pass counts when its sample was ready by cycle
+    # 72 of the previous pass, and the model knows the interval only where the sample clearly came
+    # before the choice in cycle 43, or clearly after cycle 72. A reset removes the waiting samples,
+    # and the passes estimated near it may or may not issue.
+
+    def waiting_interval(self, idle_start):
+        if self.retrain_queue:
+            return None
+        if idle_start + WAIT_MARGIN <= self.engine_free - PASS_CYCLES + CHOICE_CYCLE + IDLE_ISSUE_CYCLES:
+            return PASS_CYCLES
+        if idle_start - IDLE_ISSUE_CYCLES - WAIT_MARGIN > self.engine_free:
+            return 0
+        return None
+
+    def clear_pass_max(self, known):
+        self.pass_max = 0
+        self.pass_max_known = known
+        self.pass_waits = []
+
+    def merge_pass_wait(self, interval, certain):
+        if interval is None or (not certain and interval > self.pass_max):
+            self.pass_max_known = False
+        elif certain:
+            self.pass_max = max(self.pass_max, interval)
+
+    def reset_pass_waits(self, now):
+        issued = [interval for start, interval in self.pass_waits if start < now - WAIT_MARGIN]
+        maybe = [interval for start, interval in self.pass_waits
+                 if now - WAIT_MARGIN <= start < now + PASS_CYCLES - CHOICE_CYCLE + WAIT_MARGIN]
+        for interval in issued:
+            self.merge_pass_wait(interval, True)
+        for interval in maybe:
+            self.merge_pass_wait(interval, False)
+        self.pass_waits = []
+
+    def pass_max_value(self):
+        for start, interval in self.pass_waits:
+            if start < self.time - WAIT_MARGIN:
+                self.merge_pass_wait(interval, True)
+        self.pass_waits = [(start, interval) for start, interval in self.pass_waits
+                           if start >= self.time - WAIT_MARGIN]
+        if any(start < self.time + WAIT_MARGIN for start, _ in self.pass_waits):
+            return self.pass_max, False
+        return self.pass_max, self.pass_max_known
 
     # LIVE PASS
 
@@ -1068,6 +1138,8 @@ class Rxeq:
             if state.entries < capture_limit:
                 tsym = TRAIN[state.entries >> 1] if centre else 0
                 state.capture[state.entries] = pack_capture(tsym, entry)
+                if state.captured == state.entries:
+                    state.captured += 1
             self.push(state, entry)
             pushed.append(entry)
             if centre and state.entries >= 3:
@@ -1178,7 +1250,7 @@ class Rxeq:
         state.status_flags = 0
         state.status_exact = True
         state.iterations = 0
-        count = min(state.entries, 2 * config.train_len, CAPTURE_ENTRIES)
+        count = state.captured
         if count < config.delay + 2:
             state.status_flags = SKIPPED
             return 0
@@ -1250,6 +1322,10 @@ class Rxeq:
                     if changed & 1 and self.time < state.leaves_fifo + 40:
                         raise ModelError(f"channel {channel} enabled or disabled while its sample may be queued")
                     changed &= ~1
+                    # A TRAIN_LEN written within a burst holds from the next pass, and the retraining
+                    # counts only what the burst captured.
+                    if not changed & ~TRAIN_LEN_FIELD and self.within_burst(state):
+                        changed = 0
                 busy = state.retrain_pending or (state.burst_active and self.retrain_enabled(channel))
                 if changed and state.predictable and busy:
                     raise ModelError(f"channel {channel} registers changed while a retraining may depend on them")
@@ -1267,6 +1343,8 @@ class Rxeq:
             self.window_go = self.time
             memory = registers.mem_addr >> 12
             word = registers.mem_addr & 0x1FF
+            if self.withdrawn_go:
+                return
             if data & 2:
                 self.write_memory(memory, word, registers.mem_wdata)
             else:
@@ -1281,7 +1359,7 @@ class Rxeq:
         elif address == REG_DEC_DROPS:
             self.dec_drops = 0
         elif address == REG_PASS_MAX:
-            self.pass_max_cleared = self.quiet()
+            self.clear_pass_max(self.quiet())
 
     def read_register(self, address, mask):
         value, known = self.register_value(address)
@@ -1337,7 +1415,8 @@ class Rxeq:
             known = quiet and not pending and self.rerun_passes_known
             return self.rerun_passes, everything if known else 0
         if address == REG_PASS_MAX:
-            return 0, everything if self.pass_max_cleared else 0
+            value, known = self.pass_max_value()
+            return value, everything if known else 0
         if CHANNEL_BASE <= address < CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE:
             channel = (address - CHANNEL_BASE) // CHANNEL_STRIDE
             offset = (address - CHANNEL_BASE) % CHANNEL_STRIDE
@@ -1377,16 +1456,21 @@ class Rxeq:
 
     # MEMORIES
 
-    def check_window_write(self, channel):
+    def check_window_write(self, channel, others_may_run=False):
         if self.registers.config(channel).enabled:
             raise ModelError(f"window write to channel {channel} while it is enabled")
-        if not self.quiet():
+        if self.quiet():
+            return
+        state = self.channels[channel]
+        if not others_may_run:
             raise ModelError("window write while the engine may be busy")
+        if self.time < state.leaves_fifo + PASS_CYCLES + WINDOW_CYCLES or channel in self.retrain_queue:
+            raise ModelError(f"window write to channel {channel} while one of its passes may be in flight")
 
     def write_memory(self, memory, word, data):
         if memory < LANES:
             channel, slot = word >> 6, word & 63
-            self.check_window_write(channel)
+            self.check_window_write(channel, others_may_run=True)
             self.channels[channel].write_coefficient_word(memory, slot, data)
         elif memory == MEM_TXHIST:
             channel, index = word >> 6, word & 63
@@ -1402,8 +1486,6 @@ class Rxeq:
             state = self.channels[channel]
             if not state.context_valid:
                 raise ModelError(f"context window write to channel {channel} before its first pass")
-            if channel in self.working_channels():
-                raise ModelError(f"context window write to channel {channel} while it is held in registers")
             state.write_context_word(index, data)
 
     def read_memory(self, memory, word):
@@ -1418,11 +1500,6 @@ class Rxeq:
             index = word & 63
             return sum(ring[4 * index + byte] << (8 * byte) for byte in range(4))
         return 0
-
-    def working_channels(self):
-        if not all(certain for _, certain in self.recent):
-            return set(range(CHANNELS))
-        return {channel for channel, _ in self.recent}
 
     def context_word(self, channel, index):
         state = self.channels[channel]

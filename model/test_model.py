@@ -284,6 +284,44 @@ def test_burst_tail():
     assert decided == sent[:len(decided)] and lost == dhalf + 1, f"{lost} symbols lost"
 
 
+# TRAIN_LEN 2 captures entries 0 to 3, and TRAIN_LEN 20 from the thirteenth pass on entries 12 to 39.
+# The retraining reruns the four entries before the gap.
+def test_capture_gap():
+    case = Case("check")
+    case.source(0, 1400, const=0, snr_db=30, transmit=False)
+    case.configure(0, const=0, dhalf=1, train_len=2, retrain=True)
+    case.control(retrain=True, iter_limit=1, idle_ticks=8)
+    events = case.events(0, case.bursts({0: 50}, train_len=20)[0])
+    case.play(events[:12], 30)
+    case.wait(300)
+    case.write(0x100, case.ctrl_word(True, 0, 1, 20, True, True, True))
+    case.play(events[12:], 30)
+    case.settle()
+    model = Rxeq()
+    model.run(case.steps)
+    assert model.rerun_passes == 4, f"{model.rerun_passes} reruns"
+
+
+# The second of two samples on consecutive sclk edges waits for the first pass.
+def test_pass_max():
+    case = Case("check")
+    for channel in (0, 1):
+        case.source(channel, 1410 + channel, const=1, snr_db=30, transmit=False)
+        case.configure(channel, const=1)
+    case.control(retrain=False, idle_ticks=8)
+    case.wait(400)
+    case.write(0x01C, 0)
+    case.read(0x01C)
+    pair = case.bursts({0: 1, 1: 1})
+    case.play(case.interleave(case.events(0, pair[0]), case.events(1, pair[1])), 1)
+    case.flush()
+    case.read(0x01C)
+    model = Rxeq()
+    model.run(case.steps)
+    reads = [line for line in model.stim if line.startswith("R 01c")]
+    assert reads == ["R 01c 00000000 ffffffff", "R 01c 00000048 ffffffff"], reads
+
+
 if __name__ == "__main__":
     failures = 0
     for name, check in sorted(globals().items()):

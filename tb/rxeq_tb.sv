@@ -196,7 +196,7 @@ module rxeq_tb;
 
   typedef enum logic [31:0] {
     CORE_RESET = 1, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET, CLK_STOP, CLK_START, DEC_HOLD, DEC_RELEASE,
-    AXI_OVERLAP
+    AXI_OVERLAP, AXI_PULSE, AXI_RESET_WRITE
   } step_t;
 
   typedef struct packed {
@@ -345,6 +345,8 @@ module rxeq_tb;
             "dec_hold": action.a = DEC_HOLD;
             "dec_release": action.a = DEC_RELEASE;
             "axi_overlap": action.a = AXI_OVERLAP;
+            "axi_pulse": action.a = AXI_PULSE;
+            "axi_reset_write": action.a = AXI_RESET_WRITE;
             default: bad_line(name, line, text);
           endcase
           cycle_budget += 1000;
@@ -356,6 +358,9 @@ module rxeq_tb;
     end
     $fclose(file);
     if (actions.size() == 0) fail($sformatf("%s holds no action", name));
+    foreach (actions[k])
+      if (actions[k].kind == STEP && actions[k].a == AXI_RESET_WRITE && (k + 1 == actions.size() || actions[k + 1].kind != WRITE))
+        fail($sformatf("%s line %0d: axi_reset_write is not followed by a W line", name, actions[k].line));
   endfunction
 
   function automatic void read_expectation();
@@ -615,6 +620,46 @@ module rxeq_tb;
     check_read(IDLE_TIMEOUT, 32'h40, 32'hFFFF_FFFF, "IDLE_TIMEOUT after aresetn");
   endtask
 
+  // The AXI side leaves reset on the second aclk edge after release, so the next line is offered on the
+  // third.
+  task automatic axi_pulse();
+    @(posedge aclk);
+    #(period_ns * 0.3) aresetn = 0;
+    repeat (3) @(posedge aclk);
+    #(period_ns * 0.3) aresetn = 1;
+    repeat (2) @(posedge aclk);
+  endtask
+
+  // The held write is offered while aresetn is low and stays offered across the release. Each sample
+  // point before an aclk rising edge counts one edge after the release.
+  action_t held_write;
+
+  task automatic axi_reset_write();
+    int edges = 0;
+    bit address_taken = 0;
+    bit data_taken = 0;
+
+    @(posedge aclk);
+    #(period_ns * 0.3) aresetn = 0;
+    fork
+      axi.write(held_write.a[11:0], held_write.b);
+      begin
+        repeat (4) @(posedge aclk);
+        #(period_ns * 0.3) aresetn = 1;
+        while (!(address_taken && data_taken)) begin
+          do @(negedge clk); while (aclk !== 1'b0);
+          edges++;
+          if (s_axi_awvalid && s_axi_awready) address_taken = 1;
+          if (s_axi_wvalid && s_axi_wready) data_taken = 1;
+        end
+      end
+    join
+    if (edges < 3)
+      mismatch($sformatf("stim.txt line %0d: write to 0x%03h taken on aclk edge %0d after the release of aresetn",
+                         held_write.line, held_write.a[11:0], edges));
+    $display("write to 0x%03h offered across the release of aresetn, taken on aclk edge %0d", held_write.a[11:0], edges);
+  endtask
+
   task automatic smp_reset();
     logic [31:0] drops;
 
@@ -737,12 +782,14 @@ module rxeq_tb;
   bit    step_busy = 0;
 
   always @(step_request) begin
-    if (step inside {CORE_RESET, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET}) begin
+    if (step inside {CORE_RESET, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET, AXI_PULSE, AXI_RESET_WRITE}) begin
       case (step)
         CORE_RESET: core_reset();
         AXI_RESET: axi_reset();
         SMP_RESET: smp_reset();
         SCAN_SHIFT: scan_shift();
+        AXI_PULSE: axi_pulse();
+        AXI_RESET_WRITE: axi_reset_write();
         default: test_reset();
       endcase
       step_busy = 0;
@@ -750,7 +797,7 @@ module rxeq_tb;
   end
 
   always @(step_request) begin
-    if (!(step inside {CORE_RESET, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET})) begin
+    if (!(step inside {CORE_RESET, AXI_RESET, SMP_RESET, SCAN_SHIFT, TEST_RESET, AXI_PULSE, AXI_RESET_WRITE})) begin
       case (step)
         CLK_STOP: clk_stop();
         CLK_START: clk_start();
@@ -771,6 +818,7 @@ module rxeq_tb;
     int          compared_words;
     int          quiet;
     int          waited;
+    bit          skip = 0;
 
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) fail("no +test=NAME given");
@@ -799,6 +847,10 @@ module rxeq_tb;
 
     foreach (actions[k]) begin
       action = actions[k];
+      if (skip) begin
+        skip = 0;
+        continue;
+      end
       if (action.kind == STEP) begin
         for (int later = k + 1; later < actions.size(); later++)
           if (actions[later].kind == SAMPLE) begin
@@ -823,6 +875,10 @@ module rxeq_tb;
         FLUSH: wait_idle(action.line);
         STEP: begin
           step = step_t'(action.a);
+          if (step == AXI_RESET_WRITE) begin
+            held_write = actions[k + 1];
+            skip = 1;
+          end
           step_busy = 1;
           -> step_request;
           wait (!step_busy);
