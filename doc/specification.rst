@@ -296,6 +296,34 @@ At each decision of a live pass, before the pass's outputs are derotated::
 With ``CLOOP[c] = 0`` the carrier loop is frozen (``f`` and the decision
 kick stay out, ``theta`` still advances by ``f``).
 
+The loop acquires only a limited start within a preamble. The model study
+``python3 model/acquisition.py`` runs a first burst after reset with 32
+training symbols, ``D = 8``, ``MU_FF`` 4 and 30 dB SNR, from a far end at a
+constant phase or at a constant frequency offset (the other 0). The table
+gives the largest phase and offset of either sign at which, with each of
+three seeds, every decision from the end of the preamble on is right, and the
+symbol from which all decisions are right at the latest. The first row of
+each constellation holds the gains of the model's runs. Offsets in Hz are at
+28 kbaud.
+
+=========  ===  ===  =============  =========================  ==========
+far end    CKP  CKI  phase (turns)  offset (turns per symbol)  right from
+=========  ===  ===  =============  =========================  ==========
+QPSK       1    0    0.225          0.003 (84 Hz)              symbol 30
+QPSK       0    0    0.3            0.004 (112 Hz)             symbol 30
+16-QAM     3    2    0.1            0.0015 (42 Hz)             symbol 23
+16-QAM     1    2    0.275          0.004 (112 Hz)             symbol 18
+64-QAM     5    4    0.025          0.0005 (14 Hz)             symbol 10
+64-QAM     3    4    0.15           0.001 (28 Hz)              symbol 22
+=========  ===  ===  =============  =========================  ==========
+
+A start outside these ranges is not acquired within the preamble. Just
+outside them some seeds still lock, later or after a few errors. Further out
+QPSK settles a multiple of a quarter turn off, where the phase error is near
+zero, and 16-QAM and 64-QAM do not lock within the burst. A first burst whose
+far end has an unknown phase is therefore acquired only by chance, more often
+with the smaller ``CKP``.
+
 
 NLMS update
 -----------
