@@ -92,10 +92,12 @@ module rxeq_regs #(
 
   // RESETS
   // The registers that clk logic reads have no asynchronous reset. They are
-  // cleared on aclk edges while the AXI reset, synchronized to clk, is seen.
-  // That lasts two clk cycles past the release of aresetn_sync, so a write in
-  // the last cycle wins over the clear.
+  // cleared on aclk edges while the AXI reset, synchronized to aclk, is seen.
+  // The last clear falls on the third aclk edge after aresetn rises, the
+  // first edge that takes a transfer, and a write on that edge wins.
   logic axi_running_synced;
+  logic axi_running_q;
+  logic axi_running;
   logic core_running_synced;
   logic config_clear;
   logic config_cleared_q;
@@ -103,15 +105,23 @@ module rxeq_regs #(
   logic core_reset;
 
   // Synchronized on aclk, so that the ready outputs change on aclk edges
-  // only. On clk, a change at an edge between two aclk edges left the
-  // outputs half an aclk period less their 12 ns budget.
+  // only and keep their full 12 ns budget.
   rxeq_plain_sync u_config_reset_sync (
     .clk (aclk),
     .d   (aresetn_sync),
     .q   (axi_running_synced)
   );
 
-  assign config_clear = ~axi_running_synced;
+  // The release of aresetn_sync is already on an aclk edge, so one stage
+  // takes it a cycle ahead of the synchronizer. That stage can go
+  // metastable only as aresetn_sync falls, while the synchronizer output
+  // still holds the OR high, so an assertion always takes both stages.
+  always_ff @(posedge aclk) begin
+    axi_running_q <= aresetn_sync;
+  end
+
+  assign axi_running = axi_running_q | axi_running_synced;
+  assign config_clear = ~axi_running;
 
   // A pulse shorter than an aclk cycle can end before the first clear, so
   // the ready outputs also wait for one.
@@ -119,7 +129,7 @@ module rxeq_regs #(
     config_cleared_q <= config_clear;
   end
 
-  assign config_ready = axi_running_synced | config_cleared_q;
+  assign config_ready = axi_running | config_cleared_q;
 
   // The AXI side sees the core reset two to three clk cycles late on its
   // assertion, through a synchronizer. The release comes from rst_n_sync
@@ -269,6 +279,8 @@ module rxeq_regs #(
   logic [7:0]  idle_timeout_now;
   logic [11:0] mem_addr_q;                 // {memory, word}
   logic [31:0] mem_wdata_q;
+  logic [11:0] mem_addr_now;
+  logic [31:0] mem_wdata_now;
 
   assign write_bits = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
 
@@ -287,15 +299,18 @@ module rxeq_regs #(
     end
   end
 
-  // The window address and data are read on aclk only.
-  always_ff @(posedge aclk or negedge aresetn_sync) begin
-    if (!aresetn_sync) begin
-      mem_addr_q  <= '0;
-      mem_wdata_q <= '0;
-    end else if (write_global) begin
+  // The window address and data feed the request copies, so they take the
+  // synchronous clear as well and no reset edge reaches those copies.
+  assign mem_addr_now  = config_clear ? 12'd0 : mem_addr_q;
+  assign mem_wdata_now = config_clear ? 32'd0 : mem_wdata_q;
+
+  always_ff @(posedge aclk) begin
+    mem_addr_q  <= mem_addr_now;
+    mem_wdata_q <= mem_wdata_now;
+    if (write_global) begin
       case (write_address)
-        ADDR_MEM_ADDR:  mem_addr_q  <= (mem_addr_q & ~{write_bits[14:12], write_bits[8:0]}) | ({write_data[14:12], write_data[8:0]} & {write_bits[14:12], write_bits[8:0]});
-        ADDR_MEM_WDATA: mem_wdata_q <= (mem_wdata_q & ~write_bits) | (write_data & write_bits);
+        ADDR_MEM_ADDR:  mem_addr_q  <= (mem_addr_now & ~{write_bits[14:12], write_bits[8:0]}) | ({write_data[14:12], write_data[8:0]} & {write_bits[14:12], write_bits[8:0]});
+        ADDR_MEM_WDATA: mem_wdata_q <= (mem_wdata_now & ~write_bits) | (write_data & write_bits);
         default:        ;
       endcase
     end
@@ -433,12 +448,15 @@ module rxeq_regs #(
 
   // MEMORY WINDOW
   // mem_req stays high until mem_ack is seen, and the core drops mem_ack
-  // once mem_req is low. An AXI reset drops mem_req with the configuration.
-  // The request copies have no reset and change only when a request is
-  // issued, so no reset moves an access in flight.
+  // once mem_req is low. An AXI reset drops mem_req with the configuration,
+  // and the core then gives up the access. A GO is held for one aclk cycle
+  // and issued from registered state, so that no reset edge reaches the
+  // request copies, which clk logic acts on.
   logic        request_q;
   logic        dropped_q;
   logic [31:0] window_rdata_q;
+  logic        go_pending_q;
+  logic        go_write_q;
   logic        request_write_q;
   logic [11:0] request_addr_q;
   logic [31:0] request_wdata_q;
@@ -448,17 +466,24 @@ module rxeq_regs #(
   logic        go_accepted;
   logic        go_dropped;
   logic        go_issue;
+  logic        request_issue;
   logic        request_done;
 
-  assign window_busy  = request_q | mem_ack;
-  assign command_go   = write_global & (write_address == ADDR_MEM_CMD) & write_strobes[0] & write_data[0];
-  assign go_accepted  = command_go & ~window_busy;
-  assign go_dropped   = go_accepted & core_reset;
-  assign go_issue     = go_accepted & ~core_reset;
-  assign request_done = request_q & mem_ack;
+  assign window_busy   = go_pending_q | request_q | mem_ack;
+  assign command_go    = write_global & (write_address == ADDR_MEM_CMD) & write_strobes[0] & write_data[0];
+  assign go_accepted   = command_go & ~window_busy;
+  assign go_dropped    = go_accepted & core_reset;
+  assign go_issue      = go_accepted & ~core_reset;
+  assign request_issue = go_pending_q & axi_running;
+  assign request_done  = request_q & mem_ack;
 
   always_ff @(posedge aclk) begin
-    if (go_issue) begin
+    go_pending_q <= go_issue;
+    go_write_q   <= write_data[1];
+  end
+
+  always_ff @(posedge aclk) begin
+    if (request_issue) begin
       request_q <= 1'b1;
     end else if (config_clear || request_done || (request_q && core_reset)) begin
       request_q <= 1'b0;
@@ -483,8 +508,8 @@ module rxeq_regs #(
   end
 
   always_ff @(posedge aclk) begin
-    if (go_issue) begin
-      request_write_q <= write_data[1];
+    if (request_issue) begin
+      request_write_q <= go_write_q;
       request_addr_q  <= mem_addr_q;
       request_wdata_q <= mem_wdata_q;
     end

@@ -970,7 +970,9 @@ module rxeq_seq #(
   logic          context_window_grant;
   logic [31:0]   window_read_data;
 
-  assign window_requesting = window_state_q == WINDOW_ACCESS;
+  // mem_req gates the macro enables, so an access withdrawn on the edge
+  // before its grant never reaches the macro.
+  assign window_requesting = window_state_q == WINDOW_ACCESS && mem_req;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -1026,7 +1028,9 @@ module rxeq_seq #(
           end
         end
         WINDOW_ACCESS: begin
-          if (window_grant) begin
+          if (!mem_req) begin
+            window_state_q <= WINDOW_IDLE;
+          end else if (window_grant) begin
             window_wait_q  <= '0;
             window_state_q <= window_writing_q ? WINDOW_DONE : WINDOW_READ;
             if (window_writing_q) begin
@@ -1036,7 +1040,9 @@ module rxeq_seq #(
         end
         WINDOW_READ: begin
           window_wait_q <= window_wait_q + 2'd1;
-          if (window_wait_q == 2'd2) begin
+          if (!mem_req) begin
+            window_state_q <= WINDOW_IDLE;
+          end else if (window_wait_q == 2'd2) begin
             mem_rdata_q    <= window_memory_q == 3'd7 ? 32'd0 : window_read_data;
             mem_ack_q      <= 1'b1;
             window_state_q <= WINDOW_DONE;
