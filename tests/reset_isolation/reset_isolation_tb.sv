@@ -143,6 +143,7 @@ module reset_isolation_tb;
   logic         mem_write;
   logic [14:0]  mem_addr;
   logic [31:0]  mem_wdata;
+  logic         mem_ack = 1'b0;
 
   rxeq_reset_sync u_core_reset (
     .clk       (clk),
@@ -222,7 +223,92 @@ module reset_isolation_tb;
     .mem_write          (mem_write),
     .mem_addr           (mem_addr),
     .mem_wdata          (mem_wdata),
-    .mem_ack            (1'b0),
+    .mem_ack            (mem_ack),
+    .mem_rdata          (32'd0)
+  );
+
+  // The core side answers a window request a few clk cycles after it rises
+  // and drops its acknowledgement once the request is gone.
+  initial begin
+    seed_process(7);
+    forever begin
+      @(posedge clk);
+      if (!mem_req) mem_ack <= 1'b0;
+      else if (!mem_ack && $urandom_range(0, 3) == 0) mem_ack <= 1'b1;
+    end
+  end
+
+  // LATE COPY
+  // A second register file takes the same transfers, but a long aresetn
+  // pulse reaches it only just after the next aclk edge. On that edge both
+  // must load the same window request, since no reset edge may reach what
+  // the request copies load.
+  logic        late_aresetn = 1'b0;
+  logic        late_aresetn_sync;
+  logic        late_awready;
+  logic        late_wready;
+  logic        late_bvalid;
+  logic        late_mem_req;
+  logic        late_mem_write;
+  logic [14:0] late_mem_addr;
+  logic [31:0] late_mem_wdata;
+
+  rxeq_reset_sync u_late_axi_reset (
+    .clk       (aclk),
+    .rst_n_in  (late_aresetn),
+    .test_mode (1'b0),
+    .rst_n_out (late_aresetn_sync)
+  );
+
+  rxeq_regs #(
+    .LANES (4)
+  ) u_late_regs (
+    .aclk               (aclk),
+    .aresetn_sync       (late_aresetn_sync),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (late_awready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (late_wready),
+    .s_axi_bresp        (),
+    .s_axi_bvalid       (late_bvalid),
+    .s_axi_bready       (1'b1),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_arvalid      (1'b0),
+    .s_axi_arready      (),
+    .s_axi_rdata        (),
+    .s_axi_rresp        (),
+    .s_axi_rvalid       (),
+    .s_axi_rready       (1'b1),
+    .clk                (clk),
+    .rst_n_sync         (rst_n_sync),
+    .ctrl               (),
+    .idle_timeout       (),
+    .ch_ctrl            (),
+    .ch_step            (),
+    .ch_loop            (),
+    .ch_txoff           (),
+    .ch_ffinit          (),
+    .ctx_valid          (8'd0),
+    .burst_active       (8'd0),
+    .retrain_busy       (1'b0),
+    .retrain_ch         (3'd0),
+    .live_passes        (32'd0),
+    .rerun_passes       (32'd0),
+    .ch_status          (256'd0),
+    .ch_mse             (256'd0),
+    .ch_count           (256'd0),
+    .smp_overflow_event (overflow_event),
+    .dec_drop_event     (1'b0),
+    .pass_cycles        (8'd0),
+    .pass_cycles_valid  (1'b0),
+    .mem_req            (late_mem_req),
+    .mem_write          (late_mem_write),
+    .mem_addr           (late_mem_addr),
+    .mem_wdata          (late_mem_wdata),
+    .mem_ack            (mem_ack),
     .mem_rdata          (32'd0)
   );
 
@@ -262,6 +348,42 @@ module reset_isolation_tb;
                          reset_edge(), u_smp.write_gray_q, u_smp.read_gray_synced));
     end
   end
+
+  // A GO that the late copy takes on that edge is a race, which the
+  // design copy missed because its reset had already fallen.
+  localparam logic [11:0] MEM_CMD_ADDRESS = 12'h038;
+
+  bit late_reset_delayed = 0;
+  int window_requests = 0;
+  int window_compares = 0;
+  int window_races = 0;
+
+  always @(posedge mem_req) if (checking) window_requests++;
+
+  always @(negedge aresetn) begin
+    if (!late_reset_delayed) begin
+      late_aresetn = 1'b0;
+    end else begin
+      bit go_offered;
+      @(posedge aclk);
+      go_offered = s_axi_awvalid && s_axi_wvalid && s_axi_awaddr == MEM_CMD_ADDRESS && s_axi_wdata[0]
+                   && late_awready && late_wready;
+      #0.2;
+      if (checking) begin
+        window_compares++;
+        if (go_offered) window_races++;
+        if (late_mem_req !== mem_req
+            || (mem_req && {late_mem_write, late_mem_addr, late_mem_wdata} !== {mem_write, mem_addr, mem_wdata}))
+          report($sformatf("window request on the aclk edge after aresetn fell: %b %b 0x%04h 0x%08h, with that reset after the edge: %b %b 0x%04h 0x%08h",
+                           mem_req, mem_write, mem_addr, mem_wdata,
+                           late_mem_req, late_mem_write, late_mem_addr, late_mem_wdata));
+      end
+      #0.3;
+      late_aresetn = 1'b0;
+    end
+  end
+
+  always @(posedge aresetn) late_aresetn = 1'b1;
 
   // POINTER JUMPS
   // A reset moves a pointer further than traffic can between two edges of
@@ -481,18 +603,26 @@ module reset_isolation_tb;
 
   initial begin
     logic [11:0] address;
+    logic [31:0] data;
     seed_process(5);
     wait (aresetn === 1'b1);
     forever begin
       if (!aresetn || axi_pause) begin
         @(posedge aclk);
       end else begin
-        case ($urandom_range(0, 6))
+        data = $urandom;
+        case ($urandom_range(0, 9))
           0:       address = 12'h008;
           1:       address = 12'h00C;
+          2:       address = 12'h030;
+          3:       address = 12'h034;
+          4, 5:    begin
+            address = MEM_CMD_ADDRESS;
+            data[0] = 1'b1;
+          end
           default: address = 12'h100 + 12'(32 * $urandom_range(0, 7)) + 12'(4 * $urandom_range(0, 4));
         endcase
-        axi_write(address, $urandom);
+        axi_write(address, data);
         repeat ($urandom_range(0, 3)) @(posedge aclk);
       end
     end
@@ -517,6 +647,7 @@ module reset_isolation_tb;
 
   task automatic pulse(input reset_kind_t kind, input realtime width);
     if (kind != AXI_RESET) start_fifo_reset();
+    late_reset_delayed = kind == AXI_RESET && width > 100.0;
     case (kind)
       SAMPLE_RESET: srst_n = 1'b0;
       CORE_RESET:   rst_n = 1'b0;
@@ -531,6 +662,23 @@ module reset_isolation_tb;
     endcase
     if (verbose)
       $display("ISOLATION %s pulse from %0.3f ns to %0.3f ns", kind.name(), $realtime - width, $realtime);
+  endtask
+
+  // The pulse falls inside the aclk cycle in which a GO is offered, or in
+  // the one after, once the inputs have changed 2 ns past its first edge.
+  task automatic meet_go();
+    for (int cycles = 0; cycles < 200; cycles++) begin
+      @(posedge aclk);
+      #2.5;
+      if (s_axi_awvalid && s_axi_awaddr == MEM_CMD_ADDRESS && s_axi_wdata[0]) begin
+        if ($urandom_range(0, 1)) begin
+          @(posedge aclk);
+          #2.5;
+        end
+        wait_off_edge(real'($urandom_range(100, 20000)) / 1000.0);
+        return;
+      end
+    end
   endtask
 
   function automatic realtime pulse_width(input int length);
@@ -565,6 +713,7 @@ module reset_isolation_tb;
       else sclk_run = 0;
       wait_off_edge(real'($urandom_range(1000, 200000)) / 1000.0);
     end
+    if (kind == AXI_RESET && $urandom_range(0, 1)) meet_go();
     pulse(kind, pulse_width(length));
     if (second) begin
       wait_off_edge(real'($urandom_range(200, 1200000)) / 1000.0);
@@ -639,11 +788,12 @@ module reset_isolation_tb;
     end
     checking = 0;
 
-    $display("ISOLATION trials %0d (sample %0d, core %0d, AXI %0d; short %0d, clock stopped %0d, second pulse %0d), offered %0d, popped %0d, overflows %0d, writes %0d, clk-side changes %0d, sample-side changes %0d, pointer jumps %0d, failures %0d",
+    $display("ISOLATION trials %0d (sample %0d, core %0d, AXI %0d; short %0d, clock stopped %0d, second pulse %0d), offered %0d, popped %0d, overflows %0d, writes %0d, clk-side changes %0d, sample-side changes %0d, pointer jumps %0d, window requests %0d, late copy compared %0d (%0d GO races), failures %0d",
              trials, kind_count[0], kind_count[1], kind_count[2], short_pulses, stopped_clocks, second_pulses,
-             offered, popped, overflow_events, writes_done, clk_side_changes, sample_side_changes, pointer_jumps, failures);
+             offered, popped, overflow_events, writes_done, clk_side_changes, sample_side_changes, pointer_jumps,
+             window_requests, window_compares, window_races, failures);
     if (failures == 0 && popped > 0 && overflow_events > 0 && writes_done > 0 && clk_side_changes > 0
-        && sample_side_changes > 0 && pointer_jumps > 0) begin
+        && sample_side_changes > 0 && pointer_jumps > 0 && window_requests > 0 && window_races > 0) begin
       $display("ISOLATION PASS");
     end else begin
       $error("resets of other domains reached running logic, or the traffic did not run");
