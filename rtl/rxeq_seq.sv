@@ -387,6 +387,7 @@ module rxeq_seq #(
   logic        work_valid_q;
   logic [2:0]  work_channel_q;
   logic        keep_work;
+  logic        context_window_hit;
   logic [31:0] tail_word_data;
   logic        load_write;
   logic [4:0]  load_write_word;
@@ -407,6 +408,8 @@ module rxeq_seq #(
     end else if (swap) begin
       work_valid_q   <= 1'b1;
       work_channel_q <= pass_channel_q;
+    end else if (context_window_hit) begin
+      work_valid_q <= 1'b0;
     end
   end
 
@@ -526,7 +529,7 @@ module rxeq_seq #(
     if (!rst_n) begin
       echo_lag_seen_q       <= 1'b0;
       echo_lag_seen_value_q <= '0;
-    end else if (swap) begin
+    end else if (swap || context_window_hit) begin
       echo_lag_seen_q <= 1'b0;
     end else if (echo_lag_valid) begin
       echo_lag_seen_q       <= 1'b1;
@@ -1107,6 +1110,10 @@ module rxeq_seq #(
   assign context_window_read = window_requesting && !window_writing_q && window_memory_q == 3'd6 && !load_read;
   assign context_window_write = window_requesting && window_writing_q && window_memory_q == 3'd6 && !context_write;
   assign context_window_grant = context_window_read || context_window_write;
+
+  // work and the remembered echo lag copy the context of the tail channel,
+  // which is also the work channel, so a window write there makes them stale.
+  assign context_window_hit = context_window_write && window_address_q[7:5] == tail_channel_q;
 
   assign context_read_enable = load_read || context_window_read;
   assign context_read_address = load_read ? {load_channel_q, load_word_q} : window_address_q[7:0];
