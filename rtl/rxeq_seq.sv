@@ -673,8 +673,10 @@ module rxeq_seq #(
         burst_active_q[sample_channel] <= 1'b1;
         idle_ticks_q[sample_channel]   <= '0;
       end
-      if (capture_write) begin
-        captured_q[tail_channel_q] <= {1'b0, capture_index} + 7'd1;
+      // Only entries from 0 without a gap count, so an entry left unwritten
+      // below a later one is never rerun.
+      if (capture_write && {1'b0, capture_index} == captured_q[tail_channel_q]) begin
+        captured_q[tail_channel_q] <= captured_q[tail_channel_q] + 7'd1;
       end
       if (burst_restart) begin
         captured_q[sample_channel] <= '0;
