@@ -936,8 +936,11 @@ module rxeq_seq #(
     end else begin
       pass_cycles_valid <= issue && waiting_q;
       pass_cycles       <= pass_cycle_q;
+      // A pass waited when it was chosen by cycle 72 of the pass before it.
+      if (choose_live || choose_rerun) begin
+        waiting_q <= pass_cycle_q <= PASS_SPACING;
+      end
       if (issue) begin
-        waiting_q <= (pop_valid && sample_enabled) || (rerun_due && engine_enable);
         if (pass_live_q) begin
           live_passes_q <= live_passes_q + 32'd1;
         end else begin
