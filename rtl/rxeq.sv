@@ -48,6 +48,12 @@ module rxeq #(
   input  logic        dec_ready
 );
 
+  // The banks, their slot addressing, CONFIG and the memory window are
+  // built for four lanes only.
+  if (LANES != 4) begin : g_lanes_refused
+    $fatal(1, "rxeq: LANES = %0d is not supported, only 4", LANES);
+  end
+
   // Chains are stitched after synthesis.
   assign scan_out = '0;
 
