@@ -3,6 +3,11 @@ THREADS ?= 8
 PYTHON ?= python3
 LANES ?=
 
+# The design is built for four lanes, and the RTL stops at elaboration on any other count.
+ifneq ($(filter-out 4,$(LANES)),)
+$(error LANES=$(LANES) is refused: only 4 lanes are built)
+endif
+
 KIT := $(BUILD)/kit
 SYNTH := $(BUILD)/synth
 CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
