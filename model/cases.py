@@ -432,11 +432,14 @@ def waiting_passes(case):
 # WINDOW REQUEST AT ARESETN
 # A window write to a bank, while passes run back to back, waits for a free write cycle. aresetn right
 # after its response must withdraw it, and the next read and write must be served on their own. The
-# read before the traffic leaves MEM_RDATA different from the word read after the reset.
+# read before the traffic leaves MEM_RDATA different from the word read after the reset. The delays
+# place the write's request early in the bank's busy cycles, and the read's request three to five
+# cycles before its free read cycles, so that aresetn meets the read after its grant.
 WITHDRAWN_WORD = (7 << 6) | 60
 READ_WORD = (7 << 6) | 60
 WRITTEN_WORD = (7 << 6) | 61
 WITHDRAW_DELAY = 195
+WITHDRAWN_READ_DELAY = 250
 
 
 def window_at_axi_reset(case):
@@ -458,6 +461,17 @@ def window_at_axi_reset(case):
     case.window_read(3, READ_WORD)
     case.window_write(3, WRITTEN_WORD, 0x3C3C_C3C3)
     case.window_done()
+    case.flush()
+
+    enable_channels(case, range(4))
+    burst = case.bursts({0: 2, 1: 2, 2: 2, 3: 1})
+    case.play(case.interleave(*[case.events(c, burst[c]) for c in range(4)]), 1)
+    case.wait(WITHDRAWN_READ_DELAY)
+    case.write(REG_MEM_ADDR, (3 << 12) | WRITTEN_WORD)
+    case.steps.append(("withdraw_go",))
+    case.write(REG_MEM_CMD, 1)
+    case.special("axi_pulse")
+    case.window_read(2, WITHDRAWN_WORD)
     case.flush()
 
 
