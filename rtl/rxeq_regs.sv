@@ -94,7 +94,8 @@ module rxeq_regs #(
   // The registers that clk logic reads have no asynchronous reset. They are
   // cleared on aclk edges while the AXI reset, synchronized to aclk, is seen.
   // The last clear falls on the third aclk edge after aresetn rises, the
-  // first edge that takes a transfer, and a write on that edge wins.
+  // first edge that takes a transfer, and a write taken there is stored on
+  // the fourth.
   logic axi_running_synced;
   logic axi_running_q;
   logic axi_running;
@@ -150,6 +151,7 @@ module rxeq_regs #(
   logic        bvalid_q;
   logic        address_held_q;
   logic        data_held_q;
+  logic        write_pending_q;            // taken on the last edge, stored on this one
   logic [9:0]  held_address_q;
   logic [31:0] held_data_q;
   logic [3:0]  held_strobes_q;
@@ -187,25 +189,30 @@ module rxeq_regs #(
       address_blocked_q <= 1'b0;
       data_blocked_q    <= 1'b0;
       bvalid_q          <= 1'b0;
-      address_held_q    <= 1'b0;
-      data_held_q       <= 1'b0;
-      held_address_q    <= '0;
-      held_data_q       <= '0;
-      held_strobes_q    <= '0;
     end else begin
       address_blocked_q <= address_held_next | bvalid_next;
       data_blocked_q    <= data_held_next | bvalid_next;
       bvalid_q          <= bvalid_next;
-      address_held_q    <= address_held_next;
-      data_held_q       <= data_held_next;
-      if (address_handshake) begin
-        held_address_q <= s_axi_awaddr[11:2];
-      end
-      if (data_handshake) begin
-        held_data_q    <= s_axi_wdata;
-        held_strobes_q <= s_axi_wstrb;
-      end
     end
+  end
+
+  // HELD WRITE
+  // write_fire can change with aresetn_sync just before an edge, so only
+  // write_pending_q takes it. Every register that clk logic reads is stored
+  // on the next edge from write_pending_q and the held copy, whose values
+  // no reset edge reaches. That keeps a write racing aresetn whole or absent.
+  always_ff @(posedge aclk) begin
+    if (!aresetn_sync) begin
+      address_held_q <= 1'b0;
+      data_held_q    <= 1'b0;
+    end else begin
+      address_held_q <= address_held_next;
+      data_held_q    <= data_held_next;
+    end
+    write_pending_q <= write_fire;
+    held_address_q  <= write_address;
+    held_data_q     <= write_data;
+    held_strobes_q  <= write_strobes;
   end
 
   assign s_axi_bvalid  = bvalid_q;
@@ -260,19 +267,22 @@ module rxeq_regs #(
   assign s_axi_rresp   = 2'b00;
 
   // WRITE DECODE
+  // A GO is decoded on the edge that takes it, every stored field on the next.
   logic       write_global;
-  logic       write_channel_block;
-  logic [2:0] write_channel;
-  logic [2:0] write_offset;
+  logic       store_global;
+  logic       store_channel_block;
+  logic [2:0] store_channel;
+  logic [2:0] store_offset;
 
   assign write_global        = write_fire & (write_address[9:6] == 4'h0);
-  assign write_channel_block = write_fire & (write_address[9:6] == 4'h1);
-  assign write_channel       = write_address[5:3];
-  assign write_offset        = write_address[2:0];
+  assign store_global        = write_pending_q & (held_address_q[9:6] == 4'h0);
+  assign store_channel_block = write_pending_q & (held_address_q[9:6] == 4'h1);
+  assign store_channel       = held_address_q[5:3];
+  assign store_offset        = held_address_q[2:0];
 
   // GLOBAL REGISTERS
   // Bytes whose strobe is low keep their value.
-  logic [31:0] write_bits;
+  logic [31:0] store_bits;
   logic [9:0]  ctrl_q;
   logic [7:0]  idle_timeout_q;
   logic [9:0]  ctrl_now;
@@ -282,7 +292,7 @@ module rxeq_regs #(
   logic [11:0] mem_addr_now;
   logic [31:0] mem_wdata_now;
 
-  assign write_bits = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
+  assign store_bits = {{8{held_strobes_q[3]}}, {8{held_strobes_q[2]}}, {8{held_strobes_q[1]}}, {8{held_strobes_q[0]}}};
 
   assign ctrl_now         = config_clear ? 10'h100 : ctrl_q;
   assign idle_timeout_now = config_clear ? 8'h40 : idle_timeout_q;
@@ -290,10 +300,10 @@ module rxeq_regs #(
   always_ff @(posedge aclk) begin
     ctrl_q         <= ctrl_now;
     idle_timeout_q <= idle_timeout_now;
-    if (write_global) begin
-      case (write_address)
-        ADDR_CTRL:         ctrl_q         <= (ctrl_now & ~write_bits[9:0]) | (write_data[9:0] & write_bits[9:0]);
-        ADDR_IDLE_TIMEOUT: idle_timeout_q <= (idle_timeout_now & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
+    if (store_global) begin
+      case (held_address_q)
+        ADDR_CTRL:         ctrl_q         <= (ctrl_now & ~store_bits[9:0]) | (held_data_q[9:0] & store_bits[9:0]);
+        ADDR_IDLE_TIMEOUT: idle_timeout_q <= (idle_timeout_now & ~store_bits[7:0]) | (held_data_q[7:0] & store_bits[7:0]);
         default:           ;
       endcase
     end
@@ -307,10 +317,10 @@ module rxeq_regs #(
   always_ff @(posedge aclk) begin
     mem_addr_q  <= mem_addr_now;
     mem_wdata_q <= mem_wdata_now;
-    if (write_global) begin
-      case (write_address)
-        ADDR_MEM_ADDR:  mem_addr_q  <= (mem_addr_now & ~{write_bits[14:12], write_bits[8:0]}) | ({write_data[14:12], write_data[8:0]} & {write_bits[14:12], write_bits[8:0]});
-        ADDR_MEM_WDATA: mem_wdata_q <= (mem_wdata_now & ~write_bits) | (write_data & write_bits);
+    if (store_global) begin
+      case (held_address_q)
+        ADDR_MEM_ADDR:  mem_addr_q  <= (mem_addr_now & ~{store_bits[14:12], store_bits[8:0]}) | ({held_data_q[14:12], held_data_q[8:0]} & {store_bits[14:12], store_bits[8:0]});
+        ADDR_MEM_WDATA: mem_wdata_q <= (mem_wdata_now & ~store_bits) | (held_data_q & store_bits);
         default:        ;
       endcase
     end
@@ -347,13 +357,13 @@ module rxeq_regs #(
     channel_loop_q   <= channel_loop_now;
     channel_txoff_q  <= channel_txoff_now;
     channel_ffinit_q <= channel_ffinit_now;
-    if (write_channel_block) begin
-      case (write_offset)
-        OFFSET_CTRL:   channel_ctrl_q[write_channel]   <= (channel_ctrl_now[write_channel] & ~write_bits[14:0]) | (write_data[14:0] & write_bits[14:0]);
-        OFFSET_STEP:   channel_step_q[write_channel]   <= (channel_step_now[write_channel] & ~write_bits[18:0]) | (write_data[18:0] & write_bits[18:0]);
-        OFFSET_LOOP:   channel_loop_q[write_channel]   <= (channel_loop_now[write_channel] & ~write_bits[17:0]) | (write_data[17:0] & write_bits[17:0]);
-        OFFSET_TXOFF:  channel_txoff_q[write_channel]  <= (channel_txoff_now[write_channel] & ~write_bits[7:0]) | (write_data[7:0] & write_bits[7:0]);
-        OFFSET_FFINIT: channel_ffinit_q[write_channel] <= (channel_ffinit_now[write_channel] & ~write_bits[15:0]) | (write_data[15:0] & write_bits[15:0]);
+    if (store_channel_block) begin
+      case (store_offset)
+        OFFSET_CTRL:   channel_ctrl_q[store_channel]   <= (channel_ctrl_now[store_channel] & ~store_bits[14:0]) | (held_data_q[14:0] & store_bits[14:0]);
+        OFFSET_STEP:   channel_step_q[store_channel]   <= (channel_step_now[store_channel] & ~store_bits[18:0]) | (held_data_q[18:0] & store_bits[18:0]);
+        OFFSET_LOOP:   channel_loop_q[store_channel]   <= (channel_loop_now[store_channel] & ~store_bits[17:0]) | (held_data_q[17:0] & store_bits[17:0]);
+        OFFSET_TXOFF:  channel_txoff_q[store_channel]  <= (channel_txoff_now[store_channel] & ~store_bits[7:0]) | (held_data_q[7:0] & store_bits[7:0]);
+        OFFSET_FFINIT: channel_ffinit_q[store_channel] <= (channel_ffinit_now[store_channel] & ~store_bits[15:0]) | (held_data_q[15:0] & store_bits[15:0]);
         default:       ;
       endcase
     end
@@ -370,24 +380,22 @@ module rxeq_regs #(
   end
 
   // CLEAR REQUESTS
-  // Each W1C or write-clear leaves a one-cycle aclk pulse, which the clk side
-  // turns into a one-cycle clear. No write is taken in reset, so the pulses
-  // need no reset of their own.
+  // Each W1C or write-clear is decoded from the held write for the one aclk
+  // cycle after it was taken, which the clk side turns into a one-cycle
+  // clear. One flop carries the whole request, so its fields clear together.
   localparam int CLEAR_SMP_FLAG  = 0;
   localparam int CLEAR_DEC_FLAG  = 1;
   localparam int CLEAR_SMP_DROPS = 2;
   localparam int CLEAR_DEC_DROPS = 3;
   localparam int CLEAR_PASS_MAX  = 4;
 
-  logic [4:0] clear_request_q;
+  logic [4:0] clear_request;
 
-  always_ff @(posedge aclk) begin
-    clear_request_q[CLEAR_SMP_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[0];
-    clear_request_q[CLEAR_DEC_FLAG]  <= write_global & (write_address == ADDR_STATUS) & write_strobes[0] & write_data[1];
-    clear_request_q[CLEAR_SMP_DROPS] <= write_global & (write_address == ADDR_SMP_DROPS);
-    clear_request_q[CLEAR_DEC_DROPS] <= write_global & (write_address == ADDR_DEC_DROPS);
-    clear_request_q[CLEAR_PASS_MAX]  <= write_global & (write_address == ADDR_PASS_MAX);
-  end
+  assign clear_request[CLEAR_SMP_FLAG]  = store_global & (held_address_q == ADDR_STATUS) & held_strobes_q[0] & held_data_q[0];
+  assign clear_request[CLEAR_DEC_FLAG]  = store_global & (held_address_q == ADDR_STATUS) & held_strobes_q[0] & held_data_q[1];
+  assign clear_request[CLEAR_SMP_DROPS] = store_global & (held_address_q == ADDR_SMP_DROPS);
+  assign clear_request[CLEAR_DEC_DROPS] = store_global & (held_address_q == ADDR_DEC_DROPS);
+  assign clear_request[CLEAR_PASS_MAX]  = store_global & (held_address_q == ADDR_PASS_MAX);
 
   // CORE-SIDE COUNTERS
   // Flags and counters run on clk and the core reset, because a one-cycle clk
@@ -401,7 +409,7 @@ module rxeq_regs #(
   logic [15:0] dec_drops_q;
   logic [7:0]  pass_max_q;
 
-  assign clear_now = clear_request_q & ~clear_seen_q;
+  assign clear_now = clear_request & ~clear_seen_q;
 
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
@@ -412,7 +420,7 @@ module rxeq_regs #(
       dec_drops_q    <= '0;
       pass_max_q     <= '0;
     end else begin
-      clear_seen_q <= clear_request_q;
+      clear_seen_q <= clear_request;
 
       if (clear_now[CLEAR_SMP_FLAG]) begin
         smp_overflow_q <= smp_overflow_event;
@@ -523,6 +531,9 @@ module rxeq_regs #(
   // READ MUX
   logic [2:0]  read_channel;
   logic [31:0] channel_value;
+  logic [31:0] register_value;
+  logic [31:0] stored_fields;
+  logic [31:0] forward_bits;
 
   assign read_channel = read_address[5:3];
 
@@ -540,28 +551,55 @@ module rxeq_regs #(
   end
 
   always_comb begin
-    read_value = '0;
+    register_value = '0;
     if (read_address[9:6] == 4'h1) begin
-      read_value = channel_value;
+      register_value = channel_value;
     end else begin
       case (read_address)
-        ADDR_ID:           read_value = ID_VALUE;
-        ADDR_CONFIG:       read_value = CONFIG_VALUE;
-        ADDR_CTRL:         read_value = {22'd0, ctrl_q};
-        ADDR_IDLE_TIMEOUT: read_value = {24'd0, idle_timeout_q};
-        ADDR_STATUS:       read_value = {8'd0, burst_active, ctx_valid, core_reset, retrain_ch, 1'b0, retrain_busy, dec_drop_q, smp_overflow_q};
-        ADDR_SMP_DROPS:    read_value = {16'd0, smp_drops_q};
-        ADDR_DEC_DROPS:    read_value = {16'd0, dec_drops_q};
-        ADDR_PASS_MAX:     read_value = {24'd0, pass_max_q};
-        ADDR_LIVE_PASSES:  read_value = live_passes;
-        ADDR_RERUN_PASSES: read_value = rerun_passes;
-        ADDR_MEM_ADDR:     read_value = {17'd0, mem_addr_q[11:9], 3'd0, mem_addr_q[8:0]};
-        ADDR_MEM_WDATA:    read_value = mem_wdata_q;
-        ADDR_MEM_CMD:      read_value = {30'd0, dropped_q, window_busy};
-        ADDR_MEM_RDATA:    read_value = window_rdata_q;
-        default:           read_value = '0;
+        ADDR_ID:           register_value = ID_VALUE;
+        ADDR_CONFIG:       register_value = CONFIG_VALUE;
+        ADDR_CTRL:         register_value = {22'd0, ctrl_q};
+        ADDR_IDLE_TIMEOUT: register_value = {24'd0, idle_timeout_q};
+        ADDR_STATUS:       register_value = {8'd0, burst_active, ctx_valid, core_reset, retrain_ch, 1'b0, retrain_busy, dec_drop_q, smp_overflow_q};
+        ADDR_SMP_DROPS:    register_value = {16'd0, smp_drops_q};
+        ADDR_DEC_DROPS:    register_value = {16'd0, dec_drops_q};
+        ADDR_PASS_MAX:     register_value = {24'd0, pass_max_q};
+        ADDR_LIVE_PASSES:  register_value = live_passes;
+        ADDR_RERUN_PASSES: register_value = rerun_passes;
+        ADDR_MEM_ADDR:     register_value = {17'd0, mem_addr_q[11:9], 3'd0, mem_addr_q[8:0]};
+        ADDR_MEM_WDATA:    register_value = mem_wdata_q;
+        ADDR_MEM_CMD:      register_value = {30'd0, dropped_q, window_busy};
+        ADDR_MEM_RDATA:    register_value = window_rdata_q;
+        default:           register_value = '0;
       endcase
     end
   end
+
+  // A read on the edge that stores a write to the same register takes the
+  // written bytes from the held copy, which is what the register will hold.
+  always_comb begin
+    stored_fields = '0;
+    if (held_address_q[9:6] == 4'h1) begin
+      case (store_offset)
+        OFFSET_CTRL:   stored_fields = 32'h0000_7FFF;
+        OFFSET_STEP:   stored_fields = 32'h0007_FFFF;
+        OFFSET_LOOP:   stored_fields = 32'h0003_FFFF;
+        OFFSET_TXOFF:  stored_fields = 32'h0000_00FF;
+        OFFSET_FFINIT: stored_fields = 32'h0000_FFFF;
+        default:       ;
+      endcase
+    end else begin
+      case (held_address_q)
+        ADDR_CTRL:         stored_fields = 32'h0000_03FF;
+        ADDR_IDLE_TIMEOUT: stored_fields = 32'h0000_00FF;
+        ADDR_MEM_ADDR:     stored_fields = 32'h0000_71FF;
+        ADDR_MEM_WDATA:    stored_fields = 32'hFFFF_FFFF;
+        default:           ;
+      endcase
+    end
+  end
+
+  assign forward_bits = (write_pending_q && read_address == held_address_q) ? stored_fields & store_bits : '0;
+  assign read_value   = (register_value & ~forward_bits) | (held_data_q & forward_bits);
 
 endmodule
