@@ -241,13 +241,20 @@ module reset_isolation_tb;
   // LATE COPY
   // A second register file takes the same transfers, but a long aresetn
   // pulse reaches it only just after the next aclk edge. On that edge both
-  // must load the same window request, since no reset edge may reach what
-  // the request copies load.
-  logic        late_aresetn = 1'b0;
-  logic        late_aresetn_sync;
-  logic        late_awready;
-  logic        late_wready;
-  logic        late_bvalid;
+  // must load the same configuration and window request, since no reset
+  // edge may reach what clk logic reads.
+  logic         late_aresetn = 1'b0;
+  logic         late_aresetn_sync;
+  logic         late_awready;
+  logic         late_wready;
+  logic         late_bvalid;
+  logic [31:0]  late_ctrl;
+  logic [7:0]   late_idle_timeout;
+  logic [255:0] late_ch_ctrl;
+  logic [255:0] late_ch_step;
+  logic [255:0] late_ch_loop;
+  logic [255:0] late_ch_txoff;
+  logic [255:0] late_ch_ffinit;
   logic        late_mem_req;
   logic        late_mem_write;
   logic [14:0] late_mem_addr;
@@ -284,13 +291,13 @@ module reset_isolation_tb;
     .s_axi_rready       (1'b1),
     .clk                (clk),
     .rst_n_sync         (rst_n_sync),
-    .ctrl               (),
-    .idle_timeout       (),
-    .ch_ctrl            (),
-    .ch_step            (),
-    .ch_loop            (),
-    .ch_txoff           (),
-    .ch_ffinit          (),
+    .ctrl               (late_ctrl),
+    .idle_timeout       (late_idle_timeout),
+    .ch_ctrl            (late_ch_ctrl),
+    .ch_step            (late_ch_step),
+    .ch_loop            (late_ch_loop),
+    .ch_txoff           (late_ch_txoff),
+    .ch_ffinit          (late_ch_ffinit),
     .ctx_valid          (8'd0),
     .burst_active       (8'd0),
     .retrain_busy       (1'b0),
@@ -349,14 +356,19 @@ module reset_isolation_tb;
     end
   end
 
-  // A GO that the late copy takes on that edge is a race, which the
-  // design copy missed because its reset had already fallen.
+  // A GO or configuration write that the late copy takes on that edge is a
+  // race, which the design copy missed because its reset had already fallen.
   localparam logic [11:0] MEM_CMD_ADDRESS = 12'h038;
+
+  function automatic bit configuration_address(input logic [11:0] address);
+    return address == 12'h008 || address == 12'h00C || address[11:8] == 4'h1;
+  endfunction
 
   bit late_reset_delayed = 0;
   int window_requests = 0;
   int window_compares = 0;
   int window_races = 0;
+  int configuration_races = 0;
 
   always @(posedge mem_req) if (checking) window_requests++;
 
@@ -372,6 +384,11 @@ module reset_isolation_tb;
       if (checking) begin
         window_compares++;
         if (go_offered) window_races++;
+        if (late_bvalid && configuration_address(s_axi_awaddr)) configuration_races++;
+        if ({late_ctrl, late_idle_timeout, late_ch_ctrl, late_ch_step, late_ch_loop, late_ch_txoff, late_ch_ffinit}
+            !== {ctrl, idle_timeout, ch_ctrl, ch_step, ch_loop, ch_txoff, ch_ffinit})
+          report($sformatf("configuration on the aclk edge after aresetn fell differs from the copy reset after the edge (last write to 0x%03h, CTRL 0x%03h and 0x%03h)",
+                           s_axi_awaddr, ctrl[9:0], late_ctrl[9:0]));
         if (late_mem_req !== mem_req
             || (mem_req && {late_mem_write, late_mem_addr, late_mem_wdata} !== {mem_write, mem_addr, mem_wdata}))
           report($sformatf("window request on the aclk edge after aresetn fell: %b %b 0x%04h 0x%08h, with that reset after the edge: %b %b 0x%04h 0x%08h",
@@ -664,13 +681,15 @@ module reset_isolation_tb;
       $display("ISOLATION %s pulse from %0.3f ns to %0.3f ns", kind.name(), $realtime - width, $realtime);
   endtask
 
-  // The pulse falls inside the aclk cycle in which a GO is offered, or in
-  // the one after, once the inputs have changed 2 ns past its first edge.
-  task automatic meet_go();
+  // The pulse falls inside the aclk cycle in which a GO or a configuration
+  // write is offered, or in the one after, once the inputs have changed 2 ns
+  // past its first edge.
+  task automatic meet_write(input bit go);
     for (int cycles = 0; cycles < 200; cycles++) begin
       @(posedge aclk);
       #2.5;
-      if (s_axi_awvalid && s_axi_awaddr == MEM_CMD_ADDRESS && s_axi_wdata[0]) begin
+      if (s_axi_awvalid && (go ? s_axi_awaddr == MEM_CMD_ADDRESS && s_axi_wdata[0]
+                               : configuration_address(s_axi_awaddr))) begin
         if ($urandom_range(0, 1)) begin
           @(posedge aclk);
           #2.5;
@@ -713,7 +732,7 @@ module reset_isolation_tb;
       else sclk_run = 0;
       wait_off_edge(real'($urandom_range(1000, 200000)) / 1000.0);
     end
-    if (kind == AXI_RESET && $urandom_range(0, 1)) meet_go();
+    if (kind == AXI_RESET) meet_write($urandom_range(0, 1));
     pulse(kind, pulse_width(length));
     if (second) begin
       wait_off_edge(real'($urandom_range(200, 1200000)) / 1000.0);
@@ -788,12 +807,13 @@ module reset_isolation_tb;
     end
     checking = 0;
 
-    $display("ISOLATION trials %0d (sample %0d, core %0d, AXI %0d; short %0d, clock stopped %0d, second pulse %0d), offered %0d, popped %0d, overflows %0d, writes %0d, clk-side changes %0d, sample-side changes %0d, pointer jumps %0d, window requests %0d, late copy compared %0d (%0d GO races), failures %0d",
+    $display("ISOLATION trials %0d (sample %0d, core %0d, AXI %0d; short %0d, clock stopped %0d, second pulse %0d), offered %0d, popped %0d, overflows %0d, writes %0d, clk-side changes %0d, sample-side changes %0d, pointer jumps %0d, window requests %0d, late copy compared %0d (%0d GO races, %0d configuration races), failures %0d",
              trials, kind_count[0], kind_count[1], kind_count[2], short_pulses, stopped_clocks, second_pulses,
              offered, popped, overflow_events, writes_done, clk_side_changes, sample_side_changes, pointer_jumps,
-             window_requests, window_compares, window_races, failures);
+             window_requests, window_compares, window_races, configuration_races, failures);
     if (failures == 0 && popped > 0 && overflow_events > 0 && writes_done > 0 && clk_side_changes > 0
-        && sample_side_changes > 0 && pointer_jumps > 0 && window_requests > 0 && window_races > 0) begin
+        && sample_side_changes > 0 && pointer_jumps > 0 && window_requests > 0 && window_races > 0
+        && configuration_races > 0) begin
       $display("ISOLATION PASS");
     end else begin
       $error("resets of other domains reached running logic, or the traffic did not run");
