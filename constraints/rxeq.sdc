@@ -39,14 +39,18 @@ set_timing_derate -late -cell_delay $kit_derate_late_cell
 set_timing_derate -late -net_delay $kit_derate_late_net
 set_timing_derate -early -cell_delay $kit_derate_early
 set_timing_derate -early -net_delay $kit_derate_early
+# The SRAMs have typical views only. Their late factors carry the process
+# and supply slowdown of the kit's sibling macro as well.
 foreach macro $kit_typical_only_macros {
     set_timing_derate -late -cell_delay $kit_derate_macro_late [get_lib_cells */$macro]
+    set_timing_derate -late -cell_check $kit_derate_macro_check_late [get_lib_cells */$macro]
     set_timing_derate -early -cell_delay $kit_derate_macro_early [get_lib_cells */$macro]
 }
 
 # TRANSITION LIMITS
-# The SRAM address and mask pins fall under the design limit, since the run-time views drop
-# their 0.04 ns characterization edge.
+# The SRAM address and mask pins keep the kit's own 0.04 ns limit, which the
+# kit's views carry. The flow's run-time copies leave it out, or repair
+# would stop on it.
 set_max_transition $kit_max_slew_data [current_design]
 set_max_transition -clock_path $kit_max_slew_clock [all_clocks]
 

@@ -20,7 +20,17 @@ TRUNK_FACTOR = 2.0
 
 CELL_CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 MACROS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
-MACRO_SLEW_BUSES = ("addr", "wmask")  # characterization edge, not a usable limit
+MACRO_SLEW_BUSES = ("addr", "wmask")  # pins with the kit's 0.04 ns limit
+MACRO_PIN_BUFFERS = ("buf_4", "buf_6", "buf_8", "buf_12", "buf_16")
+MACRO_PIN_WIRE_PF = 0.0015  # a few microns from the buffer to the pin
+MACRO_PIN_INPUT_NS = 0.2  # the buffer's own input edge
+
+# The kit's views of the sibling macro, one parameter off typical in each
+SIBLING = "sram_1rw1r_32_256_8_sky130"
+SIBLING_TYPICAL = "TT_1p8V_25C"
+SIBLING_PROCESS = "SS_1p8V_25C"
+SIBLING_SUPPLY = "TT_1p7V_25C"  # 0.1 V below typical, applied twice for 1.60 V
+SIBLING_TEMPERATURE = "TT_1p8V_100C"
 MACRO_GATE_AREA_UM2 = 0.06  # the gate of a small cell, for antenna repair and checks
 
 
@@ -174,6 +184,10 @@ def pin_groups(cell):
 
 def cell_slew_limits(path):
     library, _ = parse_liberty(path)
+    return slew_limits(library, path)
+
+
+def slew_limits(library, path):
     scale = time_scale(library, path)
     if "default_max_transition" not in library.attrs:
         raise KitError(f"{path}: no default_max_transition")
@@ -235,6 +249,138 @@ def strip_macro_slew(source, target, macro):
             if owner.name().startswith(MACRO_SLEW_BUSES) and "max_transition" in pin.attrs:
                 raise KitError(f"{target}: {pin.name()} still has max_transition")
     return sorted(pins)
+
+
+# TABLES
+
+def table_values(group, path):
+    words = re.split(r"[\s,]+", group.attrs.get("values", "").strip())
+    if words == [""]:
+        raise KitError(f"{path}: {group.kind} has no values")
+    return [number(word, f"{path}: {group.kind}") for word in words]
+
+
+def table_axis(group, name, path):
+    words = re.split(r"[\s,]+", group.attrs.get(name, "").strip())
+    if words == [""]:
+        raise KitError(f"{path}: {group.kind} has no {name}")
+    return [number(word, f"{path}: {group.kind} {name}") for word in words]
+
+
+def interpolate(axis, value):
+    below = max(0, min(len(axis) - 2, sum(1 for point in axis if point <= value) - 1))
+    return below, (value - axis[below]) / (axis[below + 1] - axis[below])
+
+
+def table_at(group, input_ns, load_pf, path):
+    first = table_axis(group, "index_1", path)
+    second = table_axis(group, "index_2", path)
+    values = table_values(group, path)
+    if len(values) != len(first) * len(second):
+        raise KitError(f"{path}: {group.kind} has {len(values)} values for {len(first)} x {len(second)}")
+    row, row_step = interpolate(first, input_ns)
+    column, column_step = interpolate(second, load_pf)
+
+    def at(i, j):
+        return values[i * len(second) + j]
+
+    near = at(row, column) + column_step * (at(row, column + 1) - at(row, column))
+    far = at(row + 1, column) + column_step * (at(row + 1, column + 1) - at(row + 1, column))
+    return near + row_step * (far - near)
+
+
+# The fastest edge that each buffer gives into one SRAM input at ss.
+def macro_pin_edges(library, path, pin_pf):
+    scale = time_scale(library, path)
+    cells = {group.name(): group for group in library.groups if group.kind == "cell"}
+    edges = {}
+    for short in MACRO_PIN_BUFFERS:
+        name = f"sky130_fd_sc_hd__{short}"
+        if name not in cells:
+            raise KitError(f"{path}: no cell {name}")
+        tables = []
+        for pin, _ in pin_groups(cells[name]):
+            for timing in pin.groups:
+                if timing.kind == "timing":
+                    tables.extend(group for group in timing.groups if group.kind in ("rise_transition", "fall_transition"))
+        if len(tables) < 2:
+            raise KitError(f"{path}: {name} has no transition tables")
+        edges[name] = scale * max(table_at(table, MACRO_PIN_INPUT_NS, pin_pf + MACRO_PIN_WIRE_PF, path)
+                                  for table in tables)
+    return edges
+
+
+def macro_pin_load(path, macro):
+    library, _ = parse_liberty(path)
+    cells = [group for group in library.groups if group.kind == "cell" and group.name() == macro]
+    if len(cells) != 1:
+        raise KitError(f"{path}: no cell {macro}")
+    loads = []
+    for pin, bus in pin_groups(cells[0]):
+        owner = bus if bus is not None else pin
+        if owner.name().startswith(MACRO_SLEW_BUSES) and "capacitance" in pin.attrs:
+            loads.append(number(pin.attrs["capacitance"], f"{path}: {pin.name()} capacitance"))
+    if not loads:
+        raise KitError(f"{path}: no capacitance on the address and mask pins")
+    return max(loads)
+
+
+# Ratios of every delay and check table of a sibling view to the typical
+# view, entry by entry; the largest of each kind is kept.
+def view_ratios(typical_path, other_path):
+    tables = {}
+    for path in (typical_path, other_path):
+        library, _ = parse_liberty(path)
+        scale = time_scale(library, path)
+        found = {}
+
+        def walk(group, trail):
+            for child in group.groups:
+                if child.kind in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
+                    kind = "delay" if child.kind.startswith("cell_") else "check"
+                    found[(kind,) + trail + (child.kind,)] = [scale * value for value in table_values(child, path)]
+                else:
+                    walk(child, trail + (child.kind, child.name(), child.attrs.get("related_pin", ""),
+                                         child.attrs.get("timing_type", "")))
+
+        walk(library, ())
+        tables[path] = found
+    typical, other = tables[typical_path], tables[other_path]
+    if set(typical) != set(other):
+        raise KitError(f"{other_path}: its tables differ from {typical_path}'s")
+    ratios = {"delay": 0.0, "check": 0.0}
+    for key, values in typical.items():
+        for base, value in zip(values, other[key]):
+            if abs(base) < 1e-6:
+                continue
+            ratios[key[0]] = max(ratios[key[0]], value / base)
+    for kind, ratio in ratios.items():
+        if ratio <= 0:
+            raise KitError(f"{other_path}: no {kind} table to compare")
+    return ratios
+
+
+def sibling_factors(kit):
+    folder = os.path.join(kit, "sky130_sram_macros", "lib")
+
+    def view(name):
+        path = os.path.join(folder, f"{SIBLING}_{name}.lib")
+        if not os.path.exists(path):
+            raise KitError(f"no view {name} of {SIBLING} in the kit")
+        return path
+
+    typical = view(SIBLING_TYPICAL)
+    process = view_ratios(typical, view(SIBLING_PROCESS))
+    supply = view_ratios(typical, view(SIBLING_SUPPLY))
+    temperature = view_ratios(typical, view(SIBLING_TEMPERATURE))
+    factors = {}
+    for kind in ("delay", "check"):
+        factors[kind] = {
+            "process": max(1.0, process[kind]),
+            "supply": max(1.0, supply[kind]) ** 2,
+            "temperature": max(1.0, temperature[kind]),
+        }
+    return factors
 
 
 # LEF
@@ -389,9 +535,13 @@ def main():
     tighter = {}
     data_limit = MAX_SLEW_DATA_NS
     clock_limit = MAX_SLEW_CLOCK_NS
+    slow_library = None
     for corner in CELL_CORNERS:
         path = os.path.join(kit, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{corner}.lib")
-        default, limits, cells = cell_slew_limits(path)
+        library, _ = parse_liberty(path)
+        if slow_library is None:
+            slow_library, slow_path = library, path
+        default, limits, cells = slew_limits(library, path)
         print(f"kit_limits: {os.path.basename(path)}: {cells} cells, default max_transition {default} ns")
         for cell, value in limits.items():
             if value < MAX_SLEW_DATA_NS:
@@ -403,6 +553,7 @@ def main():
     typical_only = []
     macro_libs = []
     macro_pins = []
+    pin_load = 0.0
     for macro in MACROS:
         views = sorted(glob.glob(os.path.join(kit, "sky130_sram_macros", "lib", f"{macro}_*.lib")))
         if not views:
@@ -412,22 +563,45 @@ def main():
         if corners != ["TT"]:
             raise KitError(f"{macro} has the views {' '.join(corners)}, expected one typical view")
         typical_only.append(macro)
+        pin_load = max(pin_load, macro_pin_load(views[0], macro))
         target = os.path.join(options.out, os.path.basename(views[0]))
         pins = strip_macro_slew(views[0], target, macro)
         macro_libs.append(os.path.abspath(target))
         macro_pins.extend(f"{macro}/{pin}" for pin in pins)
-        print(f"kit_limits: {macro}: dropped the slew limit of {' '.join(pins)}")
+        print(f"kit_limits: {macro}: run-time copy without the slew limit of {' '.join(pins)}")
         lef = os.path.join(kit, "sky130_sram_macros", "lef", f"{macro}.lef")
         inputs = antenna_lef(lef, os.path.join(options.out, f"{macro}.lef"))
         print(f"kit_limits: {macro}: {inputs} input pins given {MACRO_GATE_AREA_UM2} um2 of gate area")
+
+    # SRAM input buffers
+    edges = macro_pin_edges(slow_library, slow_path, pin_load)
+    pin_buffer = min(edges, key=edges.get)
+    for name in sorted(edges, key=edges.get):
+        print(f"kit_limits: {name} into {pin_load * 1000:.2f} fF of SRAM pin at ss: {edges[name]:.4f} ns")
+
+    # SRAM corner
+    # The sibling's process and supply factors go into the constraints; its
+    # temperature factor is timed on its own as an estimate of the corner.
+    factors = sibling_factors(kit)
+    for kind in ("delay", "check"):
+        parts = " x ".join(f"{name} {value:.3f}" for name, value in factors[kind].items())
+        print(f"kit_limits: {SIBLING} {kind}: {parts}")
+    delay = factors["delay"]
+    macro_late = max(TYPICAL_ONLY_LATE, delay["process"] * delay["supply"]) * OCV_LATE * AGING_LATE
+    macro_check_late = factors["check"]["process"] * factors["check"]["supply"] * OCV_LATE * AGING_LATE
+    corner_late = macro_late * delay["temperature"]
+    corner_check_late = macro_check_late * factors["check"]["temperature"]
 
     lines = [
         "# DERATES",
         f"set kit_derate_late_cell {tcl_number(OCV_LATE * AGING_LATE)}",
         f"set kit_derate_late_net {tcl_number(OCV_LATE)}",
         f"set kit_derate_early {tcl_number(OCV_EARLY)}",
-        f"set kit_derate_macro_late {tcl_number(TYPICAL_ONLY_LATE * AGING_LATE)}",
+        f"set kit_derate_macro_late {tcl_number(macro_late)}",
+        f"set kit_derate_macro_check_late {tcl_number(macro_check_late)}",
         f"set kit_derate_macro_early {tcl_number(TYPICAL_ONLY_EARLY)}",
+        f"set kit_derate_macro_corner_late {tcl_number(corner_late)}",
+        f"set kit_derate_macro_corner_check_late {tcl_number(corner_check_late)}",
         f"set kit_typical_only_macros {{{' '.join(typical_only)}}}",
         "",
         "# TRANSITION LIMITS",
@@ -435,6 +609,7 @@ def main():
         f"set kit_max_slew_clock {tcl_number(clock_limit)}",
         f"set kit_tighter_cells {{{' '.join(sorted(tighter))}}}",
         f"set kit_macro_slew_pins {{{' '.join(macro_pins)}}}",
+        f"set kit_macro_pin_buffer {pin_buffer}",
         f"set kit_macro_libs {{{' '.join(macro_libs)}}}",
         "",
         "# CLOCK TRUNKS",

@@ -52,11 +52,6 @@ modes = ["scan"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# MACRO PINS
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "0.04 ns is the edge of the SRAM characterization table, which no cell meets at ss"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

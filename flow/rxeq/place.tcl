@@ -39,6 +39,53 @@ if {$step eq "global"} {
   run_hook detail_place
   estimate_parasitics -placement
   buffer_ports
+
+  # MACRO INPUT BUFFERS
+  # Each SRAM address and mask pin gets a buffer of its own just outside the
+  # macro's edge, held as placed, because the kit's views allow these pins
+  # only the fastest transition that a cell can give into the pin alone.
+  set block [ord::get_db_block]
+  set macro_buffers 0
+  set reach 4.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outline [$inst getBBox]
+    set west [to_um [$outline xMin]]
+    set east [to_um [$outline xMax]]
+    set south [to_um [$outline yMin]]
+    set north [to_um [$outline yMax]]
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![regexp {^(addr|wmask)} $pin_name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set edges [list [expr {$x - $west}] west [expr {$east - $x}] east [expr {$y - $south}] south [expr {$north - $y}] north]
+      switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+        west  { set x [expr {$west - $reach}] }
+        east  { set x [expr {$east + $reach}] }
+        south { set y [expr {$south - $reach}] }
+        north { set y [expr {$north + $reach}] }
+      }
+      set pin [get_pins [plain_name $inst]/$pin_name]
+      set buffer [insert_buffer -buffer_cell $kit_macro_pin_buffer -load_pins $pin \
+        -location [list $x $y] -buffer_name macro_in -net_name macro_in]
+      set_dont_touch $buffer
+      set_dont_touch [get_nets -of_objects $pin]
+      incr macro_buffers
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match macro_in* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "report: $macro_buffers SRAM address and mask pins buffered by $kit_macro_pin_buffer"
   # scan_en is held by case analysis in the constraints, and would keep
   # all its loads without -case_ports.
   repair_design -case_ports
