@@ -59,7 +59,7 @@ clean:
 # the cases of the route stage's overflow count.
 .PHONY: ci ci-model ci-signoff ci-equiv ci-early ci-floorplan ci-scan ci-flow-cases
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-scan reset-xcheck reset-isolation ci-flow-cases
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-scan reset-xcheck reset-isolation ci-flow-cases lanes-refused
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -92,6 +92,17 @@ ci-flow-cases:
 	    echo "ci-flow-cases: the report without a track count was not refused"; exit 1; fi
 	@echo "ci-flow-cases: the report without a track count was refused"
 	$(MAKE) trunk-cases
+	$(MAKE) timer-cases
+
+# The timer judge on a clean file, one with a pin over its limit and one cut short.
+.PHONY: timer-cases
+timer-cases:
+	$(PYTHON) scripts/timer_misses.py tests/cases/timer/good.timer
+	@for bad in slew_over cut_short; do \
+	  if $(PYTHON) scripts/timer_misses.py tests/cases/timer/$$bad.timer; then \
+	    echo "timer-cases: $$bad.timer was not refused"; exit 1; fi; \
+	done
+	@echo "timer-cases: both bad files were refused"
 
 # The trunk report and the trunk repair's list on a small DEF that keeps the
 # rule, and on a copy with a narrowed length, a piece of met2 and a signal
@@ -217,7 +228,8 @@ trunk-report: $(FLOW_DIR)/7_eco.def
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own checks on the routed layout. Every check runs
 # even after another has failed, and the target fails if any did.
-SIGNOFF_CHECKS = route eco-clocks trunk-report routed-scan-shift reset-xcheck reset-isolation routed-floorplan views view-checks
+SIGNOFF_CHECKS = route eco-clocks trunk-report data-slews macro-corner routed-scan-shift reset-xcheck reset-isolation \
+  routed-floorplan views view-checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/rxeq
 SIGNOFF_FLAGS ?=
 
@@ -240,6 +252,16 @@ signoff: kit
 .PHONY: views trunk-report eco-clocks routed-scan-shift routed-floorplan signoff
 
 eco-clocks: $(FLOW_DIR)/7_eco_clocks.passed
+
+# Every data pin within its limit in the routed timers, the SRAM address and
+# mask pins aside: the timers read the run-time SRAM views, and sign-off
+# holds those pins to the kit's own limit.
+data-slews: $(ECO_TIMERS)
+	$(PYTHON) scripts/timer_misses.py $(ECO_TIMERS)
+
+macro-corner: $(FLOW_DIR)/7_eco_macro_corner.passed
+
+.PHONY: data-slews macro-corner
 
 # INTEGRATION FIGURES
 # Cell counts by unit and by physical addition, the pin map, the clocks at

@@ -578,6 +578,7 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 set repair_radius 2.0
 set repair_rounds 10
 set repair_stall 3
+set repair_fanout 8
 set repair_def [file join [flow_env FLOW_DIR] 7_eco_trunk.def]
 set repair_list [file join [flow_env FLOW_DIR] 7_eco_trunk.tcl]
 set repair_pieces {}
@@ -601,16 +602,26 @@ for {set round 0} {1} {incr round} {
   if {$trunk_repair_pieces == 0 || $round == $repair_rounds || $stalled} {
     break
   }
+  # Nets of the reset and scan-enable trees keep their wires: their buffers
+  # were sized to the transition limit on the first route, and nothing times
+  # them after a detour (run 21 and the first layout with SRAM input buffers:
+  # 9 and 26 pins over 0.75 ns at ss, on such nets).
   global_route -start_incremental
+  set kept 0
   foreach name [concat $trunk_repair_faulty $trunk_repair_neighbours] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       flow_fail "trunk repair: no net $name in the database"
     }
+    if {[lsearch -exact $trunk_repair_neighbours $name] >= 0 && [llength [$net getITerms]] > $repair_fanout} {
+      incr kept
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "report: round $round: $kept nets of more than $repair_fanout pins kept their wires"
   set repair_first $trunk_repair_faulty
   set repair_options {}
   run_hook final_trunk_repair
