@@ -177,6 +177,19 @@ $(FLOW_DIR)/7_eco_clocks.passed: $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco_ss.spef
 	@grep -h '^clocks:' $(FLOW_DIR)/logs/7_eco_clocks.log
 	@touch $@
 
+# SRAM CORNER ESTIMATE
+# The SRAM paths at ss with the temperature factor of the kit's sibling
+# macro too, in OpenROAD's own timer on sign-off's parasitics at ss.
+$(FLOW_DIR)/7_eco_macro_corner.passed: $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco_ss.spef scripts/macro_corner.tcl flow/rxeq/timer_setup.tcl $(SDC) $(KIT)/limits.tcl
+	@rm -f $@
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@$(EXTRACT_ENV) LIB_SLOW=$(LIB_SLOW) KIT_LIMITS=$(KIT)/limits.tcl SDC=$(SDC) TIMER_DEF=$(FLOW_DIR)/7_eco.def \
+	  TIMER_SPEF=$(FLOW_DIR)/7_eco_ss.spef MACRO_CORNER_REPORT=$(FLOW_DIR)/reports/macro_corner.rpt \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/macro_corner.tcl > $(FLOW_DIR)/logs/macro_corner.log 2>&1 \
+	  || { grep -h '^macro_corner:' $(FLOW_DIR)/logs/macro_corner.log || tail -n 20 $(FLOW_DIR)/logs/macro_corner.log; exit 1; }
+	@grep -h '^macro_corner:' $(FLOW_DIR)/logs/macro_corner.log
+	@touch $@
+
 # EARLY SIGN-OFF
 # The marker is written only on a verdict that passes, so a failing report
 # stays for reading and the next make runs the check again.

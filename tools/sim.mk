@@ -32,4 +32,7 @@ lanes-refused:
 	  if [ $$status -eq 0 ] || ! grep 'error' $(LANES_DIR)/lanes_$$lanes.txt | grep -q 'LANES'; then \
 	    echo "lanes-refused: LANES=$$lanes was not refused with an error naming LANES"; exit 1; fi; \
 	done
-	@echo "lanes-refused: LANES=4 elaborates, LANES=3 and LANES=5 are refused"
+	@if $(MAKE) --no-print-directory -n synth LANES=5 > $(LANES_DIR)/synth_5.txt 2>&1 \
+	  || ! grep -q 'LANES=5 is refused' $(LANES_DIR)/synth_5.txt; then \
+	  cat $(LANES_DIR)/synth_5.txt; echo "lanes-refused: synthesis took LANES=5"; exit 1; fi
+	@echo "lanes-refused: LANES=4 elaborates, LANES=3 and LANES=5 are refused, and synthesis refuses LANES=5"
