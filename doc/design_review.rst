@@ -108,12 +108,14 @@ finding has a run or test that covers it. Runs named here are testbench runs
      - bench ``fullscale``
    * - R10
      - The macros' 0.04 ns transition limit on 152 address and mask pins
-       cannot be met at ss (a ``dfxtp_4`` gives 0.081 ns into one pin).
+       cannot be met at ss: the fastest cell, a ``buf_12``, gives 0.0455 ns
+       into the pin's 6.89 fF alone.
      - high
-     - Pins listed under ``[[timing.macro_pin]]`` with the reason; the flow
-       reads a run-time copy of the view without the limit; the SDC holds
-       them to 0.75 ns.
-     - sign-off ``electrical`` and ``timing`` on the routed layout
+     - Each pin is driven by a ``buf_12`` of its own beside the macro, and
+       sign-off holds the pins to the kit's 0.04 ns; the flow reads a
+       run-time copy of the view without the limit, on which repair would
+       stop. The miss at ss stands in ``signoff/pending``.
+     - sign-off ``electrical`` on the routed layout at every corner
    * - R11
      - The unit figures left no room for what physical design adds (ports,
        clock leaves, repeaters, scan-enable and reset trees, at least 1,150

@@ -890,8 +890,14 @@ shorter pulse it waits for the handshake, at most twelve sclk periods once
 both clocks run. The sample port takes nothing until then.
 
 The registers that clk logic reads are cleared on aclk edges while the AXI
-reset, synchronized to aclk, is seen. That ends two aclk cycles after the AXI
-side's own release, and a write in those cycles wins over the clear.
+reset, synchronized to aclk, is seen, the last time on the third aclk edge
+after ``aresetn`` rises. A write is stored from its held copy one aclk edge
+after the port takes it, so a write taken from the third edge on is kept,
+and a write that meets the assertion of ``aresetn`` is stored whole or not
+at all. No asynchronous reset reaches those registers or the window request.
+A ``GO`` reaches the core one aclk edge after it is stored. ``aresetn``
+withdraws a request before the core carries it out, except one issued in the
+aclk cycle in which ``aresetn`` falls, which the core may still carry out.
 The AXI port takes no transfer while ``aresetn`` is asserted (``awready``,
 ``wready`` and ``arready`` low), nor before the first clear. The AXI side
 sees ``rst_n`` through a synchronizer on its assertion, so ``CORE_RESET``
@@ -939,14 +945,19 @@ wider centre channels (run 4) the core is 4959.7 x 1215.8 um and the die
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``bc9b8c1``. The first freeze, at ``318384e``,
+The RTL is frozen at commit ``d657c71``. The first freeze, at ``318384e``,
 was lifted for one change: the echo step schedule and the finer replica of
 ``da0eede``, made because the model study found the residual echo at 13 dB
 against the 28 dB that 64-QAM needs (L4), and reviewed as V1 to V7 in
-``doc/design_review.rst`` (``bc9b8c1`` changes one comment). Later changes to
-``rtl/`` need a reason from a report, a review or a failing test, and are
-ECOs, made as patches under ``eco/`` on a copy, with their own sign-off
-configuration.
+``doc/design_review.rst``. The second, at ``bc9b8c1``, was lifted for six
+faults against these documents, each shown by a test that failed
+before the mend: window writes to a context that the sequencer still held,
+a register write on the third aclk edge after ``aresetn`` undone by the
+clear, the window request and the configuration registers reached by
+``aresetn`` asynchronously, the capture count past a gap, ``PASS_MAX``'s
+waiting pass, and ``LANES`` other than 4. The layout was built again from
+the new netlist. Later changes to ``rtl/`` need a reason from a report, a
+review or a failing test.
 
 The outline below was derived on the first freeze and holds for the
 second, which adds about 500 cells.
@@ -1046,10 +1057,36 @@ Timing budgets
 
 Long-life timing is checked at ss_100C_1v60 for setup and at ss and
 ff_n40C_1v95 for hold. Cells take a late derate of 1.05 x 1.08 = 1.134 (data
-and clock) and nets 1.05; early derates are 0.95. The macros have typical
-views only and take 1.10 x 1.08 = 1.188 late and 0.90 early, so figures that
-rest on them are estimates. Uncertainty is 0.4 ns for setup and 0.05 ns for
-hold.
+and clock) and nets 1.05; early derates are 0.95. Uncertainty is 0.4 ns for
+setup and 0.05 ns for hold.
+
+The macros have typical views only (TT, 1.80 V, 25 C), so figures that rest on
+them are estimates. We derive their slow corner from the kit's views of its
+one characterized sibling, sram_1rw1r_32_256_8, each one parameter away from
+typical. The largest ratio of any delay or check table entry to the typical
+view's gives:
+
+=======================  ============  ============
+view                     delays        checks
+=======================  ============  ============
+SS, 1.80 V, 25 C         1.100         1.101
+TT, 1.70 V, 25 C         1.060         1.059
+TT, 1.80 V, 100 C        13.18         13.17
+=======================  ============  ============
+
+The supply factor is taken twice for 1.60 V (1.124 and 1.121). The
+constraints time the macros at the process and supply factors with OCV and
+end of life, 1.100 x 1.124 x 1.05 x 1.08 = 1.40 late on delays and on checks,
+and 0.90 early. With the temperature factor as well the corner comes to 18.5,
+under which a read word leaves the macro up to 9.8 ns after the falling clock
+edge and no register can take it within the cycle. That factor rests on one
+table of another macro, so we time it apart from sign-off as an estimate of
+the corner (``make macro-corner``) and list its miss.
+
+The address and mask pins of the macros carry the kit's transition limit of
+0.04 ns. No cell meets it at ss: the fastest, a buf_12, gives 0.0455 ns into
+the pin's 6.89 fF alone. Each of these 152 pins is driven by a buf_12 of its
+own, placed beside the macro's edge.
 
 ===================================  ==========================================
 path                                 budget
