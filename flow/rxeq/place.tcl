@@ -43,7 +43,9 @@ if {$step eq "global"} {
   # MACRO INPUT BUFFERS
   # Each SRAM address and mask pin gets a buffer of its own just outside the
   # macro's edge, held as placed, because the kit's views allow these pins
-  # only the fastest transition that a cell can give into the pin alone.
+  # only the fastest transition that a cell can give into the pin alone. A
+  # buf_4 beside it gives it a sharp input edge: driven over the long net
+  # from the logic, 41 of the pins were over 0.04 ns at tt.
   set block [ord::get_db_block]
   set macro_buffers 0
   set reach 4.0
@@ -65,17 +67,24 @@ if {$step eq "global"} {
       set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
       set edges [list [expr {$x - $west}] west [expr {$east - $x}] east [expr {$y - $south}] south [expr {$north - $y}] north]
+      # The buf_4 stands one step farther out, so that the buf_12 keeps
+      # the place nearest the pin.
+      set driver_x $x
+      set driver_y $y
       switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
-        west  { set x [expr {$west - $reach}] }
-        east  { set x [expr {$east + $reach}] }
-        south { set y [expr {$south - $reach}] }
-        north { set y [expr {$north + $reach}] }
+        west  { set x [expr {$west - $reach}]; set driver_x [expr {$x - $reach}] }
+        east  { set x [expr {$east + $reach}]; set driver_x [expr {$x + $reach}] }
+        south { set y [expr {$south - $reach}]; set driver_y [expr {$y - $reach}] }
+        north { set y [expr {$north + $reach}]; set driver_y [expr {$y + $reach}] }
       }
       set pin [get_pins [plain_name $inst]/$pin_name]
       set buffer [insert_buffer -buffer_cell $kit_macro_pin_buffer -load_pins $pin \
         -location [list $x $y] -buffer_name macro_in -net_name macro_in]
-      set_dont_touch $buffer
-      set_dont_touch [get_nets -of_objects $pin]
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $input \
+        -location [list $driver_x $driver_y] -buffer_name macro_in_drive -net_name macro_in_drive]
+      set_dont_touch [list $buffer $driver]
+      set_dont_touch [get_nets -of_objects [list $pin $input]]
       incr macro_buffers
     }
   }
@@ -85,7 +94,7 @@ if {$step eq "global"} {
       $inst setPlacementStatus LOCKED
     }
   }
-  puts "report: $macro_buffers SRAM address and mask pins buffered by $kit_macro_pin_buffer"
+  puts "report: $macro_buffers SRAM address and mask pins buffered by $kit_macro_pin_buffer, each driven by a buf_4"
   # scan_en is held by case analysis in the constraints, and would keep
   # all its loads without -case_ports.
   repair_design -case_ports
