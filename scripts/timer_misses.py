@@ -8,6 +8,7 @@ HEADER = re.compile(r"^(func|scan) setup (-?[\d.]+) hold (-?[\d.]+)$")
 CLOCK_PINS = re.compile(r"^clock pins slew worst [\d.]+ ns, \d+ of \d+ over [\d.]+ ns$")
 CLOCK_MEAN = re.compile(r"^clock \S+ mean -?[\d.]+ ns over \d+ pins$")
 SLEW = re.compile(r"^slew (\S+) ([\d.]+) ([\d.]+)$")
+NEAR = re.compile(r"^near \S+ [\d.]+$")
 
 
 class TimerError(Exception):
@@ -29,6 +30,8 @@ def read_timer(path):
     for number, line in enumerate(lines[2:], start=3):
         if CLOCK_MEAN.match(line):
             means += 1
+            continue
+        if NEAR.match(line):
             continue
         match = SLEW.match(line)
         if not match:

@@ -50,9 +50,19 @@ proc next_drive {master} {
 # scan mode (flow/rxeq/slews.tcl), because this session's timer reads long
 # resistive nets faster than sign-off does.
 set misses {}
+set near_pins {}
 foreach report [flow_env ECO_MISSES] {
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
+    # A pin within 5% of the limit is repaired as a miss: the ECO's own
+    # legalization and routes took one such net from 0.738 to 0.785 ns.
+    if {[regexp {^near (\S+) ([\d.]+)$} $line -> pin_name slew]} {
+      dict set near_pins $pin_name 1
+      set ratio [expr {$slew / $kit_max_slew_data}]
+      if {$ratio > 0.95 && (![dict exists $misses $pin_name] || [dict get $misses $pin_name] < $ratio)} {
+        dict set misses $pin_name $ratio
+      }
+    }
     if {[regexp {^slew (\S+) ([-\d.]+) ([-\d.]+)} $line -> pin_name limit slew]} {
       set ratio [expr {$slew / $limit}]
       if {![dict exists $misses $pin_name] || [dict get $misses $pin_name] < $ratio} {
@@ -89,6 +99,14 @@ foreach pin_name [dict keys $misses] {
   }
 }
 puts "report: [dict size $misses] pins over their transition limit in sign-off's timer, on [dict size $data_nets] data nets"
+set near_nets {}
+foreach pin_name [dict keys $near_pins] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$net ne ""} {
+    dict set near_nets [get_full_name $net] 1
+  }
+}
+puts "report: [dict size $near_nets] nets within 30% of the data limit in sign-off's timer"
 puts "report: [dict size $drivers] drivers of clock nets with transition misses"
 
 # Middle of a pin's cell, or of a port's shape, in database units.
@@ -278,16 +296,17 @@ proc split_net {net depth} {
   return $added
 }
 
-# One split took nets from about twice their limit to 1.23 and 1.34 times
-# it (run 14, and run 15's trial), so a net over 1.8 times its limit has
-# each half split again. Splitting nets from 1.2 times on twice put buffers
-# into the crowded channel of the old floorplan and made the worst 1.56 ns
-# (run 15's first trial).
+# One split takes a net to about two thirds of its slew (run 14 and run
+# 15's trial: twice the limit to 1.23 and 1.34 times it; the first layout
+# with SRAM input buffers: 1.76 to 1.18 times), so a net over 1.4 times its
+# limit has each half split again. Splitting nets from 1.2 times on twice
+# put buffers into the crowded channel of the old floorplan and made the
+# worst 1.56 ns (run 15's first trial).
 set split_shortest 100
 set split 0
 set split_nets 0
 dict for {net_name ratio} $data_nets {
-  incr split [split_net [get_nets $net_name] [expr {$ratio > 1.8 ? 2 : 1}]]
+  incr split [split_net [get_nets $net_name] [expr {$ratio > 1.4 ? 2 : 1}]]
   incr split_nets
 }
 puts "report: $split_nets long data nets get $split buffers between their driver and their far loads"
@@ -602,10 +621,11 @@ for {set round 0} {1} {incr round} {
   if {$trunk_repair_pieces == 0 || $round == $repair_rounds || $stalled} {
     break
   }
-  # Nets of the reset and scan-enable trees keep their wires: their buffers
-  # were sized to the transition limit on the first route, and nothing times
-  # them after a detour (run 21 and the first layout with SRAM input buffers:
-  # 9 and 26 pins over 0.75 ns at ss, on such nets).
+  # Nets of the reset and scan-enable trees, nets that this ECO has just
+  # routed again, and nets within 30% of the data limit before the ECO keep
+  # their wires: nothing times them after a detour (run 21 and the first
+  # layouts with SRAM input buffers: 9, 26, 10 and 7 pins over 0.75 ns at
+  # ss, on such nets and on the halves of split nets).
   global_route -start_incremental
   set kept 0
   foreach name [concat $trunk_repair_faulty $trunk_repair_neighbours] {
@@ -613,7 +633,9 @@ for {set round 0} {1} {incr round} {
     if {$net eq "NULL"} {
       flow_fail "trunk repair: no net $name in the database"
     }
-    if {[lsearch -exact $trunk_repair_neighbours $name] >= 0 && [llength [$net getITerms]] > $repair_fanout} {
+    if {[lsearch -exact $trunk_repair_neighbours $name] >= 0
+        && ([llength [$net getITerms]] > $repair_fanout || [dict exists $touched $name]
+            || [dict exists $near_nets [string map {\\ ""} $name]])} {
       incr kept
       continue
     }
@@ -621,7 +643,7 @@ for {set round 0} {1} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "report: round $round: $kept nets of more than $repair_fanout pins kept their wires"
+  puts "report: round $round: $kept nets of more than $repair_fanout pins, routed by the ECO or near the limit kept their wires"
   set repair_first $trunk_repair_faulty
   set repair_options {}
   run_hook final_trunk_repair

@@ -43,6 +43,23 @@ foreach line [split [read $source] "\n"] {
   }
 }
 close $source
-close $stream
 file delete $path.slews
-puts "timer: $misses pins over their transition limit, see $path"
+
+# Pins within 30% of the data limit, which the ECO's trunk repair leaves on
+# their wires, since a detour takes them over it.
+set near_limit [expr {0.7 * $kit_max_slew_data}]
+set_max_transition $near_limit [current_design]
+report_check_types -max_slew -violators -digits 3 > $path.near
+set near 0
+set source [open $path.near]
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)} $line -> pin limit slew slack]
+      && $slew <= $kit_max_slew_data} {
+    puts $stream "near $pin $slew"
+    incr near
+  }
+}
+close $source
+close $stream
+file delete $path.near
+puts "timer: $misses pins over their transition limit, $near within 30% of the data limit, see $path"
