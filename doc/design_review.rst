@@ -223,12 +223,12 @@ are kept in the same form.
        1024-bit context sets, the tail's datapath and placement's repeaters
        make most of it.
      - high
-     - Open. ``LANES`` stays 4. The second freeze synthesizes to 60,924
-       cells and run 16 places 82,496; the specification's section *Size*
+     - Open. ``LANES`` stays 4. The third freeze synthesizes to 61,490
+       cells and run 22 places 82,632; the specification's section *Size*
        corrects the planned size to these and breaks them down by unit and
        by physical addition.
-     - run 1 (``runs/run1_trial_placement.rst``), runs 14 to 16, ``make
-       cell-counts``
+     - run 1 (``runs/run1_trial_placement.rst``), runs 14 to 16 and 22,
+       ``make cell-counts``
    * - L6
      - In 24,000-sample model runs at 100 ppm, symbol errors rise after
        about symbol 7,000, with and without the L3 fix (172 errors). Seeded
@@ -266,11 +266,11 @@ are kept in the same form.
        and the ECO, counted from run 18 on, overflowed by 15 tracks, each
        edge a track over. With the met3 tracks midway between the rails
        (run 19) the first global route and the ECO's have none, and the route
-       stage's last one 4 tracks. In run 20 the route stage counts 1, 1 and
-       7 tracks and the ECO's route 12, each edge with a trunk net among
-       its wires, and the ECO's trunk repair routes up to 75; the detailed
-       routes close with no marker. Still open (``signoff/pending``).
-     - runs 3, 4 and 8 (``runs/run4_floorplan.rst``), runs 19 and 20
+       stage's last one 4 tracks. In run 22 the route stage counts 4, 7 and
+       9 tracks and the ECO's route 8, and the ECO's trunk repair routes up
+       to 128; the detailed routes close with no marker. Still open
+       (``signoff/pending``).
+     - runs 3, 4 and 8 (``runs/run4_floorplan.rst``), runs 19, 20 and 22
 
 Second review
 -------------
