@@ -56,4 +56,8 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
 21     3ad4a79    ECO, full        +0.547    0           +0.094   5 (1)     0      927,998       ``run21_signoff.rst``
                   sign-off, FAIL                                                   (tree)        (reverted)
                   (slew)
+22     47c12c9    rebuild, ECO,    +0.514    0           +0.085   9 (4)     0      not read      ``run22_signoff.rst``
+                  full sign-off,
+                  FAIL (SRAM pin
+                  slew)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
