@@ -111,10 +111,11 @@ finding has a run or test that covers it. Runs named here are testbench runs
        cannot be met at ss: the fastest cell, a ``buf_12``, gives 0.0455 ns
        into the pin's 6.89 fF alone.
      - high
-     - Each pin is driven by a ``buf_12`` of its own beside the macro, and
-       sign-off holds the pins to the kit's 0.04 ns; the flow reads a
-       run-time copy of the view without the limit, on which repair would
-       stop. The miss at ss stands in ``signoff/pending``.
+     - Each pin is driven by a ``buf_12`` of its own beside the macro,
+       itself driven by a ``buf_4``, and sign-off holds the pins to the
+       kit's 0.04 ns; the flow reads a run-time copy of the view without
+       the limit, on which repair would stop. The misses at ss and tt stand
+       in ``signoff/pending``.
      - sign-off ``electrical`` on the routed layout at every corner
    * - R11
      - The unit figures left no room for what physical design adds (ports,

@@ -1093,7 +1093,8 @@ the corner (``make macro-corner``) and list its miss.
 The address and mask pins of the macros carry the kit's transition limit of
 0.04 ns. No cell meets it at ss: the fastest, a buf_12, gives 0.0455 ns into
 the pin's 6.89 fF alone. Each of these 152 pins is driven by a buf_12 of its
-own, placed beside the macro's edge.
+own, placed beside the macro's edge and driven in turn by a buf_4 beside it,
+which keeps the buf_12's input edge sharp.
 
 ===================================  ==========================================
 path                                 budget
