@@ -58,6 +58,6 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   (slew)
 22     47c12c9    rebuild, ECO,    +0.514    0           +0.085   9 (4)     0      not read      ``run22_signoff.rst``
                   full sign-off,
-                  FAIL (SRAM pin
+                  OPEN (SRAM pin
                   slew)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================

@@ -166,15 +166,13 @@ Excerpts (``build/signoff/rxeq/report.json``)::
 The electrical check fails only on the SRAM address and mask pins, against
 the kit's 0.04 ns; every other pin meets its limit at every corner. The
 pending rows for those four items were added to ``signoff/pending`` while
-the run went on, and its verdict did not take them. A run
-of the electrical check alone on the same layout with the committed list
-(``signoff run signoff/rxeq.toml --only electrical``) reads::
+the run went on, and its verdict did not take them. The sign-off command
+alone (``signoff run signoff/rxeq.toml --record``), run again on the same
+layout with the committed list, took 53 minutes and ends::
 
-    OPEN  electrical   15 of 19 items passed
+    SIGNOFF OPEN rxeq (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-so a full run of this layout with the committed list would end
-``SIGNOFF OPEN``; that full run was not made. ``runs/signoff.csv`` holds
-this run's figures.
+with the same figures. ``runs/signoff.csv`` holds them.
 
 
 Not done
