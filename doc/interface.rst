@@ -224,7 +224,7 @@ stops new passes, and samples that leave the FIFO are then dropped.
 the retraining queue (channels already queued, and a running retraining, go
 on). ``THRESH`` selects 9.375, 6.25 or 3.125% (3 acts as 2). ``ITER_LIMIT``
 and ``IDLE_TIMEOUT`` 0 act as 1. For ``PASS_MAX`` the second pass was
-waiting when its sample or rerun was ready, with ``ENABLE`` 1, from cycle 72
+waiting when its sample or rerun was ready, with ``ENABLE`` 1, from cycle 71
 of the first pass or earlier until its issue, cycle 0 being the first pass's
 first-slot issue. ``CORE_RESET`` reads 1 while the core side is in reset.
 The core-side fields read their reset values while ``rst_n`` is asserted.

@@ -900,8 +900,8 @@ after the port takes it, so a write taken from the third edge on is kept,
 and a write that meets the assertion of ``aresetn`` is stored whole or not
 at all. No asynchronous reset reaches those registers or the window request.
 A ``GO`` reaches the core one aclk edge after it is stored. ``aresetn``
-withdraws a request before the core carries it out, except one issued in the
-aclk cycle in which ``aresetn`` falls, which the core may still carry out.
+withdraws an open request on the third aclk edge after it falls, and until
+then the core may still carry it out.
 The AXI port takes no transfer while ``aresetn`` is asserted (``awready``,
 ``wready`` and ``arready`` low), nor before the first clear. The AXI side
 sees ``rst_n`` through a synchronizer on its assertion, so ``CORE_RESET``
