@@ -936,9 +936,10 @@ module rxeq_seq #(
     end else begin
       pass_cycles_valid <= issue && waiting_q;
       pass_cycles       <= pass_cycle_q;
-      // A pass waited when it was chosen by cycle 72 of the pass before it.
+      // A pass waited when it was chosen by cycle 71 of the pass before it,
+      // since one chosen in cycle 72 issues in cycle 73.
       if (choose_live || choose_rerun) begin
-        waiting_q <= pass_cycle_q <= PASS_SPACING;
+        waiting_q <= pass_cycle_q < PASS_SPACING;
       end
       if (issue) begin
         if (pass_live_q) begin
