@@ -11,7 +11,7 @@ from channel import Link
 from rxeq_model import (CHANNELS, CH_COUNT, CH_CTRL, CH_FFINIT, CH_LOOP, CH_MSE, CH_STATUS, CH_STEP, CH_TXOFF,
                         MEM_TXHIST, REG_CONFIG, REG_CTRL, REG_DEC_DROPS, REG_ID, REG_IDLE_TIMEOUT, REG_LIVE_PASSES,
                         REG_MEM_ADDR, REG_MEM_CMD, REG_MEM_RDATA, REG_MEM_WDATA, REG_PASS_MAX, REG_RERUN_PASSES,
-                        REG_SMP_DROPS, REG_STATUS, ECHO_TAPS,
+                        REG_SMP_DROPS, REG_STATUS, ECHO_TAPS, PASS_CYCLES,
                         TICK_CYCLES, BURST_MARGIN, WINDOW_CYCLES, Rxeq, channel_register, pack_lag, port_levels, signed)
 
 
@@ -391,6 +391,7 @@ def case_reset_axi():
     waiting_passes(case)
     window_at_axi_reset(case)
     writes_at_release(case)
+    spacing_sweep(case)
     return case
 
 
@@ -491,6 +492,50 @@ def writes_at_release(case):
     case.write(REG_MEM_CMD, 1)
     case.window_done()
     case.read(REG_MEM_RDATA)
+
+
+# PASS_MAX AT THE SPACING
+# Each trial offers a chain of samples on consecutive sclk edges while clk is stopped, restarts clk and
+# then offers a late sample. The late sample reaches the sequencer in one of the cycles 60 to 75 of the
+# chain's last pass, with nothing else waiting. It waited only when it was ready by cycle 71, and then
+# it counts 72, so a trial reads 0 or 72. clk restarts on an sclk edge, so the cycle that a trial meets
+# does not depend on the steps before it. A late sample offered n cycles after the restart is chosen
+# about n + 3 cycles after the first issue, but its sclk edge moves in steps of 3.26 cycles and each
+# chained pass shifts that pattern by 72 cycles. Each cycle therefore gets the shortest chain that
+# meets it.
+SPACING_CHAINS = {60: 1, 61: 5, 62: 3, 63: 1, 64: 6, 65: 3, 66: 1, 67: 7,
+                  68: 4, 69: 1, 70: 7, 71: 5, 72: 2, 73: 1, 74: 5, 75: 3}
+CHOICE_AFTER_WAIT = 3
+ZERO_OR_72 = 0xFFFF_FFB7               # 0 and 72 differ in bits 3 and 6 only
+
+
+def spacing_sweep(case):
+    enable_channels(case, range(4))
+    for trial, (cycle, length) in enumerate(SPACING_CHAINS.items()):
+        channels = [(trial + index) % 4 for index in range(length + 1)]
+        streams = case.bursts({channel: channels.count(channel) for channel in set(channels)})
+        samples = {channel: iter(case.events(channel, stream)) for channel, stream in streams.items()}
+        events = [next(samples[channel]) for channel in channels]
+
+        case.write(REG_PASS_MAX, 0)
+        send_symbols_ahead(case, events)
+        case.special("clk_stop")
+        case.play(events[:-1], 1)
+        case.special("clk_start")
+        case.wait(PASS_CYCLES * (length - 1) + cycle - CHOICE_AFTER_WAIT)
+        case.play(events[-1:], 1)
+        case.wait(200)
+
+        # A chain counts 72 by itself, so only a lone pass may leave 0.
+        case.read(REG_PASS_MAX, ZERO_OR_72 if length == 1 else 0xFFFF_FFFF)
+
+
+# Only samples can be offered while clk is stopped, so the symbols that the samples of a trial need
+# go out before the stop.
+def send_symbols_ahead(case, events):
+    for channel, n, _ in events:
+        source = case.sources[channel]
+        case.lead(channel, source.needed(n) + 1 - source.sent)
 
 
 def case_reset_smp():

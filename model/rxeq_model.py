@@ -638,9 +638,8 @@ class Rxeq:
         self.rerun_passes = 0
         self.live_passes_known = True
         self.rerun_passes_known = True
-        self.pass_max = 0
-        self.pass_max_known = True
-        self.pass_waits = []                            # (estimated issue, PASS_MAX interval or None) not yet merged
+        self.pass_max = {0}                             # values PASS_MAX may hold, None while unknown
+        self.pass_waits = []                            # (estimated issue, possible intervals or None) not yet merged
         self.withdrawn_go = False                       # a window GO that the next aresetn withdraws
         self.output_counts = [[0, 0, 0] for _ in range(CHANNELS)]
         self.smp_drops = (0, 0)                         # least and most dropped samples
@@ -768,7 +767,7 @@ class Rxeq:
             self.first_queue_time = end_time
         state.retrain_pending = True
         state.retrain_end = end_time
-        self.pass_max_known = False
+        self.pass_max = None
         self.retrain_queue.append(channel)
         if not state.predictable:
             self.rerun_passes_known = False
@@ -988,49 +987,51 @@ class Rxeq:
 
     # PASS_MAX
     # Passes of waiting samples issue 72 cycles apart. A pass counts when its sample was ready by cycle
-    # 72 of the previous pass, and the model knows the interval only where the sample clearly came
-    # before the choice in cycle 43, or clearly after cycle 72. A reset removes the waiting samples,
-    # and the passes estimated near it may or may not issue.
+    # 71 of the previous pass, and the model knows the interval only where the sample clearly came
+    # before the choice in cycle 43, or clearly after cycle 72. In between, a live pass counts 72 or
+    # nothing, so the model keeps every value the register may hold and a read compares the bits they
+    # share. A reset removes the waiting samples, and the passes estimated near it may or may not issue.
 
     def waiting_interval(self, idle_start):
         if self.retrain_queue:
             return None
         if idle_start + WAIT_MARGIN <= self.engine_free - PASS_CYCLES + CHOICE_CYCLE + IDLE_ISSUE_CYCLES:
-            return PASS_CYCLES
+            return {PASS_CYCLES}
         if idle_start - IDLE_ISSUE_CYCLES - WAIT_MARGIN > self.engine_free:
-            return 0
-        return None
+            return {0}
+        return {0, PASS_CYCLES}
 
     def clear_pass_max(self, known):
-        self.pass_max = 0
-        self.pass_max_known = known
+        self.pass_max = {0} if known else None
         self.pass_waits = []
 
-    def merge_pass_wait(self, interval, certain):
-        if interval is None or (not certain and interval > self.pass_max):
-            self.pass_max_known = False
-        elif certain:
-            self.pass_max = max(self.pass_max, interval)
+    def merge_pass_wait(self, intervals, certain):
+        if intervals is None or self.pass_max is None:
+            self.pass_max = None
+            return
+        if not certain:
+            intervals = intervals | {0}
+        self.pass_max = {max(value, interval) for value in self.pass_max for interval in intervals}
 
     def reset_pass_waits(self, now):
-        issued = [interval for start, interval in self.pass_waits if start < now - WAIT_MARGIN]
-        maybe = [interval for start, interval in self.pass_waits
+        issued = [intervals for start, intervals in self.pass_waits if start < now - WAIT_MARGIN]
+        maybe = [intervals for start, intervals in self.pass_waits
                  if now - WAIT_MARGIN <= start < now + PASS_CYCLES - CHOICE_CYCLE + WAIT_MARGIN]
-        for interval in issued:
-            self.merge_pass_wait(interval, True)
-        for interval in maybe:
-            self.merge_pass_wait(interval, False)
+        for intervals in issued:
+            self.merge_pass_wait(intervals, True)
+        for intervals in maybe:
+            self.merge_pass_wait(intervals, False)
         self.pass_waits = []
 
     def pass_max_value(self):
-        for start, interval in self.pass_waits:
+        for start, intervals in self.pass_waits:
             if start < self.time - WAIT_MARGIN:
-                self.merge_pass_wait(interval, True)
-        self.pass_waits = [(start, interval) for start, interval in self.pass_waits
+                self.merge_pass_wait(intervals, True)
+        self.pass_waits = [(start, intervals) for start, intervals in self.pass_waits
                            if start >= self.time - WAIT_MARGIN]
         if any(start < self.time + WAIT_MARGIN for start, _ in self.pass_waits):
-            return self.pass_max, False
-        return self.pass_max, self.pass_max_known
+            return None
+        return self.pass_max
 
     # LIVE PASS
 
@@ -1415,8 +1416,14 @@ class Rxeq:
             known = quiet and not pending and self.rerun_passes_known
             return self.rerun_passes, everything if known else 0
         if address == REG_PASS_MAX:
-            value, known = self.pass_max_value()
-            return value, everything if known else 0
+            values = self.pass_max_value()
+            if values is None:
+                return 0, 0
+            value = min(values)
+            differing = 0
+            for other in values:
+                differing |= other ^ value
+            return value, everything & ~differing
         if CHANNEL_BASE <= address < CHANNEL_BASE + CHANNELS * CHANNEL_STRIDE:
             channel = (address - CHANNEL_BASE) // CHANNEL_STRIDE
             offset = (address - CHANNEL_BASE) % CHANNEL_STRIDE

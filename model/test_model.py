@@ -322,6 +322,26 @@ def test_pass_max():
     assert reads == ["R 01c 00000000 ffffffff", "R 01c 00000048 ffffffff"], reads
 
 
+# A sample that reaches the core side late in the pass before it may or may not count 72, so only the
+# bits that 0 and 72 share are compared.
+def test_pass_max_uncertain():
+    case = Case("check")
+    for channel in (0, 1):
+        case.source(channel, 1420 + channel, const=1, snr_db=30, transmit=False)
+        case.configure(channel, const=1)
+    case.control(retrain=False, idle_ticks=8)
+    case.wait(400)
+    case.write(0x01C, 0)
+    pair = case.bursts({0: 1, 1: 1})
+    case.play(case.interleave(case.events(0, pair[0]), case.events(1, pair[1])), 21)
+    case.wait(200)
+    case.known_bits(0x01C)
+    model = Rxeq()
+    model.run(case.steps)
+    reads = [line for line in model.stim if line.startswith("R 01c")]
+    assert reads == ["R 01c 00000000 ffffffb7"], reads
+
+
 if __name__ == "__main__":
     failures = 0
     for name, check in sorted(globals().items()):
