@@ -114,8 +114,8 @@ finding has a run or test that covers it. Runs named here are testbench runs
      - Each pin is driven by a ``buf_12`` of its own beside the macro,
        itself driven by a ``buf_4``, and sign-off holds the pins to the
        kit's 0.04 ns; the flow reads a run-time copy of the view without
-       the limit, on which repair would stop. The misses at ss and tt stand
-       in ``signoff/pending``.
+       the limit, on which repair would stop. Run 23 misses at ss alone,
+       which stands in ``signoff/pending``.
      - sign-off ``electrical`` on the routed layout at every corner
    * - R11
      - The unit figures left no room for what physical design adds (ports,
@@ -224,11 +224,12 @@ are kept in the same form.
        1024-bit context sets, the tail's datapath and placement's repeaters
        make most of it.
      - high
-     - Open. ``LANES`` stays 4. The third freeze synthesizes to 61,490
-       cells and run 22 places 82,632; the specification's section *Size*
+     - Open. ``LANES`` stays 4. The third freeze with the ``PASS_MAX``
+       mend synthesizes to 61,527 cells and run 23 places 82,172; the
+       specification's section *Size*
        corrects the planned size to these and breaks them down by unit and
        by physical addition.
-     - run 1 (``runs/run1_trial_placement.rst``), runs 14 to 16 and 22,
+     - run 1 (``runs/run1_trial_placement.rst``), runs 14 to 16, 22 and 23,
        ``make cell-counts``
    * - L6
      - In 24,000-sample model runs at 100 ppm, symbol errors rise after
@@ -267,11 +268,11 @@ are kept in the same form.
        and the ECO, counted from run 18 on, overflowed by 15 tracks, each
        edge a track over. With the met3 tracks midway between the rails
        (run 19) the first global route and the ECO's have none, and the route
-       stage's last one 4 tracks. In run 22 the route stage counts 4, 7 and
-       9 tracks and the ECO's route 8, and the ECO's trunk repair routes up
-       to 128; the detailed routes close with no marker. Still open
+       stage's last one 4 tracks. In run 23 the route stage counts 2, 2 and
+       4 tracks and the ECO's route none, and the ECO's trunk repair routes
+       up to 74; the detailed routes close with no marker. Still open
        (``signoff/pending``).
-     - runs 3, 4 and 8 (``runs/run4_floorplan.rst``), runs 19, 20 and 22
+     - runs 3, 4 and 8 (``runs/run4_floorplan.rst``), runs 19, 20, 22 and 23
 
 Second review
 -------------
