@@ -60,4 +60,8 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   full sign-off,
                   OPEN (SRAM pin
                   slew)
+23     270f83b    rebuild, ECO,    +0.444    0           +0.102   4 (2)     0      935,809       ``run23_signoff.rst``
+                  full sign-off,
+                  OPEN (SRAM pin
+                  slew at ss)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
