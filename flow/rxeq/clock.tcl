@@ -123,9 +123,13 @@ set leaf_pin_load 0.002
 set leaf_wire_load 0.00021   ;# pF per um on met3 and met4
 source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
 
-# TREE
+# TREES
+# clk gets the spine of clock_spine.tcl; the tree builder builds aclk's and
+# sclk's trees alone.
 set cells_placed [placed_cells]
 set gates_placed [llength [insts_of_master *dlclkp*]]
+source [file join [file dirname [file normalize [info script]]] clock_spine.tcl]
+
 set tree_skew 0.35           ;# half the skew limit, the rest is kept for variation along the strip
 set tree_options {}
 run_hook clock_tree
@@ -133,11 +137,12 @@ run_hook clock_tree
 # The design's fanout bound of 16, meant for the reset and scan-enable trees,
 # also capped the tree's sink clusters at 16, which cost two levels.
 # Small clock cells in the upper levels each cost up to 0.5 ns at ss, so the
-# tree is built of the 16-size inverters alone.
+# trees are built of the 16-size inverters alone.
 set cluster_size 64
 set_max_fanout $cluster_size [current_design]
 lappend tree_options -sink_clustering_size $cluster_size
 lappend tree_options -buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__bufinv_16}
+lappend tree_options -clk_nets [list [[[$block findBTerm aclk] getNet] getName] [[[$block findBTerm sclk] getNet] getName]]
 estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none {*}$tree_options
 set_max_fanout 16 [current_design]
@@ -148,7 +153,12 @@ report_cts -out_file [report_file 4_cts_tree.rpt]
 # The tree builder left each root inverter up to 300 um inside the west edge,
 # so the port's driver, which the constraints model as a small buffer, drove
 # that wire (0.22 ns and a 0.28 ns edge at the root on run 13's trials). Each
-# root now stands beside its pin and drives the wire itself.
+# root now stands near its pin and drives the wire itself. It stands a little
+# inside the core edge, because the delay cells below go beside it: packed
+# against the edge with the port buffers and the pins' own wires (run 23:
+# five aclk delay cells between 9.7 and 17 um), two of them were reached by
+# met1 and met2 in place of the trunk rule, four faults of the trunk report.
+set root_inset 30.0          ;# um from the core edge that holds the pin
 foreach clock {clk aclk sclk} {
   set bterm [$block findBTerm $clock]
   set pin_box [$bterm getBBox]
@@ -158,10 +168,22 @@ foreach clock {clk aclk sclk} {
       continue
     }
     set core [$block getCoreArea]
-    set x [expr {max([$core xMin], [$pin_box xMin])}]
-    set y [expr {min(max([$core yMin], [$pin_box yMin] - [[$root getMaster] getHeight] / 2), [$core yMax] - [[$root getMaster] getHeight])}]
+    set die [$block getDieArea]
+    set height [[$root getMaster] getHeight]
+    set width [[$root getMaster] getWidth]
+    set inset [expr {round($root_inset * [$block getDbUnitsPerMicron])}]
+    set x [expr {min(max([$core xMin], [$pin_box xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$core yMin], [$pin_box yMin] - $height / 2), [$core yMax] - $height)}]
+    set edges [list [expr {[$pin_box xMin] - [$die xMin]}] west [expr {[$die xMax] - [$pin_box xMax]}] east \
+      [expr {[$pin_box yMin] - [$die yMin]}] south [expr {[$die yMax] - [$pin_box yMax]}] north]
+    switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+      west  { set x [expr {[$core xMin] + $inset}] }
+      east  { set x [expr {[$core xMax] - $width - $inset}] }
+      south { set y [expr {[$core yMin] + $inset}] }
+      north { set y [expr {[$core yMax] - $height - $inset}] }
+    }
     $root setLocation $x $y
-    puts "report: root [$root getName] of $clock moved beside its pin"
+    puts [format "report: root %s of %s moved %.0f um inside the core edge by its pin" [$root getName] $clock $root_inset]
   }
 }
 detailed_placement
