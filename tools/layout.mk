@@ -74,7 +74,7 @@ $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/3_place.stamp
 
 # CLOCK TREE
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call content_stamp,$@,$(LAYOUT_COMMON) $(CLOCK_HOOKS) flow/rxeq/clock.tcl flow/rxeq/clock_leaves.tcl $(KIT_FILES) $(LIB_FAST) $(FLOW_DIR)/3_place.stamp,$(PLATFORM_DIR) $(LIB_SLOW) $(LIB_FAST))
+	$(call content_stamp,$@,$(LAYOUT_COMMON) $(CLOCK_HOOKS) flow/rxeq/clock.tcl flow/rxeq/clock_leaves.tcl flow/rxeq/clock_spine.tcl $(KIT_FILES) $(LIB_FAST) $(FLOW_DIR)/3_place.stamp,$(PLATFORM_DIR) $(LIB_SLOW) $(LIB_FAST))
 
 $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.stamp
 	$(call layout_run,4_cts,flow/rxeq/clock.tcl,$(FLOW_DIR)/3_place.odb,LIB_FAST=$(LIB_FAST))
