@@ -36,6 +36,8 @@ set spine_fast_x 3100.0         ;# um, taps east of this hang on the spine direc
 set spine_tap_margin 0.15       ;# ns, taps are padded to this much before the latest
 set spine_gate_skew 0.25        ;# ns, gates whose earliest register is earlier are padded
 set spine_rounds 20
+set spine_pad_step 10.0         ;# um between the delay cells of one tap or gate
+set spine_pad_reach 60.0        ;# um, a delay cell stands at most this far from the pin it drives
 
 set spine_count 0
 proc spine_um {dbu} {
@@ -286,12 +288,27 @@ if {[llength $odd] > 0} {
 # Delay cells before a tap bring its latest register to within
 # spine_tap_margin of the latest of all; then a delay cell before a gate
 # whose earliest register lies more than spine_gate_skew before the latest.
-# The aim is the latest register of the first estimate. A cell that
-# overshoots it is replaced by a faster one, down the list below.
+# The aim is the latest register of the first estimate. Each round adds the
+# slowest cell of the ladder below that does not exceed what is missing; a
+# cell that overshoots the aim is replaced by a faster one, down the list
+# after it.
+#
+# Each delay cell goes between the cell that drives the pin and the pin's own
+# cell, midway but at most spine_pad_reach from the pin, or spine_pad_step
+# apart on alternate rows beside the pin's cell when those two are close.
+# With the flow of 916831f, chains of up to five delay cells packed beside
+# the taps on the spine's row left 20 faults of the trunk report after the
+# ECO, where the router reached their pins on met1 and met2.
 set_propagated_clock [get_clocks clk]
+set ladder {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.47
+  sky130_fd_sc_hd__clkbuf_2 0.15
+}
 set faster {
-  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
-  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_2
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -308,6 +325,7 @@ foreach phase {taps gates} {
   set items [expr {$phase eq "taps" ? $taps : $gate_items}]
   set pin [expr {$phase eq "taps" ? "A" : "CLK"}]
   set last_pad {}
+  set pad_count {}
   set done {}
   for {set round 0} {$round < $spine_rounds} {incr round} {
     estimate_parasitics -placement
@@ -346,14 +364,39 @@ foreach phase {taps gates} {
       if {$want < 0.15} {
         continue
       }
-      set master [expr {$want > 0.9 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+      foreach {master delay} $ladder {
+        if {$delay <= $want} {
+          break
+        }
+      }
       set load [lindex $item 0]
       lassign [$load getLocation] load_x load_y
+      set driver ""
+      foreach iterm [[[$load findITerm $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set count [expr {[dict exists $pad_count $index] ? [dict get $pad_count $index] + 1 : 1}]
+      dict set pad_count $index $count
+      set load_x [spine_um $load_x]
+      set load_y [spine_um $load_y]
+      set driver_x [spine_um $driver_x]
+      set driver_y [spine_um $driver_y]
+      set distance [expr {hypot($load_x - $driver_x, $load_y - $driver_y)}]
+      if {$distance >= 2.0 * $spine_pad_step} {
+        set share [expr {min(0.5, $spine_pad_reach / $distance)}]
+        set pad_x [expr {$load_x + ($driver_x - $load_x) * $share}]
+        set pad_y [expr {$load_y + ($driver_y - $load_y) * $share}]
+      } else {
+        set pad_x [expr {$load_x - $spine_pad_step * $count}]
+        set pad_y [expr {$load_y + ($count % 2 == 1 ? 1 : -1) * [spine_um [[$load getMaster] getHeight]]}]
+      }
       set kept [$load isDoNotTouch]
       $load setDoNotTouch 0
       set pad [insert_buffer -buffer_cell $master -load_pins [get_pins [$load getName]/$pin] \
-        -location [list [expr {[spine_um $load_x] - 5.0}] [spine_um $load_y]] \
-        -buffer_name clk_spine_delay -net_name clk_spine_delay]
+        -location [list $pad_x $pad_y] -buffer_name clk_spine_delay -net_name clk_spine_delay]
       $load setDoNotTouch $kept
       dict set last_pad $index [$block findInst [get_full_name $pad]]
       incr added
