@@ -215,9 +215,12 @@ foreach inst [$block getInsts] {
 set macro_clearance [um 4]
 
 # Splits a net halfway between its driver and its far loads, and each half
-# again while depth lasts. Returns the number of buffers added.
+# again while depth lasts. Far loads on both sides of the driver, east and
+# west, get a buffer for each side: with one buffer for all, their centre
+# fell beside the driver, and the split left the set net of the SRAM select
+# registers, 1.3 mm west and 0.6 mm east of its driver, at 0.78 ns (the
+# flow of 05673bf). Returns the number of buffers added.
 proc split_net {net depth} {
-  set block [ord::get_db_block]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
     puts "report: [get_full_name $net] has no single driver and is left to repair_design"
@@ -236,21 +239,53 @@ proc split_net {net depth} {
   if {[llength $loads] == 0 || $reach < [um $::split_shortest]} {
     return 0
   }
-  set far {}
-  set x_sum 0.0
-  set y_sum 0.0
+  set sides {}
   foreach load $loads {
     lassign $load pin distance x y
     if {$distance >= $reach / 2} {
-      lappend far $pin
-      set x_sum [expr {$x_sum + $x}]
-      set y_sum [expr {$y_sum + $y}]
+      dict lappend sides [expr {$x < $x0 ? "west" : "east"}] [list $pin $x $y]
     }
   }
-  set x_far [expr {$x_sum / [llength $far]}]
-  set y_far [expr {$y_sum / [llength $far]}]
-  set x_mid [expr {($x0 + $x_far) / 2.0}]
-  set y_mid [expr {($y0 + $y_far) / 2.0}]
+  set groups [dict values $sides]
+  set midpoints {}
+  foreach group $groups {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach member $group {
+      set x_sum [expr {$x_sum + [lindex $member 1]}]
+      set y_sum [expr {$y_sum + [lindex $member 2]}]
+    }
+    set x_far [expr {$x_sum / [llength $group]}]
+    set y_far [expr {$y_sum / [llength $group]}]
+    lappend midpoints [list $x_far $y_far [expr {($x0 + $x_far) / 2.0}] [expr {($y0 + $y_far) / 2.0}]]
+  }
+  set near_reach 0.0
+  foreach point $midpoints {
+    lassign $point x_far y_far x_mid y_mid
+    set near_reach [expr {$near_reach + abs($x_mid - $x0) + abs($y_mid - $y0)}]
+  }
+  set added 0
+  set far_nets {}
+  foreach group $groups point $midpoints {
+    lassign $point x_far y_far x_mid y_mid
+    set far [lmap member $group {lindex $member 0}]
+    incr added [split_to $net $far $x0 $y0 $x_far $y_far $x_mid $y_mid $near_reach]
+    lappend far_nets $::far_net
+  }
+  if {$depth > 1} {
+    incr added [split_net $net [expr {$depth - 1}]]
+    foreach far_net $far_nets {
+      incr added [split_net $far_net [expr {$depth - 1}]]
+    }
+  }
+  return $added
+}
+
+# One buffer at (x_mid, y_mid) for the far pins of a net, whose centre lies
+# at (x_far, y_far); the driver stands at (x0, y0). Leaves the buffer's
+# output net in far_net.
+proc split_to {net far x0 y0 x_far y_far x_mid y_mid near_reach} {
+  set block [ord::get_db_block]
   # A midpoint on a macro goes to the macro's edge on the driver's side,
   # because legalization would take it to the nearest channel instead. The
   # far half then runs round the macro, and a buf_6 drove such a half of
@@ -284,16 +319,11 @@ proc split_net {net depth} {
   # between its pins).
   set far_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   set ::near_net $net
-  set ::near_length [expr {1.5 * [to_um [expr {abs($x_mid - $x0) + abs($y_mid - $y0)}]] + 20}]
+  set ::near_length [expr {1.5 * [to_um $near_reach] + 20}]
   set ::far_net $far_net
   set ::far_length [expr {1.5 * [to_um [expr {abs($x_far - $x_mid) + abs($y_far - $y_mid)}]] + 20}]
   run_hook final_split_net
-  set added 1
-  if {$depth > 1} {
-    incr added [split_net $net [expr {$depth - 1}]]
-    incr added [split_net $far_net [expr {$depth - 1}]]
-  }
-  return $added
+  return 1
 }
 
 # One split takes a net to about two thirds of its slew (run 14 and run
