@@ -64,4 +64,9 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   full sign-off,
                   OPEN (SRAM pin
                   slew at ss)
+24     2a67e41    rebuild, clk     +0.336    0           +0.105   12 (4)    0      942,510       ``run24_signoff.rst``
+                  spine, ECO,
+                  full sign-off,
+                  OPEN (SRAM pin
+                  slew at ss)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
