@@ -94,15 +94,24 @@ ci-flow-cases:
 	$(MAKE) trunk-cases
 	$(MAKE) timer-cases
 
-# The timer judge on a clean file, one with a pin over its limit and one cut short.
+# The timer judge on a clean file, one with a data pin over its limit, one
+# with a clock-net pin over the clock limit, one cut short and one without
+# the clock-net line: each bad file must fail the judge that reads it.
 .PHONY: timer-cases
 timer-cases:
 	$(PYTHON) scripts/timer_misses.py tests/cases/timer/good.timer
-	@for bad in slew_over cut_short; do \
+	$(PYTHON) scripts/timer_misses.py --clock-nets tests/cases/timer/good.timer
+	$(PYTHON) scripts/timer_misses.py --clock-nets tests/cases/timer/slew_over.timer
+	$(PYTHON) scripts/timer_misses.py tests/cases/timer/clock_over.timer
+	@for bad in slew_over cut_short no_clock_nets; do \
 	  if $(PYTHON) scripts/timer_misses.py tests/cases/timer/$$bad.timer; then \
 	    echo "timer-cases: $$bad.timer was not refused"; exit 1; fi; \
 	done
-	@echo "timer-cases: both bad files were refused"
+	@for bad in clock_over cut_short no_clock_nets; do \
+	  if $(PYTHON) scripts/timer_misses.py --clock-nets tests/cases/timer/$$bad.timer; then \
+	    echo "timer-cases: $$bad.timer was not refused by the clock-net judge"; exit 1; fi; \
+	done
+	@echo "timer-cases: every bad file was refused"
 
 # The trunk report and the trunk repair's list on a small DEF that keeps the
 # rule, and on a copy with a narrowed length, a piece of met2 and a signal
@@ -228,7 +237,7 @@ trunk-report: $(FLOW_DIR)/7_eco.def
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own checks on the routed layout. Every check runs
 # even after another has failed, and the target fails if any did.
-SIGNOFF_CHECKS = route eco-clocks trunk-report data-slews macro-corner routed-scan-shift reset-xcheck reset-isolation \
+SIGNOFF_CHECKS = route eco-clocks trunk-report data-slews clock-net-slews macro-corner routed-scan-shift reset-xcheck reset-isolation \
   routed-floorplan views view-checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/rxeq
 SIGNOFF_FLAGS ?=
@@ -259,9 +268,15 @@ eco-clocks: $(FLOW_DIR)/7_eco_clocks.passed
 data-slews: $(ECO_TIMERS)
 	$(PYTHON) scripts/timer_misses.py $(ECO_TIMERS)
 
+# Every input pin on a clock tree's nets within the clock limit, in both
+# modes at every corner. The sign-off command's electrical check does not
+# hold these pins to it (README, Sign-off), so this check stands in.
+clock-net-slews: $(ECO_TIMERS)
+	$(PYTHON) scripts/timer_misses.py --clock-nets $(ECO_TIMERS)
+
 macro-corner: $(FLOW_DIR)/7_eco_macro_corner.passed
 
-.PHONY: data-slews macro-corner
+.PHONY: data-slews clock-net-slews macro-corner
 
 # INTEGRATION FIGURES
 # Cell counts by unit and by physical addition, the pin map, the clocks at

@@ -60,6 +60,62 @@ foreach line [split [read $source] "\n"] {
   }
 }
 close $source
-close $stream
 file delete $path.near
-puts "timer: $misses pins over their transition limit, $near within 30% of the data limit, see $path"
+
+# CLOCK NETS
+# OpenSTA holds a pin to a -clock_path transition limit only while its clock
+# is ideal: once the clock is propagated, the pin takes the clock's data
+# limit, here the design's 0.75 ns, so report_check_types never holds the
+# tree to the constraints' clock limit. Every input pin on a net of a clock
+# tree, from each clock port through the repeaters and clock gates down to
+# the register and macro clock pins, is read here against that limit.
+set clock_pins {}
+foreach port {clk aclk sclk} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set clock_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      set master [$inst getMaster]
+      if {[is_repeater $master] || [string match *dlclkp* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+if {[dict size $clock_pins] == 0} {
+  error "slews: no clock-net pin found from the clock ports"
+}
+set clock_worst 0.0
+set clock_over {}
+foreach name [dict keys $clock_pins] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "slews: clock-net pin $name matches [llength $pin] pins in the timer"
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set clock_worst [expr {max($clock_worst, $slew)}]
+  if {$slew > $kit_max_slew_clock} {
+    lappend clock_over [list [get_full_name $pin] $slew]
+  }
+}
+puts $stream [format "clock nets slew worst %.3f ns, %d of %d pins over %.3f ns" \
+  $clock_worst [llength $clock_over] [dict size $clock_pins] $kit_max_slew_clock]
+foreach entry $clock_over {
+  puts $stream [format "clocknet %s %.3f %.3f" [lindex $entry 0] $kit_max_slew_clock [lindex $entry 1]]
+}
+close $stream
+puts "timer: $misses pins over their transition limit, $near within 30% of the data limit, [llength $clock_over] clock-net pins over [format %.3f $kit_max_slew_clock] ns, see $path"
