@@ -196,9 +196,12 @@ set gates_tree [llength [insts_of_master *dlclkp*]]
 # shallower than clk's. Delay cells at its root bring its mean insertion to
 # clk's, so that paths between the two need no mass hold repair. sclk is
 # asynchronous in func mode, but scan mode times it with clk, so it is matched
-# in the same way. A coarse cell adds about 0.65 ns at ss and clkbuf_2 about
-# 0.2 ns, so the loop ends within 0.15 ns of the aim. Routing adds more to
-# clk than to aclk, so aclk is aimed 0.15 ns after clk.
+# in the same way. A coarse delay cell adds about 0.6 ns at ss and clkbuf_2
+# about 0.2 ns, so the loop ends within 0.15 ns of the aim. Routing adds more
+# to clk than to aclk, so aclk is aimed 0.15 ns after clk. The coarse cell is
+# the 2-drive clkdlybuf4s25: the 1-drive one's own output edge reached the
+# roots of aclk and sclk at 0.57 ns at ss (run 24), over the 0.5 ns allowed
+# on clock nets.
 estimate_parasitics -placement
 set clk_mean [mean_latency clk]
 set clock_lag {aclk 0.15 sclk 0.05}
@@ -211,7 +214,7 @@ foreach clock {aclk sclk} {
     if {[incr inserted] > 12} {
       flow_fail [format "%s still %.3f ns before clk after 12 delay cells" $clock $offset]
     }
-    set cell [expr {$offset > 0.8 ? "sky130_fd_sc_hd__clkdlybuf4s25_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+    set cell [expr {$offset > 0.8 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
     set delay [insert_buffer -buffer_cell $cell -net [$net getName] \
       -buffer_name ${clock}_delay -net_name ${clock}_delay]
     lappend delays $delay

@@ -21,6 +21,27 @@
 #   resistance is small there and each stage costs its intrinsic delay.
 # - Taps hung on the spine as 16-size inverters slowed it by 0.2 to 0.6 ns,
 #   so the taps that are padded anyway hang on it through a clkbuf_2.
+#
+# Routed, a segment's wire weighs by where it runs. Run 24 had spine
+# inverters every 1,500 um from the root; on sign-off's extraction its
+# segments carried 0.264, 0.395 and 0.231 pF of wire, 0.18, 0.26 and 0.16 fF
+# per um of segment, the middle one over the lanes, where met3 at the spine's
+# row was 0.5 to 0.66 used against 0.03 to 0.2 at either end. Its far pins
+# came to 0.640 ns at ss, over the 0.5 ns allowed on clock nets. In trials on
+# run 24's placement, at the route stage:
+# - a fourth segment (inverters at x = 1,375, 2,290 and 3,190 um) took clk's
+#   latest register from 3.851 to 4.180 ns: the count of inverters then
+#   needs a second one at the root, and the taps that the balance padded on
+#   estimates came out later than those that it left bare;
+# - a clkbuf_16 feeder for the isolating buffers of each 750 um of a segment
+#   took it to 4.353 ns;
+# - a spacing of 1.2 um for the spine's nets took the second segment's far
+#   pin to 0.780 ns, where the wider rule sent the wire round.
+# So the spine keeps three segments, and its two inner inverters stand where
+# that profile gives each about the same load: 1,725, 1,115 and 1,580 um
+# long, the middle one over the lanes. With the inner ones at 1,770 and
+# 2,930 um the segments read 0.491, 0.502 and 0.449 ns at ss (a trial); at
+# 1,770 and 2,885 um, 0.483, 0.475 and 0.460 ns.
 
 set spine_cell sky130_fd_sc_hd__clkinv_16
 set spine_buffer sky130_fd_sc_hd__clkbuf_16
@@ -29,7 +50,7 @@ set spine_bin {160.0 180.0}     ;# um, bins that form the leaf groups
 set spine_group 24              ;# gates on one leaf inverter at most
 set spine_column 320.0          ;# um, width of a column of taps
 set spine_chunk 4               ;# leaf inverters on one tap at most
-set spine_step 1500.0           ;# um between spine inverters
+set spine_nodes {1770.0 2885.0}  ;# um, x of the spine inverters before the one at the last column
 set spine_y 700.0               ;# um, the spine's row, north of the macro row
 set spine_root_inset 30.0       ;# um from the core's west edge
 set spine_fast_x 3100.0         ;# um, taps east of this hang on the spine directly
@@ -38,6 +59,7 @@ set spine_gate_skew 0.25        ;# ns, gates whose earliest register is earlier 
 set spine_rounds 20
 set spine_pad_step 10.0         ;# um between the delay cells of one tap or gate
 set spine_pad_reach 60.0        ;# um, a delay cell stands at most this far from the pin it drives
+set spine_leaf_reach 450.0      ;# um, a leaf inverter stands at most this far from the spine's row
 
 set spine_count 0
 proc spine_um {dbu} {
@@ -182,10 +204,14 @@ set root_x [expr {[spine_um [[$block getCoreArea] xMin]] + $spine_root_inset}]
 set root_y [spine_um [$pin_box yMin]]
 lassign [spine_cell $spine_cell $root_x $root_y clk_spine_root $root_net] root net
 set inversions 1
-set nodes 0
-for {set x $root_x} {$last_x - $x >= 0.25 * $spine_step} {set x [expr {min($x + $spine_step, $last_x)}]} {
-  incr nodes
+set node_xs {}
+foreach x $spine_nodes {
+  if {$x > $root_x && $x < $last_x} {
+    lappend node_xs $x
+  }
 }
+lappend node_xs $last_x
+set nodes [llength $node_xs]
 # The taps on the last segment are the latest, so they are inverters, the
 # faster cell: the root gets a second inverter where that needs it.
 if {($nodes + 1 + 1 + 1) % 2 == 1} {
@@ -193,9 +219,7 @@ if {($nodes + 1 + 1 + 1) % 2 == 1} {
   incr inversions
 }
 set segments [list [list $root_x $net $inversions]]
-set x $root_x
-for {set node 0} {$node < $nodes} {incr node} {
-  set x [expr {min($x + $spine_step, $last_x)}]
+foreach x $node_xs {
   lassign [spine_cell $spine_cell $x $spine_y clk_spine_node $net] inst net
   incr inversions
   lappend segments [list $x $net $inversions]
@@ -238,7 +262,25 @@ foreach key $column_keys {
       set gates {}
       foreach group $chunk {
         lassign $group group_x group_y members_g
-        lassign [spine_cell $spine_cell $group_x $group_y clk_spine_leaf $tap_net] leaf leaf_net
+        # A group far south of the spine, in a channel between the macros,
+        # gets its leaf inverter part of the way down, so that the tap's wire
+        # and the leaf's share the run: with the leaf at the group, 630 um
+        # below the tap, the leaf's input came to 0.50 to 0.51 ns at ss in
+        # the trials of this flow. A point on a macro keeps the group's centre.
+        set leaf_y $group_y
+        if {abs($group_y - $spine_y) > $spine_leaf_reach} {
+          set leaf_y [expr {$group_y < $spine_y ? $spine_y - $spine_leaf_reach : $spine_y + $spine_leaf_reach}]
+          foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+              set box [$inst getBBox]
+              if {$group_x >= [spine_um [$box xMin]] && $group_x <= [spine_um [$box xMax]]
+                  && $leaf_y >= [spine_um [$box yMin]] && $leaf_y <= [spine_um [$box yMax]]} {
+                set leaf_y $group_y
+              }
+            }
+          }
+        }
+        lassign [spine_cell $spine_cell $group_x $leaf_y clk_spine_leaf $tap_net] leaf leaf_net
         incr leaves
         foreach sink $members_g {
           spine_move_sink [lindex $sink 2] $leaf_net
