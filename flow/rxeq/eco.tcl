@@ -54,16 +54,19 @@ set near_pins {}
 foreach report [flow_env ECO_MISSES] {
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
-    # A pin within 5% of the limit is repaired as a miss: the ECO's own
-    # legalization and routes took one such net from 0.738 to 0.785 ns.
+    # A pin within 7% of the limit is repaired as a miss: the ECO's own
+    # legalization and routes took one such net from 0.738 to 0.785 ns, and
+    # in a trial of this flow another from 0.706 to 0.771 ns.
     if {[regexp {^near (\S+) ([\d.]+)$} $line -> pin_name slew]} {
       dict set near_pins $pin_name 1
       set ratio [expr {$slew / $kit_max_slew_data}]
-      if {$ratio > 0.95 && (![dict exists $misses $pin_name] || [dict get $misses $pin_name] < $ratio)} {
+      if {$ratio > 0.93 && (![dict exists $misses $pin_name] || [dict get $misses $pin_name] < $ratio)} {
         dict set misses $pin_name $ratio
       }
     }
-    if {[regexp {^slew (\S+) ([-\d.]+) ([-\d.]+)} $line -> pin_name limit slew]} {
+    # Data pins against their limit, and clock-net pins against the clock
+    # limit, which this timer does not hold them to (flow/rxeq/slews.tcl).
+    if {[regexp {^(?:slew|clocknet) (\S+) ([-\d.]+) ([-\d.]+)} $line -> pin_name limit slew]} {
       set ratio [expr {$slew / $limit}]
       if {![dict exists $misses $pin_name] || [dict get $misses $pin_name] < $ratio} {
         dict set misses $pin_name $ratio
@@ -497,6 +500,205 @@ foreach inst [$block getInsts] {
 }
 puts [format "report: %d SRAM gates take an earlier leaf net; clk's latest register pin %.3f ns" $sram_moves $register_latest]
 
+# SRAM READ DATA
+# Sign-off times the SRAMs at 1.40 times their typical delay. With the
+# sibling macro's temperature factor as well (make macro-corner, 18.49 late),
+# the read data misses, and there the load on a data pin counts most: the
+# SRAM's clock-to-output grows by 5.65 ns per pF in its table, 0.104 ns per
+# fF at that factor. In run 24 the three worst read pins, -5.26 to -5.11 ns,
+# drove 0.018 to 0.020 pF: an inv_8 that timing repair had put first on
+# g_lane[0]'s dout1[12] and dout1[27], and a long wire to a buf_6 on
+# g_lane[1]'s dout1[10]. A buf_2 of its own just outside the macro, driving
+# the old loads, leaves the pin about 0.003 pF and costs about 0.25 ns of its
+# own, so it gains where the load comes to more than sram_read_load. The
+# load is the loads' pin capacitance and the wire to the farthest of them at
+# sram_read_wire per um. Every read pin that misses the estimate by more than
+# sram_read_aim and has such a load gets one. The aim lies under the pins
+# that a buffer cannot help: run 24's g_lane[2] dout1[17] drives a single
+# buf_1 (0.003 pF) at -4.41 ns.
+set sram_read_aim -4.5           ;# ns at the estimate
+set sram_read_load 0.007         ;# pF
+set sram_read_wire 0.0002        ;# pF per um, met2 and met3 with their neighbours
+set sram_read_buffer sky130_fd_sc_hd__buf_2
+set sram_read_margin [um 3]
+foreach macro $kit_typical_only_macros {
+  set_timing_derate -late -cell_delay $kit_derate_macro_corner_late [get_lib_cells */$macro]
+  set_timing_derate -late -cell_check $kit_derate_macro_corner_check_late [get_lib_cells */$macro]
+}
+set read_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    if {$slack >= $sram_read_aim} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x0 y0
+    set load 0.0
+    set reach 0
+    set loads {}
+    foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lappend loads $sink
+      set lib_pin [get_lib_pins -quiet */[get_property [get_cells -of_objects $sink] ref_name]/[get_property $sink lib_pin_name]]
+      if {[llength $lib_pin] == 0} {
+        flow_fail "SRAM read pin [get_full_name $pin]: no Liberty pin for its load [get_full_name $sink]"
+      }
+      set load [expr {$load + [get_property [lindex $lib_pin 0] capacitance]}]
+      lassign [pin_point $sink] x y
+      set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+    }
+    set load [expr {$load + $sram_read_wire * [to_um $reach]}]
+    if {$load > $sram_read_load && [llength $loads] > 0} {
+      lappend read_pins [list $inst $iterm $pin $loads $slack $load]
+    }
+  }
+}
+foreach macro $kit_typical_only_macros {
+  set_timing_derate -late -cell_delay $kit_derate_macro_late [get_lib_cells */$macro]
+  set_timing_derate -late -cell_check $kit_derate_macro_check_late [get_lib_cells */$macro]
+}
+foreach entry $read_pins {
+  lassign $entry inst iterm pin loads slack load
+  # Just outside the macro's edge nearest the pin.
+  lassign [$iterm getAvgXY] ok x y
+  set box [$inst getBBox]
+  set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+  switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+    west  { set x [expr {[$box xMin] - $sram_read_margin}] }
+    east  { set x [expr {[$box xMax] + $sram_read_margin}] }
+    south { set y [expr {[$box yMin] - $sram_read_margin}] }
+    north { set y [expr {[$box yMax] + $sram_read_margin}] }
+  }
+  set held {}
+  foreach sink $loads {
+    set sink_inst [$block findInst [get_full_name [get_cells -of_objects $sink]]]
+    if {[$sink_inst isDoNotTouch]} {
+      $sink_inst setDoNotTouch 0
+      lappend held $sink_inst
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $sram_read_buffer -load_pins $loads \
+    -location [list [to_um $x] [to_um $y]] -buffer_name eco_sram_read -net_name eco_sram_read]
+  foreach sink_inst $held {
+    $sink_inst setDoNotTouch 1
+  }
+  set_dont_touch $buffer
+  puts [format "report: SRAM read pin %s, %.3f ns at the estimate with about %.4f pF of load, gets %s" \
+    [get_full_name $pin] $slack $load [get_full_name $buffer]]
+}
+puts "report: [llength $read_pins] SRAM read pins get a buffer of their own"
+
+# CLK TAP BALANCE
+# The clock stage balances clk's taps and gates by delay cells on estimated
+# wires. Routed, the paths through its delay cells came out later against
+# the taps that it left bare than the estimate had them: in a trial of this
+# flow with four spine segments, the bare taps' outputs switched by 2.70 ns
+# at ss and padded ones' by up to 3.15 ns. On the routed wires, each
+# tap, and then each gate, whose latest register lies after clk_tap_aim
+# gets the delay cell that drives it made faster by one step, for up to
+# clk_tap_rounds rounds; the cell keeps its place, and only its nets are
+# routed again.
+set clk_tap_aim 3.80            ;# ns at ss, the latest register under a tap or gate
+set clk_tap_rounds 3
+set clk_faster {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_2
+}
+# Latest register clock pin in the tree below a cell's output.
+proc tree_latest {inst} {
+  set latest 0.0
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending cell]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set master [[$sink getInst] getMaster]
+        if {[is_repeater $master] || [string match *dlclkp* [$master getName]]} {
+          lappend pending [$sink getInst]
+        } elseif {![$master isBlock]} {
+          set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+          set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+      }
+    }
+  }
+  return $latest
+}
+# The clk delay cell that drives a cell's clock input, or "".
+proc clock_pad {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clk_spine_delay* [[$driver getInst] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+set tap_faster 0
+foreach phase {taps gates} {
+  for {set round 0} {$round < $clk_tap_rounds} {incr round} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {$phase eq "taps"} {
+        if {![string match clk_spine_tap_* $name]} {
+          continue
+        }
+        set pin A
+      } else {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set pin CLK
+      }
+      set pad [clock_pad $inst $pin]
+      if {$pad eq "" || ![dict exists $clk_faster [[$pad getMaster] getName]]} {
+        continue
+      }
+      if {[tree_latest $inst] <= $clk_tap_aim} {
+        continue
+      }
+      set kept [$pad isDoNotTouch]
+      $pad setDoNotTouch 0
+      replace_cell [get_cells [$pad getName]] [dict get $clk_faster [[$pad getMaster] getName]]
+      $pad setDoNotTouch $kept
+      if {[lsearch -exact $resized [$pad getName]] < 0} {
+        lappend resized [$pad getName]
+      }
+      incr changed
+    }
+    puts "report: clk tap balance, $phase round $round: $changed delay cells made faster"
+    incr tap_faster $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+set register_latest 0.0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[string match sky130_sram* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  set register_latest [expr {max($register_latest, [get_property $pin arrival_max_rise])}]
+}
+puts [format "report: clk tap balance: %d delay cells made faster; clk's latest register pin %.3f ns" $tap_faster $register_latest]
+
 # ACLK MATCH
 # The clock stage matches aclk to clk on estimated wires, and routing then
 # adds more to clk's larger tree (run 10: aclk 0.315 ns early on sign-off's
@@ -656,12 +858,22 @@ for {set round 0} {1} {incr round} {
   # their wires: nothing times them after a detour (run 21 and the first
   # layouts with SRAM input buffers: 9, 26, 10 and 7 pins over 0.75 ns at
   # ss, on such nets and on the halves of split nets).
+  # The clk spine's own nets keep their wires too, faulty or not: each runs
+  # over 1,000 um with little slew to spare, and two that the route stage
+  # had left at 0.482 and 0.491 ns at ss came to 0.526 and 0.623 ns when the
+  # repair routed them again (a trial of this flow), over the 0.5 ns allowed
+  # on clock nets. Their faults stay for the trunk report.
   global_route -start_incremental
   set kept 0
+  set spine_kept 0
   foreach name [concat $trunk_repair_faulty $trunk_repair_neighbours] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       flow_fail "trunk repair: no net $name in the database"
+    }
+    if {[regexp {^clk_spine_(root|node)_net_\d+$} $name]} {
+      incr spine_kept
+      continue
     }
     if {[lsearch -exact $trunk_repair_neighbours $name] >= 0
         && ([llength [$net getITerms]] > $repair_fanout || [dict exists $touched $name]
@@ -673,7 +885,7 @@ for {set round 0} {1} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "report: round $round: $kept nets of more than $repair_fanout pins, routed by the ECO or near the limit kept their wires"
+  puts "report: round $round: $kept nets of more than $repair_fanout pins, routed by the ECO or near the limit and $spine_kept spine nets kept their wires"
   set repair_first $trunk_repair_faulty
   set repair_options {}
   run_hook final_trunk_repair
