@@ -69,7 +69,7 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   full sign-off,
                   OPEN (SRAM pin
                   slew at ss)
-25     2ab54d7    clk spine        +0.363    0           +0.105   7 (5)     0      945,500       ``run25_signoff.rst``
+25     2ab54d7    clk spine        +0.363    0           +0.105   7 (5)     0      945,501       ``run25_signoff.rst``
                   segments by
                   load, ECO,
                   full sign-off,
