@@ -116,7 +116,14 @@ timer-cases:
 # The trunk report and the trunk repair's list on a small DEF that keeps the
 # rule, and on a copy with a narrowed length, a piece of met2 and a signal
 # wire beside the narrowed length, which the report must fail and the list
-# must name.
+# must name; with a limit of one net, the list must name the first of the
+# two faulty trunks and its neighbour alone. The widening on a DEF with
+# narrowed lengths: one with room, one that the rule's width would bring
+# 0.25 um from another net's wire, and two parallel ones of one net that it
+# would bring 0.2 um apart, a notch. It must widen the first and the short
+# piece that joins the parallel ones, and the report must then fault the
+# others alone. The spacing check must pass the good DEF and fail the two
+# wires on the rule that lie 0.25 um from another net's wire in that DEF.
 TRUNK_CASES = tests/cases/trunk
 TRUNK_CASE_OUT = $(BUILD)/cases/trunk
 TRUNK_CASE_ARGS = --design $(TRUNK_CASES)/design.json --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF)
@@ -138,7 +145,32 @@ trunk-cases:
 	  && grep -qx 'set trunk_repair_faulty {{trunk_1} {trunk_2}}' $(TRUNK_CASE_OUT)/bad.tcl \
 	  && grep -qx 'set trunk_repair_neighbours {{d}}' $(TRUNK_CASE_OUT)/bad.tcl \
 	  || { cat $(TRUNK_CASE_OUT)/bad.tcl; echo "trunk-cases: the list did not name the bad case's nets"; exit 1; }
-	@echo "trunk-cases: the report passed the good case and failed the bad one; the list named the bad case's nets"
+	$(PYTHON) scripts/trunk_repair_list.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/bad.def $(TRUNK_CASE_OUT)/limit.tcl --radius 2 --limit 1
+	@grep -qx 'set trunk_repair_pieces 2' $(TRUNK_CASE_OUT)/limit.tcl \
+	  && grep -qx 'set trunk_repair_faulty {{trunk_1}}' $(TRUNK_CASE_OUT)/limit.tcl \
+	  && grep -qx 'set trunk_repair_neighbours {{d}}' $(TRUNK_CASE_OUT)/limit.tcl \
+	  || { cat $(TRUNK_CASE_OUT)/limit.tcl; echo "trunk-cases: the list with a limit of one net did not name trunk_1 alone"; exit 1; }
+	$(PYTHON) scripts/trunk_widen.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/widen.def $(TRUNK_CASE_OUT)/widen.tcl \
+	  --def-out $(TRUNK_CASE_OUT)/widened.def > $(TRUNK_CASE_OUT)/widen.txt
+	@cat $(TRUNK_CASE_OUT)/widen.txt
+	@grep -q '^trunk_widen: 2 narrowed pieces on 1 trunk nets take the rule, 3 stay narrow' $(TRUNK_CASE_OUT)/widen.txt \
+	  && grep -qx 'set trunk_widen_nets \[list {trunk_1}\]' $(TRUNK_CASE_OUT)/widen.tcl \
+	  || { echo "trunk-cases: the widening did not take the pieces with room alone"; exit 1; }
+	@$(PYTHON) scripts/trunk_report.py $(TRUNK_CASE_ARGS) $(TRUNK_CASE_OUT)/widened.def > $(TRUNK_CASE_OUT)/widened.txt; \
+	  status=$$?; grep '^FAIL' $(TRUNK_CASE_OUT)/widened.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL trunk_report: 6 faults' $(TRUNK_CASE_OUT)/widened.txt \
+	     || ! grep -q '^FAIL trunk_1 at (40.00, 12.24): width' $(TRUNK_CASE_OUT)/widened.txt \
+	     || ! grep -q '^FAIL trunk_2 at (70.00, 12.24): width' $(TRUNK_CASE_OUT)/widened.txt \
+	     || grep -q '^FAIL trunk_1 at (30.00, ' $(TRUNK_CASE_OUT)/widened.txt; then \
+	    echo "trunk-cases: the widened DEF is not judged as expected"; exit 1; fi
+	$(PYTHON) scripts/trunk_spacing.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/good.def > $(TRUNK_CASE_OUT)/spacing_good.txt
+	@grep '^PASS trunk_spacing' $(TRUNK_CASE_OUT)/spacing_good.txt
+	@$(PYTHON) scripts/trunk_spacing.py $(TRUNK_CASE_ARGS) $(TRUNK_CASES)/widen.def > $(TRUNK_CASE_OUT)/spacing_bad.txt; \
+	  status=$$?; grep '^FAIL' $(TRUNK_CASE_OUT)/spacing_bad.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL trunk_spacing: 2 faults' $(TRUNK_CASE_OUT)/spacing_bad.txt \
+	     || ! grep -q '^FAIL trunk_2 at (74.00, 12.24): other net metal 0.250 um' $(TRUNK_CASE_OUT)/spacing_bad.txt; then \
+	    echo "trunk-cases: the spacing check did not fail the wires beside another net's wire"; exit 1; fi
+	@echo "trunk-cases: the report passed the good case and failed the bad one; the list named the bad case's nets; the widening took the narrowed pieces with room and left those beside another net's wire or its own; the spacing check passed the good case and failed the wires 0.25 um from another net"
 
 # HAND-OFF
 # The views are made from the routed layout after the ECO. The GDS is
@@ -233,11 +265,19 @@ trunk-report: $(FLOW_DIR)/7_eco.def
 	  || { grep '^FAIL\|^trunk_report' $(FLOW_DIR)/reports/trunk_report.txt | head -n 12; exit 1; }
 	@grep '^PASS\|^trunk_report' $(FLOW_DIR)/reports/trunk_report.txt
 
+# The spacing of the trunk wires that the report passes, measured against
+# every other shape on their layer.
+trunk-spacing: $(FLOW_DIR)/7_eco.def
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON) scripts/trunk_spacing.py $< $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef)) > $(FLOW_DIR)/reports/trunk_spacing.txt \
+	  || { grep '^FAIL\|^trunk_spacing' $(FLOW_DIR)/reports/trunk_spacing.txt | head -n 12; exit 1; }
+	@grep '^PASS\|^trunk_spacing' $(FLOW_DIR)/reports/trunk_spacing.txt
+
 # SIGN-OFF
 # Rebuilds every result from the checkout to GDS, then runs the sign-off
 # command and the project's own checks on the routed layout. Every check runs
 # even after another has failed, and the target fails if any did.
-SIGNOFF_CHECKS = route eco-clocks trunk-report data-slews clock-net-slews macro-corner routed-scan-shift reset-xcheck reset-isolation \
+SIGNOFF_CHECKS = route eco-clocks trunk-report trunk-spacing data-slews clock-net-slews macro-corner routed-scan-shift reset-xcheck reset-isolation \
   routed-floorplan views view-checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/rxeq
 SIGNOFF_FLAGS ?=
@@ -258,7 +298,7 @@ signoff: kit
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-.PHONY: views trunk-report eco-clocks routed-scan-shift routed-floorplan signoff
+.PHONY: views trunk-report trunk-spacing eco-clocks routed-scan-shift routed-floorplan signoff
 
 eco-clocks: $(FLOW_DIR)/7_eco_clocks.passed
 

@@ -35,6 +35,9 @@ def main():
     parser.add_argument("out_tcl")
     parser.add_argument("--radius", type=float, required=True,
                         help="microns around a faulty piece within which other nets' wires are listed")
+    parser.add_argument("--limit", type=int, default=0,
+                        help="lists at most this many faulty trunk nets, those with the most faulty pieces first, "
+                             "and the neighbours of their pieces alone; 0 lists all")
     here = os.path.dirname(os.path.abspath(__file__))
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd", "lef")
     parser.add_argument("--design", default=os.path.join(here, "..", "design.json"))
@@ -43,6 +46,8 @@ def main():
     options = parser.parse_args()
     if options.radius < 0:
         raise trunk_report.ReportError("the radius must not be negative")
+    if options.limit < 0:
+        raise trunk_report.ReportError("the limit must not be negative")
 
     scale, masters, places, nets, rules = trunk_report.read_def(options.def_file)
     sizes = trunk_report.cell_sizes(options.cell_lef)
@@ -75,11 +80,13 @@ def main():
             for key in bins(*box):
                 index[key].append((name, box))
 
+    pieces = sum(len(boxes) for boxes in faulty.values())
+    chosen = sorted(faulty, key=lambda name: (-len(faulty[name]), name))
+    if options.limit:
+        chosen = chosen[:options.limit]
     neighbours = set()
-    pieces = 0
-    for name, boxes in faulty.items():
-        for x0, y0, x1, y1 in boxes:
-            pieces += 1
+    for name in chosen:
+        for x0, y0, x1, y1 in faulty[name]:
             x0, y0, x1, y1 = x0 - options.radius, y0 - options.radius, x1 + options.radius, y1 + options.radius
             for key in bins(x0, y0, x1, y1):
                 for other, (a, b, c, d) in index.get(key, ()):
@@ -89,9 +96,10 @@ def main():
     with open(options.out_tcl, "w", encoding="utf-8") as stream:
         stream.write(f"# Written by scripts/trunk_repair_list.py from {os.path.basename(options.def_file)}.\n")
         stream.write(f"set trunk_repair_pieces {pieces}\n")
-        stream.write(f"set trunk_repair_faulty {{{tcl_list(sorted(faulty))}}}\n")
+        stream.write(f"set trunk_repair_faulty {{{tcl_list(sorted(chosen))}}}\n")
         stream.write(f"set trunk_repair_neighbours {{{tcl_list(sorted(neighbours))}}}\n")
-    print(f"trunk_repair_list: {pieces} faulty pieces on {len(faulty)} trunk nets, "
+    taken = f", {len(chosen)} of them listed" if len(chosen) < len(faulty) else ""
+    print(f"trunk_repair_list: {pieces} faulty pieces on {len(faulty)} trunk nets{taken}, "
           f"{len(neighbours)} other nets within {options.radius:g} um")
     return 0
 
