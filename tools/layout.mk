@@ -137,12 +137,12 @@ $(foreach corner,ss ff tt,$(eval $(call extract_rules,$(corner))))
 # parasitics, routes the changed wires again and streams the result.
 ECO_INPUTS = $(FLOW_DIR)/5_route.spef $(FLOW_DIR)/6_final_ss_func.timer $(FLOW_DIR)/6_final_ss_scan.timer
 # The trunk repair lists its nets with the trunk report's own judgement.
-ECO_SCRIPTS = scripts/trunk_repair_list.py scripts/trunk_report.py design.json
+ECO_SCRIPTS = scripts/trunk_repair_list.py scripts/trunk_report.py scripts/trunk_widen.py design.json
 $(FLOW_DIR)/7_eco.stamp: $(FLOW_DIR)/6_final.odb $(ECO_INPUTS) FORCE
 	$(call content_stamp,$@,$(LAYOUT_COMMON) $(FINAL_HOOKS) flow/rxeq/eco.tcl $(ECO_SCRIPTS) $(KIT_FILES) $(LIB_FAST) $(CELL_GDS) $(MACRO_GDS) $(ECO_INPUTS) $(FLOW_DIR)/6_final.stamp,$(PLATFORM_DIR) $(LIB_SLOW) $(LIB_FAST))
 
 $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.gds &: $(FLOW_DIR)/7_eco.stamp
-	$(call layout_run,7_eco,flow/rxeq/eco.tcl,$(FLOW_DIR)/6_final.odb,LIB_FAST=$(LIB_FAST) TRUNK_REPAIR_LIST="$(PYTHON) scripts/trunk_repair_list.py" ECO_SPEF=$(FLOW_DIR)/5_route.spef ECO_MISSES="$(FLOW_DIR)/6_final_ss_func.timer $(FLOW_DIR)/6_final_ss_scan.timer" CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)")
+	$(call layout_run,7_eco,flow/rxeq/eco.tcl,$(FLOW_DIR)/6_final.odb,LIB_FAST=$(LIB_FAST) TRUNK_REPAIR_LIST="$(PYTHON) scripts/trunk_repair_list.py" TRUNK_WIDEN="$(PYTHON) scripts/trunk_widen.py" ECO_SPEF=$(FLOW_DIR)/5_route.spef ECO_MISSES="$(FLOW_DIR)/6_final_ss_func.timer $(FLOW_DIR)/6_final_ss_scan.timer" CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)")
 	@$(PYTHON) flow/rxeq/stream_pins.py $(FLOW_DIR)/7_eco.gds --top rxeq || { rm -f $(FLOW_DIR)/7_eco.gds; exit 1; }
 
 # The routed result is judged on sign-off's extraction at each corner.
