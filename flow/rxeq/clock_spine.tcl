@@ -42,6 +42,18 @@
 # long, the middle one over the lanes. With the inner ones at 1,770 and
 # 2,930 um the segments read 0.491, 0.502 and 0.449 ns at ss (a trial); at
 # 1,770 and 2,885 um, 0.483, 0.475 and 0.460 ns.
+#
+# The spine's wire runs on met3 over its own row, and at twice the minimum
+# width and spacing it takes that row's middle track and the tracks beside
+# it. With the taps and their isolating buffers on the spine's row, the
+# router reached their pins by met1 and met2 from the rows beside it: at
+# run 25's route stage 46 of the trunk report's 168 faulty pieces lay within
+# 8 um of the row. The taps and isolating buffers now stand
+# spine_tap_offset off the row, north of it for the leaves to the north and
+# south for the others, and the spine reaches each buffer by a drop on
+# met4. At 8.16 um the drops added enough load that the first two segments'
+# far pins came to 0.519 and 0.505 ns at ss at the route stage (a trial); at
+# 5.44 um the worst clock-net pin read 0.494 ns there.
 
 set spine_cell sky130_fd_sc_hd__clkinv_16
 set spine_buffer sky130_fd_sc_hd__clkbuf_16
@@ -60,6 +72,7 @@ set spine_rounds 20
 set spine_pad_step 10.0         ;# um between the delay cells of one tap or gate
 set spine_pad_reach 60.0        ;# um, a delay cell stands at most this far from the pin it drives
 set spine_leaf_reach 450.0      ;# um, a leaf inverter stands at most this far from the spine's row
+set spine_tap_offset 5.44       ;# um, taps and their isolating buffers stand this far off the spine's row
 
 set spine_count 0
 proc spine_um {dbu} {
@@ -254,11 +267,12 @@ foreach key $column_keys {
     for {set i 0} {$i < [llength $members]} {incr i $size} {
       set chunk [lrange $members $i [expr {$i + $size - 1}]]
       set tap_x [lindex [spine_centroid $chunk] 0]
+      set tap_y [expr {$side eq "north" ? $spine_y + $spine_tap_offset : $spine_y - $spine_tap_offset}]
       set feed $segment_net
       if {$tap_x < $spine_fast_x} {
-        lassign [spine_cell $spine_isolator [expr {$tap_x - 5.0}] $spine_y clk_spine_isolate $segment_net] isolator feed
+        lassign [spine_cell $spine_isolator [expr {$tap_x - 5.0}] $tap_y clk_spine_isolate $segment_net] isolator feed
       }
-      lassign [spine_cell $tap_master $tap_x $spine_y clk_spine_tap $feed] tap tap_net
+      lassign [spine_cell $tap_master $tap_x $tap_y clk_spine_tap $feed] tap tap_net
       set gates {}
       foreach group $chunk {
         lassign $group group_x group_y members_g

@@ -805,13 +805,40 @@ dict for {name net} $touched {
 }
 puts "report: [llength $resized] clock cells resized or added, [dict size $touched] nets routed again"
 run_hook final_trunk_routing
+
+# The clk spine's root and node nets run over 1,000 um each with little slew
+# to spare (0.483 ns at ss against 0.5 ns in run 25). The router moves wires
+# that are already laid to make way for the nets it routes: after run 25's
+# ECO, whose trunk repair never took them up, node net 2 had 20 faulty
+# pieces against 12 at the route stage. Each spine net that the ECO leaves
+# unchanged is held as a special net while the ECO and the trunk repair
+# route, so that it keeps the route stage's wires; the router leaves special
+# nets as they are.
+proc spine_hold {block touched} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[regexp {^clk_spine_(root|node)_net_\d+$} [$net getName]] && ![dict exists $touched [$net getName]]
+        && [$net getWire] ne "NULL"} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  return $held
+}
+proc spine_release {held} {
+  foreach net $held {
+    $net clearSpecial
+  }
+}
 set congestion_path [report_file 7_eco_congestion.rpt]
 file delete -force $congestion_path
 clear_route_markers
+set spine_held [spine_hold $block $touched]
 global_route -end_incremental -congestion_report_file $congestion_path
 set eco_overflow [route_overflow $congestion_path]
-puts "report: global route overflow in the ECO's route $eco_overflow tracks"
+puts "report: global route overflow in the ECO's route $eco_overflow tracks; [llength $spine_held] spine nets held"
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+spine_release $spine_held
 
 # TRUNK REPAIR
 # The router narrows a trunk, or reaches its pin by met2 from a track in the
@@ -819,60 +846,65 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 # Each round lists the pieces that the trunk report faults
 # (scripts/trunk_repair_list.py, on the report's own judgement), takes up
 # their trunk nets and every other signal net with met2 to met4 wire within
-# the radius of a faulty piece, and routes them again, the trunks first. On
-# run 19's ECO four rounds took the report from 400 to 113 faults, with no
-# routing marker; ripping within 1 um instead of 2 left 211. On the layout
-# with the clock stage's mirrored gates, five rounds took 149 faulty pieces
-# to 10, and five more left 10. The rounds stop when no piece is faulty,
-# when three rounds in a row found no fewer than the best round before them,
-# or when the rounds are spent; the trunk report judges what is left.
+# the radius of a faulty piece, and routes them again, the trunks first.
+# A round is a trial: it stays only if it leaves fewer faulty pieces than
+# the best round before it, and is otherwise taken back with its wires; each
+# round draws the router's choices with a seed of its own. In run 25 the
+# rounds, each kept whatever it left, found 185, 199, 86, 80, 142, 64, 75, 71
+# and 71 faulty pieces, and a round that routed more nets again often undid
+# the gain of the one before. A round takes up at most repair_limit faulty
+# trunk nets, those with the most faulty pieces first, and their
+# neighbours: with all of them at once, the first route of the trunk repair
+# on a trial layout of this flow overflowed by 481 tracks (273 faulty pieces
+# on 126 trunk nets, 1,346 neighbours). The rounds stop when no piece is
+# faulty, when repair_patience rounds in a row were taken back, or when
+# they are spent; the trunk report judges what is left.
 set repair_radius 2.0
-set repair_rounds 10
-set repair_stall 3
+set repair_limit 40
+set repair_rounds 18
+set repair_patience 5
 set repair_fanout 8
 set repair_def [file join [flow_env FLOW_DIR] 7_eco_trunk.def]
 set repair_list [file join [flow_env FLOW_DIR] 7_eco_trunk.tcl]
-set repair_pieces {}
-set repair_overflow {}
-for {set round 0} {1} {incr round} {
+proc repair_pieces {repair_def repair_list radius limit} {
+  global platform
   write_def $repair_def
-  if {[catch {exec {*}[flow_env TRUNK_REPAIR_LIST] $repair_def $repair_list --radius $repair_radius \
+  if {[catch {exec {*}[flow_env TRUNK_REPAIR_LIST] $repair_def $repair_list --radius $radius --limit $limit \
                  --tech-lef [file join $platform lef sky130_fd_sc_hd.tlef] \
                  --cell-lef [file join $platform lef sky130_fd_sc_hd_merged.lef]} message]} {
     flow_fail "trunk repair list: $message"
   }
-  puts "report: round $round: $message"
-  source $repair_list
-  lappend repair_pieces $trunk_repair_pieces
-  set stalled 0
-  if {[llength $repair_pieces] > $repair_stall} {
-    set before [tcl::mathfunc::min {*}[lrange $repair_pieces 0 end-$repair_stall]]
-    set recent [tcl::mathfunc::min {*}[lrange $repair_pieces end-[expr {$repair_stall - 1}] end]]
-    set stalled [expr {$recent >= $before}]
-  }
-  if {$trunk_repair_pieces == 0 || $round == $repair_rounds || $stalled} {
-    break
-  }
+  uplevel #0 [list source $repair_list]
+  return $message
+}
+puts "report: trunk repair, before: [repair_pieces $repair_def $repair_list $repair_radius $repair_limit]"
+set repair_best $trunk_repair_pieces
+set repair_pieces [list $trunk_repair_pieces]
+set repair_overflow {}
+set repair_verdicts {}
+set repair_undone 0
+for {set round 0} {$round < $repair_rounds && $repair_best > 0 && $repair_undone < $repair_patience} {incr round} {
+  set faulty_before $trunk_repair_faulty
+  set neighbours_before $trunk_repair_neighbours
+  # The hook opens a trial of the round, which final_trunk_round_end keeps
+  # or takes back with its wires.
+  run_hook final_trunk_round_start
   # Nets of the reset and scan-enable trees, nets that this ECO has just
   # routed again, and nets within 30% of the data limit before the ECO keep
   # their wires: nothing times them after a detour (run 21 and the first
   # layouts with SRAM input buffers: 9, 26, 10 and 7 pins over 0.75 ns at
-  # ss, on such nets and on the halves of split nets).
-  # The clk spine's own nets keep their wires too, faulty or not: each runs
-  # over 1,000 um with little slew to spare, and two that the route stage
-  # had left at 0.482 and 0.491 ns at ss came to 0.526 and 0.623 ns when the
-  # repair routed them again (a trial of this flow), over the 0.5 ns allowed
-  # on clock nets. Their faults stay for the trunk report.
+  # ss, on such nets and on the halves of split nets). The clk spine's own
+  # nets are held, faulty or not: two that the route stage had left at 0.482
+  # and 0.491 ns at ss came to 0.526 and 0.623 ns when a repair routed them
+  # again (a trial of run 25's flow), over the 0.5 ns allowed on clock nets.
   global_route -start_incremental
   set kept 0
-  set spine_kept 0
   foreach name [concat $trunk_repair_faulty $trunk_repair_neighbours] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       flow_fail "trunk repair: no net $name in the database"
     }
     if {[regexp {^clk_spine_(root|node)_net_\d+$} $name]} {
-      incr spine_kept
       continue
     }
     if {[lsearch -exact $trunk_repair_neighbours $name] >= 0
@@ -885,19 +917,61 @@ for {set round 0} {1} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "report: round $round: $kept nets of more than $repair_fanout pins, routed by the ECO or near the limit and $spine_kept spine nets kept their wires"
   set repair_first $trunk_repair_faulty
   set repair_options {}
   run_hook final_trunk_repair
+  set spine_held [spine_hold $block {}]
   set path [report_file 7_eco_congestion_trunk[expr {$round + 1}].rpt]
   file delete -force $path
   clear_route_markers
   global_route -end_incremental -congestion_report_file $path
-  lappend repair_overflow [route_overflow $path]
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 {*}$repair_options
+  set overflow [route_overflow $path]
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0 -or_seed $round {*}$repair_options
+  spine_release $spine_held
+  set message [repair_pieces $repair_def $repair_list $repair_radius $repair_limit]
+  set repair_keep [expr {$trunk_repair_pieces < $repair_best}]
+  run_hook final_trunk_round_end
+  if {$repair_keep} {
+    set repair_best $trunk_repair_pieces
+    set repair_undone 0
+    set verdict kept
+  } else {
+    set trunk_repair_faulty $faulty_before
+    set trunk_repair_neighbours $neighbours_before
+    incr repair_undone
+    set verdict "taken back"
+  }
+  lappend repair_pieces $trunk_repair_pieces
+  lappend repair_overflow $overflow
+  lappend repair_verdicts $verdict
+  puts "report: trunk repair round $round (seed $round): $kept neighbours kept their wires, [llength $spine_held] spine nets held; $message; global route overflow $overflow tracks; $verdict"
 }
 file delete -force $repair_def
-puts "report: trunk repair: faulty pieces by round [join $repair_pieces { }], global route overflow by round [join $repair_overflow { }] tracks"
+set repair_summary "faulty pieces before and after each round [join $repair_pieces { }], global route overflow by round [join $repair_overflow { }] tracks, rounds [join [lmap verdict $repair_verdicts {string map {{ } _} $verdict}] { }]"
+puts "report: trunk repair: $repair_summary; $repair_best faulty pieces left"
+
+# TRUNK WIDENING
+# What the router left narrow on met3 and met4 outside the report's margin
+# for pin access takes the trunk rule where the wider wire keeps the rule's
+# spacing from every other shape on its layer and leaves no notch against
+# its own net (scripts/trunk_widen.py). Most narrowed pieces lie beside the
+# supply straps' via stacks or other nets' wires and stay narrow; the run
+# records count both.
+set widen_def [file join [flow_env FLOW_DIR] 7_eco_widen.def]
+set widen_tcl [file join [flow_env FLOW_DIR] 7_eco_widen.tcl]
+write_def $widen_def
+set widen_command [list {*}[flow_env TRUNK_WIDEN] $widen_def $widen_tcl \
+  --tech-lef [file join $platform lef sky130_fd_sc_hd.tlef] \
+  --cell-lef [file join $platform lef sky130_fd_sc_hd_merged.lef]]
+foreach lef [flow_env MACRO_LEFS] {
+  lappend widen_command --macro-lef $lef
+}
+if {[catch {exec {*}$widen_command} widen_message]} {
+  flow_fail "trunk widening: $widen_message"
+}
+source $widen_tcl
+file delete -force $widen_def
+puts "report: $widen_message"
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
@@ -920,8 +994,8 @@ set stream [open [report_file 7_eco.rpt] w]
 puts $stream [format "before the ECO setup %.3f ns, hold at ff %.3f ns, %d transition violations" $setup_before $hold_before $slews_before]
 puts $stream $line
 puts $stream "global route overflow in the ECO's route: $eco_overflow tracks"
-puts $stream "trunk repair: faulty pieces by round [join $repair_pieces { }]"
-puts $stream "global route overflow in the trunk repair's routes: [join $repair_overflow { }] tracks"
+puts $stream "trunk repair: $repair_summary"
+puts $stream "trunk widening: $widen_message"
 close $stream
 if {$markers > 0 || $antennas > 0} {
   flow_fail "$markers routing markers and $antennas antenna violations after the ECO"

@@ -58,6 +58,75 @@ odb::dbTrackGrid_destroy [$block findTrackGrid $met3_layer]
 make_tracks met3 -x_offset [expr {$met3_pitch / 2.0}] -x_pitch $met3_pitch -y_offset $met3_offset -y_pitch $met3_pitch
 puts [format "report: met3 tracks every %.2f um from %.2f um, midway between rails" $met3_pitch $met3_offset]
 
+# CLOCK PORT SHAPES
+# The clk and aclk trunks start at their ports on met3. A port shape of the
+# layer's minimum width, off the track midway between two rails, made the
+# router narrow the trunk for its first 1.36 um and step it onto a track
+# (run 25: one faulty piece at each port in the trunk report). Each of the
+# two ports gets a shape at the trunk's width, 0.6 um, 2.4 um long from the
+# die's edge, centred on the nearest midway track where it keeps the trunk
+# rule's 0.6 um from every other port shape on met3.
+set trunk_half [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set trunk_gap [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set port_length [expr {round(2.4 * [$block getDbUnitsPerMicron])}]
+set core_y0 [[$block getCoreArea] yMin]
+set rail_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port {clk aclk} {
+  set bpins [[$block findBTerm $port] getBPins]
+  set boxes [[lindex $bpins 0] getBoxes]
+  if {[llength $bpins] != 1 || [llength $boxes] != 1} {
+    flow_fail "port $port has [llength $bpins] pins and [llength $boxes] shapes, one of each expected"
+  }
+  set box [lindex $boxes 0]
+  set layer [$box getTechLayer]
+  set x [$box xMin]
+  if {[$layer getName] ne "met3" || $x != [[$block getDieArea] xMin]} {
+    flow_fail "port $port is not on met3 at the west edge"
+  }
+  set others {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $port} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach other [$bpin getBoxes] {
+        if {[[$other getTechLayer] getName] eq "met3"} {
+          lappend others [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+        }
+      }
+    }
+  }
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [expr {int(floor(double($centre - $core_y0) / $rail_dbu))}]
+  set tracks {}
+  for {set k [expr {$row - 3}]} {$k <= $row + 3} {incr k} {
+    set y [expr {$core_y0 + $rail_dbu / 2 + $k * $rail_dbu}]
+    lappend tracks [list [expr {abs($y - $centre)}] $y]
+  }
+  set chosen ""
+  foreach track [lsort -integer -index 0 $tracks] {
+    set y [lindex $track 1]
+    set clear 1
+    foreach other $others {
+      lassign $other a b c d
+      set gap [expr {max($a - ($x + $port_length), $x - $c, $b - ($y + $trunk_half), ($y - $trunk_half) - $d)}]
+      if {$gap < $trunk_gap} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set chosen $y
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    flow_fail "no midway met3 track within three rows of port $port keeps 0.6 um from the other ports"
+  }
+  odb::dbBox_destroy $box
+  odb::dbBox_create [lindex $bpins 0] $layer $x [expr {$chosen - $trunk_half}] [expr {$x + $port_length}] [expr {$chosen + $trunk_half}]
+  puts [format "report: port %s on met3 at y %.2f um (%.2f um before), 0.6 by 2.4 um" $port [to_um $chosen] [to_um $centre]]
+}
+
 # GLOBAL ROUTE
 # Light adjustments: on run 3's floorplan the detailed route closed with no
 # marker from 13,000 tracks of overflow at 0.45, 0.3, 0.2 and 0.1, so the
