@@ -75,4 +75,12 @@ run    commit     stage reached    WNS (ns)  TNS (ns)    hold     overflow  DRC 
                   full sign-off,
                   OPEN (SRAM pin
                   slew at ss)
+26     8f1351c    clk taps off     +0.387    0           +0.079   11 (4)    0      945,019       ``run26_signoff.rst``
+                  the spine row,
+                  repair rounds
+                  kept when
+                  better, ECO,
+                  full sign-off,
+                  OPEN (SRAM pin
+                  slew at ss)
 =====  =========  ===============  ========  ==========  =======  ========  =====  ============  ==================================
