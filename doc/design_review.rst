@@ -225,11 +225,11 @@ are kept in the same form.
        make most of it.
      - high
      - Open. ``LANES`` stays 4. The third freeze with the ``PASS_MAX``
-       mend synthesizes to 61,527 cells and run 25 places 83,501; the
+       mend synthesizes to 61,527 cells and run 26 places 83,348; the
        specification's section *Size*
        corrects the planned size to these and breaks them down by unit and
        by physical addition.
-     - run 1 (``runs/run1_trial_placement.rst``), runs 14 to 16, 22 to 25,
+     - run 1 (``runs/run1_trial_placement.rst``), runs 14 to 16, 22 to 26,
        ``make cell-counts``
    * - L6
      - In 24,000-sample model runs at 100 ppm, symbol errors rise after
@@ -268,15 +268,15 @@ are kept in the same form.
        and the ECO, counted from run 18 on, overflowed by 15 tracks, each
        edge a track over. With the met3 tracks midway between the rails
        (run 19) the first global route and the ECO's have none, and the route
-       stage's last one 4 tracks. In run 25, with clk's tree laid as a
-       spine along the strip, the route stage counts 5 tracks in its first
-       global route and 7 in its last, at the mouth of the channel between
-       u_txhist and u_context; the ECO's route 16, in the lanes' logic
-       north of u_context and u_capture; and the ECO's trunk repair routes
-       up to 132. The detailed routes close with no marker. Still open
-       (``signoff/pending``).
+       stage's last one 4 tracks. In run 26, with clk's tree laid as a
+       spine along the strip, the route stage counts 4 tracks in its first
+       global route and 11 in its last, mostly at the mouth of the channel
+       between u_txhist and u_context; the ECO's route none; and the ECO's
+       trunk repair routes up to 105, in its first round of 40 trunk nets
+       (run 25: 5, 7, 16 and 132). The detailed routes close with no
+       marker. Still open (``signoff/pending``).
      - runs 3, 4 and 8 (``runs/run4_floorplan.rst``), runs 19, 20 and 22
-       to 25
+       to 26
 
 Second review
 -------------
