@@ -174,6 +174,9 @@ run 26, the spine's row and the rows beside it         48        135            
 blocked for every cell but the spine's inverters,                                 pins over
 the taps' delay cells on the side away from the
 spine, and 30 repair rounds (7 threads)
+run 26's route stage, the ECO with 30 repair rounds    47        105              not read
+(7 threads): rounds 19 to 23 taken back, the
+repair stopped at 43 pieces
 run 26 (``8f1351c``)                                   47        105              0.495 ns
 =====================================================  ========  ===============  ==================
 
@@ -276,7 +279,9 @@ Not done
   25's 105; 35 of the 41 pieces are met1 or met2 beside tree cells, mostly
   leaf inverters and delay cells, which the repair's rounds did not clear.
   The repair spent its 18 rounds; the last kept round still gained one
-  piece.
+  piece, but a trial with 30 rounds took back the five after it (45, 50,
+  44, 43 and 43 pieces) and stopped, by its patience of five, at the same
+  43, its DEF byte for byte run 26's.
 - 130 trunk wires on the rule lie nearer than 0.6 um to other metal, by
   the new measure.
 - Overflow: the route stage's first and last routes (4 and 11 tracks) and
